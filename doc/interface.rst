@@ -1,0 +1,562 @@
+CAT chip interface
+==================
+
+This document gives everything that can be seen at the pads of ``cat_chip``
+and in its configuration registers. A testbench or a board design can be
+written from it alone. Numbers given here are binding. The plan behind them
+is in the specification (doc/spec.rst).
+
+Pads
+----
+
+All signal pads are 3.3 V I/O cells of the kit. Inputs use ``sg13g2_IOPadIn``,
+outputs ``sg13g2_IOPadOut30mA`` and ``tdo`` the tri-state
+``sg13g2_IOPadTriOut30mA``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pad
+     - Dir
+     - Clock
+     - Function
+   * - ``clk_core``
+     - in
+     - 
+     - Core clock, 133.33 MHz (7.5 ns). Scan clock at 25 MHz in test mode.
+   * - ``rst_n``
+     - in
+     - async
+     - Core reset, active low
+   * - ``link_clk``
+     - in
+     - 
+     - Forwarded link clock, 100 MHz
+   * - ``link_valid``
+     - in
+     - ``link_clk``
+     - A link word is present
+   * - ``link_data[15:0]``
+     - in
+     - ``link_clk``
+     - Link word. ``link_data[7:0]`` are the scan inputs in test mode
+   * - ``link_rst_n``
+     - in
+     - async
+     - Link receiver reset, active low
+   * - ``out_clk``
+     - out
+     - 
+     - Forwarded output clock, 66.67 MHz (core clock divided by 2)
+   * - ``out_valid``
+     - out
+     - ``out_clk``
+     - An output word is present
+   * - ``out_data[15:0]``
+     - out
+     - ``out_clk``
+     - Output word. ``out_data[7:0]`` are the scan outputs in test mode
+   * - ``out_err``
+     - out
+     - ``out_clk``
+     - Error flag, high while an error counter is not zero
+   * - ``test_mode``
+     - in
+     - static
+     - 1 selects scan test. Tie to 0 in the application
+   * - ``scan_en``
+     - in
+     - ``clk_core``
+     - Scan shift enable in test mode. Tie to 0 in the application
+   * - ``tck``
+     - in
+     - 
+     - JTAG test clock, up to 25 MHz
+   * - ``tms``
+     - in
+     - ``tck``
+     - JTAG mode select
+   * - ``tdi``
+     - in
+     - ``tck``
+     - JTAG data in
+   * - ``tdo``
+     - out
+     - ``tck``
+     - JTAG data out, driven only in Shift-IR and Shift-DR
+   * - ``trst_n``
+     - in
+     - async
+     - JTAG reset, active low
+
+The three clocks ``clk_core``, ``link_clk`` and ``tck`` are asynchronous to
+each other.
+
+Pad order
+~~~~~~~~~
+
+The die has 71 pads: 47 signals, 6 core VDD, 6 core VSS, 6 IOVDD and 6 IOVSS.
+South and north run from left to right, west and east from bottom to top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pads in order
+   * - south (15)
+     - ``clk_core``, ``rst_n``, ``test_mode``, ``scan_en``, VDD, VSS, IOVDD,
+       ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``, IOVSS, VDD, VSS
+   * - east (23)
+     - IOVSS, ``out_err``, ``out_data[0]`` to ``out_data[7]``, IOVDD,
+       ``out_clk``, IOVSS, ``out_valid``, ``out_data[8]`` to ``out_data[15]``,
+       IOVDD
+   * - north (10)
+     - IOVDD, VDD, VSS, IOVSS, VDD, VSS, IOVDD, VDD, VSS, IOVSS
+   * - west (23)
+     - ``link_rst_n``, IOVDD, ``link_data[0]`` to ``link_data[7]``, VDD,
+       ``link_clk``, VSS, ``link_valid``, ``link_data[8]`` to
+       ``link_data[15]``, IOVSS
+
+Link input
+----------
+
+The link is sampled on the rising edge of ``link_clk``. ``link_valid`` and
+``link_data`` change between 1.0 ns and 4.5 ns after a rising edge of
+``link_clk`` at the pads. One word can arrive on every edge (100 M words/s).
+
+Every word carries its type in bits [15:13].
+
+.. list-table::
+   :header-rows: 1
+
+   * - [15:13]
+     - Word
+     - Other bits
+   * - 0 to 5
+     - Event for beam 0 to 5
+     - [12:10] ignored, [9:0] range bin
+   * - 6
+     - Frame marker
+     - [12:0] ignored
+   * - 7
+     - Configuration word
+     - [12] = 1 header, [12] = 0 data, see below
+
+Configuration words
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - [12]
+     - [11]
+     - [10:6]
+     - [5:0]
+   * - Write header
+     - 1
+     - 0
+     - ignored
+     - register address
+   * - Read header
+     - 1
+     - 1
+     - ignored
+     - register address
+
+A data word (type 7, bit 12 = 0) carries 12 bits of write data in [11:0].
+
+A write is a write header followed by a data word as the very next link word.
+A read is a read header alone. The following cases are errors. Each is
+counted once in ``CFG_ERRORS``, and nothing is written:
+
+* a data word that does not directly follow a write header (it is dropped),
+* a write header followed by anything but a data word (the header is dropped,
+  and the following word is then processed as usual).
+
+Both ``rst_n`` and ``link_rst_n`` clear a pending write header without
+counting it.
+
+Frames
+------
+
+Events are counted into the frame being collected. A frame marker ends that
+frame. Frame 0 is the frame collected from the end of the bank clear after
+``rst_n`` up to the first accepted marker, and frame ``n`` ends at the
+``n``-th accepted marker after it (counting from 0).
+
+For each frame the chip keeps a 1,024-bin histogram per beam. Each event adds
+1 to its bin in its beam's histogram. Counts saturate at 65,535.
+
+When a marker is accepted, the frame it ends is frozen and searched, and a new
+frame starts with cleared histograms. The search of frame ``n`` runs while
+frame ``n+1`` is collected. Its result packet goes out when the search ends.
+
+A marker is accepted only when the search and bank clear of the previous
+frame have finished and no earlier marker is still waiting in a beam queue.
+Otherwise the marker is refused: it is counted in ``OVERRUNS``, the frame
+goes on collecting (the two frames merge), and the result of the merged
+frame has its ``merged`` bit set. In normal operation a frame must therefore
+last at least 3,100 core clock cycles (about 2,330 link words) at six lanes.
+
+Configuration follows link order. Writes to the staged registers (ALIGN,
+GAIN, RIDGE_MIN) are held until a marker is accepted, and are then committed
+together. The search of frame ``n`` uses the values committed by the marker
+that ends frame ``n``, so a write on the link before that marker applies to
+frame ``n`` and a write after it applies to frame ``n+1`` at the earliest. A
+refused marker commits nothing.
+
+Search
+~~~~~~
+
+Let ``c_b[i]`` be the frozen count of beam ``b`` (0 to 5) in bin ``i``, with
+``c_b[i] = 0`` for ``i < 0`` or ``i > 1023``. Let ``s_b(n)`` be the window
+start of beam ``b`` for frame ``n`` (see below). For each tilt ``k`` (0 to 63)
+the offset of beam ``b`` is::
+
+    t(k,b)  = floor((k - 32) * gain_b / 16)          (rounded towards minus infinity)
+    d_b(n)  = s_b(n) - s_0(n)                        (16-bit two's complement difference)
+    o(k,b)  = clamp(align_b + t(k,b) - d_b(n), -1024, 1024)
+
+``d_b`` corrects for the windows having moved apart since reset, so that bin
+``p`` of beam 0 keeps meeting the same range in the other beams. Clamping
+changes nothing, since every offset beyond it reads only zero bins.
+
+For each tilt and each ridge position ``p`` from 0 to 1017::
+
+    S(k,p) = sum over b of c_b[p + o(k,b)]           (19 bits, no overflow)
+
+The result of a tilt is its largest ``S(k,p)``, at the lowest ``p`` where it
+occurs. The result of the frame is the tilt result with the largest sum,
+taking the lowest tilt among equal sums. This gives ``k*``, ``p*`` and
+``sum*``.
+
+Windows
+~~~~~~~
+
+Each beam has a 16-bit window start, in range bins, which is 0 for every beam
+after ``rst_n``. The front end takes the windows from the result packets,
+through the instrument computer, and the window computed from frame ``n``
+applies to frame ``n+2``. When ``sum*`` is at least ``RIDGE_MIN``::
+
+    s_b(n+2) = s_b(n) + p* + o(k*,b) - 512           (modulo 2^16)
+
+Otherwise ``s_b(n+2) = s_b(n+1)``, and the ``moved`` bit of the result is 0.
+The start that moves is the searched frame's own start, so a still surface
+gives the same start for every frame after the first move. If a frame's
+search is abandoned (MBIST) or merged, no window is computed from it and the
+window of the next frame is kept.
+
+Search time
+~~~~~~~~~~~
+
+A search takes ``ceil(64/LANES) x 256`` cycles of bank reads, 2,816 cycles at
+six lanes. From a marker at the link pads to the first word of its result at
+the output pads the chip takes at most 2,880 core cycles at six lanes, when
+the marker finds no more than 8 events ahead of it in any beam queue. Each
+further queued event adds up to 2 cycles. After the search the frozen banks
+are cleared in 256 cycles.
+
+Events and queues
+~~~~~~~~~~~~~~~~~
+
+Each beam has a 16-entry queue. An event is accepted while its queue holds
+fewer than 15 events; otherwise it is dropped and counted in ``DROPPED``. The
+sixteenth entry is kept for the frame marker, which is never dropped. A beam
+takes one event from its queue every two core cycles at most, so it keeps up
+with two thirds of the link rate, and a burst of 45 back-to-back events to a
+single beam is absorbed without loss.
+
+Output link
+-----------
+
+Output words are launched on the rising edge of the internal half-rate clock
+and ``out_clk`` is that clock forwarded in phase. The receiver samples
+``out_valid``, ``out_data`` and ``out_err`` on the rising edge of
+``out_clk``. Each changes after a rising edge of ``out_clk`` and is stable
+6.0 ns before the next one, into 8 pF.
+
+``out_valid`` is high for every word of a packet, and the words of a packet
+follow each other without a gap. At least one idle word separates packets.
+
+Result packet (10 words)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Content
+   * - 0
+     - [15:12] = 1, [11:0]
+     - frame number ``n`` modulo 4,096
+   * - 1
+     - [15], [14], [13:6] = 0, [5:0]
+     - ``merged``, ``moved``, ``k*``
+   * - 2
+     - [15:13] = 0, [12:10], [9:0]
+     - ``sum*[18:16]``, ``p*``
+   * - 3
+     - [15:0]
+     - ``sum*[15:0]``
+   * - 4 to 9
+     - [15:0]
+     - window start ``s_b(n+2)`` of beam 0 to 5
+
+Read response (2 words)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Content
+   * - 0
+     - [15:12] = 2, [11:6] = 0, [5:0]
+     - register address
+   * - 1
+     - [15:12] = 0, [11:0]
+     - register value
+
+Read responses wait in a 4-entry buffer. A read that finds it full is dropped
+and counted in ``CFG_ERRORS``. A packet is never interrupted. Packets go out
+in the order in which they became ready, and a result packet goes first when
+both become ready in the same core cycle.
+
+Configuration registers
+-----------------------
+
+Signed fields are two's complement and read back sign-extended to 12 bits.
+Unmapped addresses read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x00 to 0x05
+     - ALIGN0 to ALIGN5
+     - staged
+     - 0
+     - [10:0] ``align_b``, signed, -1,024 to 1,023
+   * - 0x08 to 0x0D
+     - GAIN0 to GAIN5
+     - staged
+     - 0
+     - [4:0] ``gain_b``, signed, -8 to 8. A written value outside that range
+       is stored as -8 or 8
+   * - 0x10
+     - RIDGE_MIN
+     - staged
+     - 1
+     - [11:0] least ``sum*`` that moves the windows
+   * - 0x18
+     - DROPPED
+     - read, write clears
+     - 0
+     - [11:0] events dropped, saturating at 4,095
+   * - 0x19
+     - OVERRUNS
+     - read, write clears
+     - 0
+     - [11:0] markers refused, saturating
+   * - 0x1A
+     - CFG_ERRORS
+     - read, write clears
+     - 0
+     - [11:0] configuration errors, saturating
+   * - 0x1B
+     - FRAME
+     - read
+     - 0
+     - [11:0] number of the frame being collected
+   * - 0x1C
+     - STATUS
+     - read
+     - 0
+     - [0] search running, [1] bank clear running, [2] MBIST running
+   * - 0x1F
+     - ID
+     - read
+     - 0xCA7
+     - fixed
+
+A read of a staged register returns the staged value. A write to a counter
+clears it at once, whatever the data. An error that is counted in the same
+cycle as the clear is kept, so the counter reads 1 afterwards.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a synchronizer in
+each clock domain it acts on. Every clock must run during a reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+     - Minimum low time
+   * - ``rst_n``
+     - Core and half-rate logic, registers and counters to their reset
+       values, window starts to 0, queues and search emptied, link FIFO
+       flushed, pending header cleared, MBIST status cleared. After release
+       all twelve banks are cleared (256 cycles).
+     - 8 ``clk_core`` cycles and 4 ``link_clk`` cycles (100 ns)
+   * - ``link_rst_n``
+     - Link capture registers and the link FIFO flushed, pending header
+       cleared. Registers, counters, banks and the search are kept.
+     - 4 ``link_clk`` cycles and 4 ``clk_core`` cycles (60 ns)
+   * - ``trst_n``
+     - TAP to Test-Logic-Reset, IR to IDCODE, boundary cells to functional
+       mode. A running MBIST is aborted, and the banks are then cleared.
+     - 2 ``tck`` cycles (80 ns)
+
+Words that arrive while ``rst_n`` or ``link_rst_n`` is low are discarded
+without being counted. After ``link_rst_n`` rises, the words on the first two
+rising edges of ``link_clk`` are discarded without being counted, and the
+word on the third edge is accepted. After ``rst_n`` rises, words are read by
+the core from its fourth ``clk_core`` cycle on, and until the bank clear ends
+(at most 300 ``clk_core`` cycles after release) events are dropped and
+counted in ``DROPPED``, markers are refused and counted in ``OVERRUNS``, and
+configuration words are processed. Words that the core reads in its first
+three cycles after release may be discarded without being counted.
+
+MBIST
+-----
+
+The memory test runs March C- on all twelve banks at once through their test
+ports, at the core clock::
+
+    up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)
+
+with all-zero and all-one words. A run takes about 2,600 core clock cycles
+(under 25 us). Bank ``2b`` and ``2b+1`` belong to beam ``b``.
+
+A run starts when the TAP holds ``MBIST_RUN`` in its IR and passes through
+Run-Test/Idle. A start while a run is going on is ignored. When a run starts,
+any search in progress is abandoned without a result, the queues and
+accumulator pipelines are emptied, and link events and markers are dropped
+and counted as during the clear after reset. After the run, or when it is
+aborted by ``trst_n``, Test-Logic-Reset or ``rst_n``, all twelve banks are
+cleared before the link is accepted again. Window starts, registers and
+counters are kept.
+
+JTAG TAP
+--------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR
+loads ``0101``. Unused codes select BYPASS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instruction
+     - Code
+     - Data register
+   * - EXTEST
+     - 0000
+     - boundary (41 bits)
+   * - SAMPLE/PRELOAD
+     - 0001
+     - boundary (41 bits)
+   * - IDCODE
+     - 0010
+     - IDCODE (32 bits), selected after reset
+   * - MBIST_RUN
+     - 1000
+     - bypass (1 bit), starts a run in Run-Test/Idle
+   * - MBIST_STATUS
+     - 1001
+     - status (13 bits)
+   * - BYPASS
+     - 1111
+     - bypass (1 bit)
+
+The IDCODE is ``0x1CA71001``: version 1, part number 0xCA71, manufacturer
+field 0x000 (to be assigned before release) and bit 0 set.
+
+The MBIST status register captures, in Capture-DR, bit 12 = ``done`` (the
+last run finished) and bits 11 to 0 = ``fail`` per bank (bit ``i`` for bank
+``i``). Both are 0 after ``rst_n`` or ``trst_n`` and while a run is going on.
+Shift registers shift towards bit 0, which is next on ``tdo``.
+
+TDO launch edge
+~~~~~~~~~~~~~~~
+
+The chip departs from the falling-edge rule of IEEE 1149.1: ``tdo`` and its
+enable are launched from the rising edge of ``tck``, the same edge on which
+the chip shifts. The board samples ``tdo`` on the next rising edge, as usual,
+and sees the same bit sequence as from a standard part. The board must allow
+for ``tdo`` changing shortly after each rising edge (no hold beyond the
+chip's clock-to-output, which is at least 2 ns). The BSDL file states this.
+
+Boundary register
+~~~~~~~~~~~~~~~~~
+
+Every signal pad has a cell except the five TAP pads and ``test_mode``. Input
+cells are observe-only (BC_4): they capture the pad in Capture-DR and drive
+nothing.
+Output cells capture the core's value and, under EXTEST, drive the pad from
+their update stage (BC_1). Bit 0 is next to ``tdo``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Pads
+   * - 0 to 2
+     - ``clk_core``, ``rst_n``, ``scan_en`` (inputs)
+   * - 3 to 21
+     - ``out_err``, ``out_data[0]`` to ``out_data[7]``, ``out_clk``,
+       ``out_valid``, ``out_data[8]`` to ``out_data[15]`` (outputs)
+   * - 22 to 40
+     - ``link_data[15]`` to ``link_data[8]``, ``link_valid``, ``link_clk``,
+       ``link_data[7]`` to ``link_data[0]``, ``link_rst_n`` (inputs)
+
+Under EXTEST the core keeps running on its pad inputs, and only the output
+pads are taken over.
+
+Scan test
+---------
+
+With ``test_mode`` at 1 every flip-flop is clocked from ``clk_core``, the
+reset synchronizers are bypassed so that ``rst_n``, ``link_rst_n`` and
+``trst_n`` reset their domains directly, and clock gates are opened by
+``scan_en``. The eight chains run from ``link_data[i]`` to ``out_data[i]``
+(``i`` = 0 to 7), shifting while ``scan_en`` is 1. The chain map lists every
+flip-flop in order.
+
+Order where requests meet
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - Two events to one bin, back to back
+     - both are counted
+   * - Events to one beam, one before and one after a marker
+     - the first goes to the old frame, the second to the new one
+   * - An event to a beam whose queue holds 15 events
+     - dropped and counted, the marker entry stays free
+   * - A marker while a search, a bank clear or a queued marker is pending
+     - refused and counted, frames merge
+   * - A register write and a marker
+     - link order decides the frame (see Frames)
+   * - A write and a read of one register
+     - link order: a read returns every write before it on the link
+   * - A counter clear and a count in the same cycle
+     - the count is kept (reads 1)
+   * - A result packet and a read response
+     - order of readiness, the result first when ready together
+   * - MBIST_RUN during a search
+     - the search is abandoned without a result
+   * - MBIST_RUN during a run
+     - ignored
