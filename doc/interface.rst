@@ -4,7 +4,7 @@ CAT chip interface
 This document gives everything that can be seen at the pads of ``cat_chip``
 and in its configuration registers. A testbench or a board design can be
 written from it alone. Numbers given here are binding. The plan behind them
-is in the specification (doc/spec.rst).
+is in the CAT chip specification.
 
 Pads
 ----
@@ -59,7 +59,8 @@ outputs ``sg13g2_IOPadOut30mA`` and ``tdo`` the tri-state
    * - ``out_err``
      - out
      - ``out_clk``
-     - Error flag, high while an error counter is not zero
+     - Error flag, high while ``DROPPED``, ``OVERRUNS`` or ``CFG_ERRORS``
+       is not zero
    * - ``test_mode``
      - in
      - static
@@ -97,6 +98,8 @@ Pad order
 
 The die has 71 pads: 47 signals, 6 core VDD, 6 core VSS, 6 IOVDD and 6 IOVSS.
 South and north run from left to right, west and east from bottom to top.
+The signal order is fixed. Supply pads may still move within their edge
+where the IR-drop analysis asks for it, and this table then follows.
 
 .. list-table::
    :header-rows: 1
@@ -220,16 +223,17 @@ the offset of beam ``b`` is::
 
 ``d_b`` corrects for the windows having moved apart since reset, so that bin
 ``p`` of beam 0 keeps meeting the same range in the other beams. Clamping
-changes nothing, since every offset beyond it reads only zero bins.
+does not change any sum, since every offset beyond it reads only zero bins.
+The clamped offset is also the one used for the next window.
 
 For each tilt and each ridge position ``p`` from 0 to 1017::
 
     S(k,p) = sum over b of c_b[p + o(k,b)]           (19 bits, no overflow)
 
 The result of a tilt is its largest ``S(k,p)``, at the lowest ``p`` where it
-occurs. The result of the frame is the tilt result with the largest sum,
-taking the lowest tilt among equal sums. This gives ``k*``, ``p*`` and
-``sum*``.
+occurs. The tilt results are then taken in tilt order, keeping the larger
+sum, and among equal sums the lower position, so that a full tie goes to the
+lower tilt. This gives ``k*``, ``p*`` and ``sum*``.
 
 Windows
 ~~~~~~~
@@ -411,7 +415,7 @@ each clock domain it acts on. Every clock must run during a reset.
    * - ``link_rst_n``
      - Link capture registers and the link FIFO flushed, pending header
        cleared. Registers, counters, banks and the search are kept.
-     - 4 ``link_clk`` cycles and 4 ``clk_core`` cycles (60 ns)
+     - 4 ``link_clk`` cycles and 4 ``clk_core`` cycles (70 ns)
    * - ``trst_n``
      - TAP to Test-Logic-Reset, IR to IDCODE, boundary cells to functional
        mode. A running MBIST is aborted, and the banks are then cleared.
@@ -445,7 +449,10 @@ accumulator pipelines are emptied, and link events and markers are dropped
 and counted as during the clear after reset. After the run, or when it is
 aborted by ``trst_n``, Test-Logic-Reset or ``rst_n``, all twelve banks are
 cleared before the link is accepted again. Window starts, registers and
-counters are kept.
+counters are kept. The frame that was being collected when the run started
+goes on after that clear, with only the events that arrive after it. A run
+started during the bank clear after ``rst_n`` takes over the banks, and the
+clear is done again after the run.
 
 JTAG TAP
 --------
@@ -493,8 +500,8 @@ The chip departs from the falling-edge rule of IEEE 1149.1: ``tdo`` and its
 enable are launched from the rising edge of ``tck``, the same edge on which
 the chip shifts. The board samples ``tdo`` on the next rising edge, as usual,
 and sees the same bit sequence as from a standard part. The board must allow
-for ``tdo`` changing shortly after each rising edge (no hold beyond the
-chip's clock-to-output, which is at least 2 ns). The BSDL file states this.
+for ``tdo`` changing shortly after each rising edge: its hold time is the
+chip's clock-to-output, and none beyond it. The BSDL file states this.
 
 Boundary register
 ~~~~~~~~~~~~~~~~~
