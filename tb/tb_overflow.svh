@@ -1,0 +1,82 @@
+// Queue overflow run
+
+  task automatic run_overflow();
+    int dropped;
+    int value;
+    bit arrived;
+    watchdog_ns = 500000.0;
+    power_on_reset(RESET_LONG_NS, RESET_LONG_NS, RESET_LONG_NS);
+
+    // 45 back-to-back events to one beam are absorbed. The link and core
+    // clocks come back to the same phase every third link cycle, so three
+    // bursts that start on different slots modulo 3 cover every phase.
+    for (int round = 0; round < 2; round++) begin
+      for (int beam = 0; beam < BEAMS; beam++) begin
+        send_event(beam, 900, EVENT_COUNTED);
+      end
+    end
+    for (int burst = 0; burst < 3; burst++) begin
+      link_idle(100);
+      while ((link_slot + 1) % 3 != burst) begin
+        link_idle(1);
+      end
+      repeat (45) begin
+        send_event(1 + 2 * burst, 900, EVENT_COUNTED);
+      end
+    end
+    link_idle(30);
+    send_marker_accepted();
+    register_expect(ADDRESS_DROPPED, 0, "bursts of 45 events to one beam");
+    expect_result("frame 0 with bursts of 45 events");
+    register_write(ADDRESS_DROPPED, 0);
+    core_cycles(320);
+
+    // 60 back-to-back events to one bin of beam 0 and a marker straight
+    // after them. The queue holds 15 events and drains at most one every two
+    // core cycles, so at most 15 + 41 of the 60 get in. The 45 that are
+    // absorbed and the two thirds of the link rate that drain give 5, and
+    // one more either way covers the phase of the crossing.
+    for (int round = 0; round < 3; round++) begin
+      for (int beam = 1; beam < BEAMS; beam++) begin
+        send_event(beam, 950, EVENT_COUNTED);
+      end
+    end
+    link_idle(10);
+    repeat (60) begin
+      send_event(0, 950, EVENT_LOST);
+    end
+    send_marker_accepted();
+    register_expect_range(ADDRESS_DROPPED, 4, 6, "burst of 60 events to one beam", dropped);
+    register_expect(ADDRESS_OVERRUNS, 0, "marker after a burst of 60 events");
+    expect_out_err(1'b1, "DROPPED not at 0");
+    if (dropped >= 0) begin
+      search_sure[0][950] += 60 - dropped;
+    end
+    expect_result("frame 1 ended by a marker behind a full queue");
+    core_cycles(320);
+
+    // The frame after the burst, with DROPPED unchanged and then cleared
+    checked_frame(1000, 2, "frame 2 after a full queue");
+    register_expect(ADDRESS_DROPPED, dropped, "DROPPED after the frame that followed the burst");
+    register_write(ADDRESS_DROPPED, 0);
+    expect_counters(0, 0, 0, "DROPPED cleared");
+    expect_out_err(1'b0, "every counter at 0");
+
+    // DROPPED saturates. Beam 0 gets over 12,000 back-to-back events in bin
+    // 1023, which no ridge position reads while the offsets are 0, so about
+    // a third of them are dropped and the result stays exact.
+    send_ridge(1010, 2);
+    repeat (12400) begin
+      link_word(event_word(0, 1023));
+    end
+    link_idle(30);
+    send_marker_accepted();
+    register_expect(ADDRESS_DROPPED, 'hFFF, "DROPPED after over 4,095 drops");
+    expect_result("frame 3 with a flood to beam 0");
+    register_write(ADDRESS_DROPPED, 0);
+    expect_counters(0, 0, 0, "DROPPED cleared after saturating");
+    core_cycles(320);
+
+    // The model's case with a burst just before a marker
+    run_case("overflow", 1'b0);
+  endtask
