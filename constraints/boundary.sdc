@@ -1,0 +1,20 @@
+# Signal pads under EXTEST, against tck at its pad
+
+# The board test controller drives and samples the pads with the 16 ns of
+# the TAP pads. The boundary cells capture on the rising edge of tck, and
+# their update stage drives the output pads from the same edge. The reset
+# pads are bounded as asynchronous inputs. scan_en keeps its clk_core budget,
+# and its boundary cell is bounded as a crossing from clk_core.
+set observed_link [get_ports {link_valid link_data[*]}]
+set_input_delay -clock tck -min 0.0 -add_delay $observed_link
+set_input_delay -clock tck -max 16.0 -add_delay $observed_link
+
+set driven_outputs [get_ports {out_clk out_valid out_data[*] out_err}]
+set_output_delay -clock tck -min 0.0 $driven_outputs
+set_output_delay -clock tck -max 16.0 $driven_outputs
+
+# A link pad that the controller drives from tck reaches the link capture
+# registers asynchronously. Such a path is held to the board's 16 ns plus
+# the link period, with no hold check.
+set_max_delay -ignore_clock_latency -from [get_clocks tck] -to [get_clocks link_clk] 26.0
+set_false_path -hold -from [get_clocks tck] -to [get_clocks link_clk]

@@ -1,0 +1,137 @@
+include = "signoff/cat_chip.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/cat_chip/main/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/cat_chip/main/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/cat_chip/main/6_final.gds"
+
+# Corners
+# The kit's corners, with the pads' Liberty at the same core supply.
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/scan_shift.sdc"]
+
+[[mode]]
+name = "scan_capture"
+sdc = ["constraints/scan_capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+
+[[mode]]
+name = "jtag"
+sdc = ["constraints/jtag.sdc"]
+
+# Port budgets that the specification leaves to the project
+# In the scan modes the tester drives the signal pads 4 to 12 ns after
+# clk_core and strobes them 12 ns before its next edge. scan_en is timed
+# like the link wherever a mode leaves it free.
+[[timing.port]]
+name = ["link_valid", "link_data*", "tms", "tdi"]
+modes = ["scan_shift", "scan_capture"]
+input_ns = [4.0, 12.0]
+
+[[timing.port]]
+name = ["out_clk", "out_valid", "out_data*", "out_err", "tdo"]
+modes = ["scan_shift", "scan_capture"]
+output_ns = [0.0, 12.0]
+
+[[timing.port]]
+name = ["scan_en"]
+modes = ["bist", "jtag"]
+input_ns = [1.0, 3.0]
+
+# Banks
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# Output pads
+# The board's 8 pF lies above the output pads' Liberty limits (2.6 pF, and
+# 0.7 pF for the tri-state tdo pad), while their delay tables reach 30 pF
+# and 10 pF.
+[[timing.macro_pin]]
+name = ["u_pad_out_*/pad", "u_pad_tdo/pad"]
+reason = "the board's 8 pF is inside the pads' delay tables but above their max_capacitance"
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_link_rx.write_gray_q", "u_core.u_link_rx.write_pointer_q"]
+reason = "Gray write pointer of the link FIFO into the core; synthesis merges its top bit with the binary pointer's"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_link_rx.fifo_q"]
+reason = "link FIFO words, read only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_jtag_tap.mbist_run", "u_core.u_jtag_tap.test_logic_reset"]
+reason = "MBIST start and TAP reset levels from tck into the core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_mbist_ctrl.done_q", "u_core.u_mbist_ctrl.result_fail_q"]
+reason = "MBIST status into tck; it is static while the TAP captures it after a run"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "link_rst_n", "trst_n"]
+to = ["u_core.u_core_reset_sync.stage*", "u_core.u_fifo_reset_sync.stage*", "u_core.u_link_reset_sync.stage*", "u_core.u_tck_reset_sync.stage*"]
+modes = ["func", "bist", "jtag"]
+reason = "reset pads, asserted asynchronously and released through a synchronizer in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "link_rst_n", "trst_n"]
+modes = ["scan_shift", "scan_capture"]
+reason = "test mode bypasses the reset synchronizers, and the tester holds the reset pads while the chains shift and capture"
+
+[[crossing]]
+scheme = "static"
+from = ["clk_core", "rst_n", "scan_en", "link_clk", "link_rst_n", "link_valid", "link_data", "u_core.u_half_div.clk_div", "u_core.u_out_tx.out_valid", "u_core.u_out_tx.out_data", "u_core.u_out_tx.out_err"]
+to = ["u_core.u_jtag_tap.boundary_q", "u_core.u_jtag_tap.tdo"]
+modes = ["func", "bist", "jtag"]
+reason = "boundary cells sample the pads and the core's outputs in Capture-DR; under EXTEST the board holds the pads, and the sample of a running pad carries no timing"
+
+[[crossing]]
+scheme = "static"
+from = ["link_clk"]
+to = ["u_core.u_jtag_tap.boundary_q"]
+modes = ["scan_shift", "scan_capture"]
+reason = "the boundary cell of the link_clk pad samples it; in test mode only clk_core runs"
+
+[[crossing]]
+scheme = "other"
+from = ["link_valid", "link_data"]
+to = ["u_core.u_link_rx.capture_valid_q", "u_core.u_link_rx.capture_data_q"]
+modes = ["jtag"]
+reason = "under EXTEST the board test controller drives the link pads from tck, so the link receiver takes them asynchronously; its words are of no use until the core is reset after the test"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+stage = "layout"
+reason = "scan flops and chains are added after synthesis, and test mode hands out_data[7:0] to the chain ends"
+
+[power]
+workload = "test=workload"
