@@ -1,51 +1,195 @@
-// Beam engine: six event queues, accumulators and aligners, twelve banks,
-// the tilt lanes and the search controller.
+// Beam engine: the six beams with their queues, accumulators, banks and
+// aligners, the tilt lanes and the search controller
 module beam_engine
   import cat_pkg::*;
 (
-  input  logic              clk,
-  input  logic              rst_n,
-  input  logic              scan_en,
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
 
-  input  logic              event_valid,
-  input  logic [2:0]        event_beam,
-  input  logic [9:0]        event_bin,
-  input  logic              marker_push,
-  input  logic              marker_refused,
-  output logic [5:0]        queue_event_full,
-  output logic              marker_ready,
-  output logic              accept_events,
+  input  logic             event_valid,
+  input  logic [2:0]       event_beam,
+  input  logic [9:0]       event_bin,
+  input  logic             marker_push,
+  input  logic             marker_refused,
+  output logic [5:0]       queue_event_full,
+  output logic             marker_ready,
+  output logic             accept_events,
 
-  input  logic [6*11-1:0]   align,
-  input  logic [6*5-1:0]    gain,
-  input  logic [11:0]       ridge_min,
+  input  logic [6*11-1:0]  align,
+  input  logic [6*5-1:0]   gain,
+  input  logic [11:0]      ridge_min,
 
-  output logic              result_valid,
-  output logic [10*16-1:0]  result_words,
+  output logic             result_valid,
+  output logic [10*16-1:0] result_words,
 
-  output logic [11:0]       frame_number,
-  output logic              search_busy,
-  output logic              clear_busy,
+  output logic [11:0]      frame_number,
+  output logic             search_busy,
+  output logic             clear_busy,
 
-  input  logic              mbist_active,
-  input  logic              mbist_bist_en,
-  input  logic              mbist_men,
-  input  logic              mbist_wen,
-  input  logic              mbist_ren,
-  input  logic [7:0]        mbist_addr,
-  input  logic [63:0]       mbist_din,
-  input  logic              mbist_clear_request,
-  output logic [12*64-1:0]  bank_dout
+  input  logic             mbist_active,
+  input  logic             mbist_bist_en,
+  input  logic             mbist_men,
+  input  logic             mbist_wen,
+  input  logic             mbist_ren,
+  input  logic [7:0]       mbist_addr,
+  input  logic [63:0]      mbist_din,
+  input  logic             mbist_clear_request,
+  output logic [12*64-1:0] bank_dout
 );
 
-  assign queue_event_full = '0;
-  assign marker_ready = 1'b0;
-  assign accept_events = 1'b0;
-  assign result_valid = 1'b0;
-  assign result_words = '0;
-  assign frame_number = '0;
-  assign search_busy = 1'b0;
-  assign clear_busy = 1'b0;
-  assign bank_dout = '0;
+  logic [BEAMS-1:0]           swapped;
+  logic [BEAMS-1:0]           beam_clear_busy;
+  logic                       clear_frozen;
+  logic                       stream_load;
+  logic                       stream_read;
+  logic [BEAMS*12-1:0]        stream_base;
+  logic                       stream_first;
+  logic [BEAMS*64-1:0]        stream;
+  logic [LANES-1:0]           lane_enable;
+  logic [LANES*BEAMS*2-1:0]   lane_shift;
+  logic [LANES*SUM_WIDTH-1:0] lane_sum;
+  logic [LANES*10-1:0]        lane_position;
+
+  // Beams: queue, accumulator, two banks and aligner
+  for (genvar b = 0; b < BEAMS; b++) begin : g_beam
+    logic         head_valid;
+    logic         head_marker;
+    logic [9:0]   head_bin;
+    logic         pop;
+    logic         pop_blocked;
+    logic         frozen_read;
+    logic [7:0]   frozen_address;
+    logic [63:0]  frozen_data;
+    logic [1:0]   bank_enable;
+    logic [1:0]   bank_write;
+    logic [1:0]   bank_read;
+    logic [15:0]  bank_address;
+    logic [127:0] bank_write_data;
+    logic [127:0] bank_write_mask;
+    logic [127:0] bank_read_data;
+
+    beam_queue u_queue (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .flush       (mbist_active),
+      .event_push  (event_valid && event_beam == 3'(b)),
+      .event_bin   (event_bin),
+      .marker_push (marker_push),
+      .pop         (pop),
+      .pop_blocked (pop_blocked),
+      .head_valid  (head_valid),
+      .head_marker (head_marker),
+      .head_bin    (head_bin),
+      .event_full  (queue_event_full[b])
+    );
+
+    beam_accum u_accum (
+      .clk             (clk),
+      .rst_n           (rst_n),
+      .scan_en         (scan_en),
+      .head_valid      (head_valid),
+      .head_marker     (head_marker),
+      .head_bin        (head_bin),
+      .pop             (pop),
+      .pop_blocked     (pop_blocked),
+      .flush           (mbist_active),
+      .bist_enable     (mbist_bist_en),
+      .clear_frozen    (clear_frozen),
+      .clear_all       (mbist_clear_request),
+      .swapped         (swapped[b]),
+      .clear_busy      (beam_clear_busy[b]),
+      .frozen_read     (frozen_read),
+      .frozen_address  (frozen_address),
+      .frozen_data     (frozen_data),
+      .bank_enable     (bank_enable),
+      .bank_write      (bank_write),
+      .bank_read       (bank_read),
+      .bank_address    (bank_address),
+      .bank_write_data (bank_write_data),
+      .bank_write_mask (bank_write_mask),
+      .bank_read_data  (bank_read_data)
+    );
+
+    for (genvar h = 0; h < 2; h++) begin : g_bank
+      bank u_bank (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .enable       (bank_enable[h]),
+        .write        (bank_write[h]),
+        .read         (bank_read[h]),
+        .address      (bank_address[8*h +: 8]),
+        .write_data   (bank_write_data[64*h +: 64]),
+        .write_mask   (bank_write_mask[64*h +: 64]),
+        .bist_enable  (mbist_bist_en),
+        .bist_men     (mbist_men),
+        .bist_wen     (mbist_wen),
+        .bist_ren     (mbist_ren),
+        .bist_address (mbist_addr),
+        .bist_data    (mbist_din),
+        .read_data    (bank_read_data[64*h +: 64])
+      );
+    end
+
+    assign bank_dout[128*b +: 128] = bank_read_data;
+
+    beam_aligner u_aligner (
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .stream_load    (stream_load),
+      .stream_read    (stream_read),
+      .stream_base    (stream_base[12*b +: 12]),
+      .frozen_read    (frozen_read),
+      .frozen_address (frozen_address),
+      .frozen_data    (frozen_data),
+      .aligned        (stream[64*b +: 64])
+    );
+  end
+
+  assign clear_busy = |beam_clear_busy;
+
+  // Tilt lanes
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    tilt_lane u_lane (
+      .clk             (clk),
+      .rst_n           (rst_n),
+      .scan_en         (scan_en),
+      .enable          (lane_enable[l]),
+      .stream_first    (stream_first),
+      .stream          (stream),
+      .shift           (lane_shift[2*BEAMS*l +: 2*BEAMS]),
+      .result_sum      (lane_sum[SUM_WIDTH*l +: SUM_WIDTH]),
+      .result_position (lane_position[10*l +: 10])
+    );
+  end
+
+  search_ctrl u_search (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .marker_push         (marker_push),
+    .marker_refused      (marker_refused),
+    .marker_ready        (marker_ready),
+    .accept_events       (accept_events),
+    .swapped             (swapped),
+    .clear_busy          (clear_busy),
+    .clear_frozen        (clear_frozen),
+    .align               (align),
+    .gain                (gain),
+    .ridge_min           (ridge_min),
+    .stream_load         (stream_load),
+    .stream_read         (stream_read),
+    .stream_base         (stream_base),
+    .stream_first        (stream_first),
+    .lane_enable         (lane_enable),
+    .lane_shift          (lane_shift),
+    .lane_sum            (lane_sum),
+    .lane_position       (lane_position),
+    .mbist_active        (mbist_active),
+    .mbist_clear_request (mbist_clear_request),
+    .result_valid        (result_valid),
+    .result_words        (result_words),
+    .frame_number        (frame_number),
+    .search_busy         (search_busy)
+  );
 
 endmodule

@@ -5,10 +5,7 @@ package cat_pkg;
   localparam int PASSES = (64 + LANES - 1) / LANES;
 
   localparam int BEAMS = 6;
-  localparam int BINS = 1024;
-  localparam int WORDS = 256;
   localparam int COUNT_WIDTH = 16;
   localparam int SUM_WIDTH = 19;
-  localparam int LAST_POSITION = 1017;
 
 endpackage

@@ -1,0 +1,338 @@
+// CAT core: everything inside the pad ring. In test mode every domain runs
+// from clk_core through the clock muxes and the reset synchronizers are
+// bypassed. The output pads are driven by the boundary register under EXTEST
+// and out_data[7:0] carry the scan chain outputs in test mode.
+module cat_core (
+  input  logic        clk_core,
+  input  logic        rst_n,
+  input  logic        test_mode,
+  input  logic        scan_en,
+  input  logic [7:0]  scan_in,
+  output logic [7:0]  scan_out,
+
+  // Link input
+  input  logic        link_clk,
+  input  logic        link_rst_n,
+  input  logic        link_valid,
+  input  logic [15:0] link_data,
+
+  // Output link
+  output logic        out_clk,
+  output logic        out_valid,
+  output logic [15:0] out_data,
+  output logic        out_err,
+
+  // JTAG
+  input  logic        tck,
+  input  logic        trst_n,
+  input  logic        tms,
+  input  logic        tdi,
+  output logic        tdo,
+  output logic        tdo_en
+);
+
+  // Clocks
+  logic link_clk_muxed;
+  logic tck_muxed;
+  logic half_divided;
+  logic clk_half;
+
+  clock_mux u_link_clk_mux (
+    .clk0    (link_clk),
+    .clk1    (clk_core),
+    .select  (test_mode),
+    .clk_out (link_clk_muxed)
+  );
+
+  clock_mux u_tck_mux (
+    .clk0    (tck),
+    .clk1    (clk_core),
+    .select  (test_mode),
+    .clk_out (tck_muxed)
+  );
+
+  // Resets
+  logic core_rst_n;
+  logic link_side_rst_n;
+  logic fifo_rst_n;
+  logic tap_rst_n;
+  logic link_reset_in_n;
+
+  // Either reset flushes both sides of the link FIFO.
+  assign link_reset_in_n = rst_n && link_rst_n;
+
+  reset_sync u_core_reset_sync (
+    .clk       (clk_core),
+    .rst_n_in  (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (core_rst_n)
+  );
+
+  reset_sync u_link_reset_sync (
+    .clk       (link_clk_muxed),
+    .rst_n_in  (link_reset_in_n),
+    .test_mode (test_mode),
+    .rst_n_out (link_side_rst_n)
+  );
+
+  reset_sync u_fifo_reset_sync (
+    .clk       (clk_core),
+    .rst_n_in  (link_reset_in_n),
+    .test_mode (test_mode),
+    .rst_n_out (fifo_rst_n)
+  );
+
+  reset_sync u_tck_reset_sync (
+    .clk       (tck_muxed),
+    .rst_n_in  (trst_n),
+    .test_mode (test_mode),
+    .rst_n_out (tap_rst_n)
+  );
+
+  // Half-rate clock
+  clock_div2 u_half_div (
+    .clk     (clk_core),
+    .rst_n   (core_rst_n),
+    .clk_div (half_divided)
+  );
+
+  clock_mux u_half_mux (
+    .clk0    (half_divided),
+    .clk1    (clk_core),
+    .select  (test_mode),
+    .clk_out (clk_half)
+  );
+
+  // Link receiver and parser
+  logic        word_valid;
+  logic [15:0] word;
+
+  link_rx u_link_rx (
+    .link_clk        (link_clk_muxed),
+    .link_side_rst_n (link_side_rst_n),
+    .link_valid      (link_valid),
+    .link_data       (link_data),
+    .clk             (clk_core),
+    .rst_n           (fifo_rst_n),
+    .word_valid      (word_valid),
+    .word            (word)
+  );
+
+  logic        accept_events;
+  logic [5:0]  queue_event_full;
+  logic        marker_ready;
+  logic        event_valid;
+  logic [2:0]  event_beam;
+  logic [9:0]  event_bin;
+  logic        marker_push;
+  logic        marker_refused;
+  logic        reg_write;
+  logic        reg_read;
+  logic [5:0]  reg_address;
+  logic [11:0] reg_write_data;
+  logic        event_dropped;
+  logic        config_error;
+
+  link_parser u_link_parser (
+    .clk              (clk_core),
+    .rst_n            (fifo_rst_n),
+    .word_valid       (word_valid),
+    .word             (word),
+    .accept_events    (accept_events),
+    .queue_event_full (queue_event_full),
+    .marker_ready     (marker_ready),
+    .event_valid      (event_valid),
+    .event_beam       (event_beam),
+    .event_bin        (event_bin),
+    .marker_push      (marker_push),
+    .marker_refused   (marker_refused),
+    .reg_write        (reg_write),
+    .reg_read         (reg_read),
+    .reg_address      (reg_address),
+    .reg_write_data   (reg_write_data),
+    .event_dropped    (event_dropped),
+    .config_error     (config_error)
+  );
+
+  // Configuration registers
+  logic [11:0]     reg_read_data;
+  logic            response_dropped;
+  logic [11:0]     frame_number;
+  logic            search_busy;
+  logic            clear_busy;
+  logic            mbist_active;
+  logic [6*11-1:0] align;
+  logic [6*5-1:0]  gain;
+  logic [11:0]     ridge_min;
+  logic            error_flag;
+
+  cfg_regs u_cfg_regs (
+    .clk              (clk_core),
+    .rst_n            (core_rst_n),
+    .reg_write        (reg_write),
+    .reg_address      (reg_address),
+    .reg_write_data   (reg_write_data),
+    .reg_read_data    (reg_read_data),
+    .marker_push      (marker_push),
+    .event_dropped    (event_dropped),
+    .marker_refused   (marker_refused),
+    .config_error     (config_error),
+    .response_dropped (response_dropped),
+    .frame_number     (frame_number),
+    .search_busy      (search_busy),
+    .clear_busy       (clear_busy),
+    .mbist_active     (mbist_active),
+    .align            (align),
+    .gain             (gain),
+    .ridge_min        (ridge_min),
+    .error_flag       (error_flag)
+  );
+
+  // Beam engine
+  logic              result_valid;
+  logic [10*16-1:0]  result_words;
+  logic              mbist_bist_en;
+  logic              mbist_men;
+  logic              mbist_wen;
+  logic              mbist_ren;
+  logic [7:0]        mbist_addr;
+  logic [63:0]       mbist_din;
+  logic              mbist_clear_request;
+  logic [12*64-1:0]  bank_dout;
+
+  beam_engine u_beam_engine (
+    .clk                 (clk_core),
+    .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
+    .event_valid         (event_valid),
+    .event_beam          (event_beam),
+    .event_bin           (event_bin),
+    .marker_push         (marker_push),
+    .marker_refused      (marker_refused),
+    .queue_event_full    (queue_event_full),
+    .marker_ready        (marker_ready),
+    .accept_events       (accept_events),
+    .align               (align),
+    .gain                (gain),
+    .ridge_min           (ridge_min),
+    .result_valid        (result_valid),
+    .result_words        (result_words),
+    .frame_number        (frame_number),
+    .search_busy         (search_busy),
+    .clear_busy          (clear_busy),
+    .mbist_active        (mbist_active),
+    .mbist_bist_en       (mbist_bist_en),
+    .mbist_men           (mbist_men),
+    .mbist_wen           (mbist_wen),
+    .mbist_ren           (mbist_ren),
+    .mbist_addr          (mbist_addr),
+    .mbist_din           (mbist_din),
+    .mbist_clear_request (mbist_clear_request),
+    .bank_dout           (bank_dout)
+  );
+
+  // Output link
+  logic        func_out_valid;
+  logic [15:0] func_out_data;
+  logic        func_out_err;
+
+  out_tx u_out_tx (
+    .clk              (clk_core),
+    .clk_half         (clk_half),
+    .rst_n            (core_rst_n),
+    .result_valid     (result_valid),
+    .result_words     (result_words),
+    .reg_read         (reg_read),
+    .reg_address      (reg_address),
+    .reg_read_data    (reg_read_data),
+    .response_dropped (response_dropped),
+    .error_flag       (error_flag),
+    .out_valid        (func_out_valid),
+    .out_data         (func_out_data),
+    .out_err          (func_out_err)
+  );
+
+  // MBIST
+  logic        mbist_run;
+  logic        test_logic_reset;
+  logic [12:0] mbist_status;
+
+  mbist_ctrl u_mbist_ctrl (
+    .clk                 (clk_core),
+    .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
+    .run_request         (mbist_run),
+    .tap_reset           (test_logic_reset),
+    .bank_dout           (bank_dout),
+    .mbist_active        (mbist_active),
+    .bist_en             (mbist_bist_en),
+    .mbist_men           (mbist_men),
+    .mbist_wen           (mbist_wen),
+    .mbist_ren           (mbist_ren),
+    .mbist_addr          (mbist_addr),
+    .mbist_din           (mbist_din),
+    .mbist_clear_request (mbist_clear_request),
+    .status              (mbist_status)
+  );
+
+  // TAP and boundary register
+  logic [40:0] boundary_capture;
+  logic [18:0] boundary_update;
+  logic        extest;
+
+  assign boundary_capture = {
+    link_rst_n,
+    link_data[0], link_data[1], link_data[2], link_data[3],
+    link_data[4], link_data[5], link_data[6], link_data[7],
+    link_clk,
+    link_valid,
+    link_data[8], link_data[9], link_data[10], link_data[11],
+    link_data[12], link_data[13], link_data[14], link_data[15],
+    func_out_data[15:8],
+    func_out_valid,
+    clk_half,
+    func_out_data[7:0],
+    func_out_err,
+    scan_en,
+    rst_n,
+    clk_core
+  };
+
+  jtag_tap u_jtag_tap (
+    .tck              (tck_muxed),
+    .trst_n           (tap_rst_n),
+    .tms              (tms),
+    .tdi              (tdi),
+    .tdo              (tdo),
+    .tdo_en           (tdo_en),
+    .boundary_capture (boundary_capture),
+    .boundary_update  (boundary_update),
+    .extest           (extest),
+    .mbist_status     (mbist_status),
+    .mbist_run        (mbist_run),
+    .test_logic_reset (test_logic_reset)
+  );
+
+  // Output pads
+  // EXTEST is masked in test mode so that scan shifting never hands the
+  // output pads, out_clk among them, to the boundary register.
+  logic boundary_drive;
+
+  assign boundary_drive = extest && !test_mode;
+
+  // Scan chains are stitched to these by the scan flow.
+  assign scan_out = '0;
+
+  assign out_err        = boundary_drive ? boundary_update[0] : func_out_err;
+  assign out_data[7:0]  = test_mode ? scan_out : boundary_drive ? boundary_update[8:1] : func_out_data[7:0];
+  assign out_valid      = boundary_drive ? boundary_update[10] : func_out_valid;
+  assign out_data[15:8] = boundary_drive ? boundary_update[18:11] : func_out_data[15:8];
+
+  clock_mux u_out_clk_mux (
+    .clk0    (clk_half),
+    .clk1    (boundary_update[9]),
+    .select  (boundary_drive),
+    .clk_out (out_clk)
+  );
+
+endmodule
