@@ -2,6 +2,7 @@
 
 import argparse
 import collections
+import math
 import sys
 
 BEAMS = 6
@@ -32,11 +33,6 @@ TYPE_CONFIG = 7
 
 # Case-file timing rules, in link cycles
 RESET_IDLE = 400
-MARKER_REFUSED_BEFORE = 2000
-MARKER_ACCEPTED_FROM = 2500
-READ_BAND = (2000, 2400)
-RESULT_READY = 2200
-STATUS_IDLE_FROM = 2450
 FRAME_SETTLED_AFTER = 100
 COUNTER_SETTLED_AFTER = 8
 READ_SLOT = 8
@@ -45,8 +41,41 @@ QUEUE_WINDOW = 45
 QUEUE_SHARE = 30
 
 
+# Search and clear, in core cycles
+PASS_CYCLES = 256
+CLEAR_CYCLES = 256
+RESULT_LATENCY = 64
+TIMING_MARGIN = 300
+RESULT_MARGIN = 200
+
+
 class CaseTimingError(Exception):
     pass
+
+
+CaseTiming = collections.namedtuple(
+    "CaseTiming", "lanes search marker_refused_before marker_accepted_from result_ready "
+                  "read_band status_idle_from")
+
+
+def core_to_link(cycles):
+    # clk_core 7.5 ns, link_clk 10 ns
+    return cycles * 3 / 4
+
+
+def case_timing(lanes):
+    """Link-cycle rules that keep the untimed model exact at `lanes` lanes.
+
+    A marker is accepted from the end of the search and clear plus a margin,
+    and refused up to a margin before the search ends, rounded outwards to
+    100 link cycles. Reads stay clear of the expected result time.
+    """
+    search = -(-TILTS // lanes) * PASS_CYCLES
+    accepted = math.ceil(core_to_link(search + CLEAR_CYCLES + TIMING_MARGIN) / 100) * 100
+    refused = math.floor(core_to_link(search - TIMING_MARGIN) / 100) * 100
+    result = math.ceil(core_to_link(search + RESULT_LATENCY))
+    return CaseTiming(lanes, search, refused, accepted, result,
+                      (result - RESULT_MARGIN, result + RESULT_MARGIN), accepted)
 
 
 # Link words
@@ -217,7 +246,8 @@ Output = collections.namedtuple("Output", "ready kind sequence words info")
 class CatModel:
     """Untimed chip model, fed one link word at a time with its idle gap."""
 
-    def __init__(self, lanes=None, strict=True):
+    def __init__(self, timing, lanes=None, strict=True):
+        self.timing = timing
         self.lanes = lanes
         self.strict = strict
         self.check_queues = True
@@ -338,9 +368,9 @@ class CatModel:
     def _marker(self, accept):
         elapsed = self._since_marker()
         if accept is None:
-            if elapsed is None or elapsed >= MARKER_ACCEPTED_FROM:
+            if elapsed is None or elapsed >= self.timing.marker_accepted_from:
                 accept = True
-            elif elapsed < MARKER_REFUSED_BEFORE:
+            elif elapsed < self.timing.marker_refused_before:
                 accept = False
             else:
                 self._fail(f"marker {elapsed} cycles after the last accepted one")
@@ -370,7 +400,7 @@ class CatModel:
                 "position": position, "sum": total, "windows": following, "marker": self.time}
         self.results[frame] = info
         words = result_packet(frame, merged, moved, tilt, position, total, following)
-        self._emit(self.time + RESULT_READY, "result", words, info)
+        self._emit(self.time + self.timing.result_ready, "result", words, info)
 
         self.frame += 1
         self.histograms = [[0] * BINS for _ in range(BEAMS)]
@@ -410,9 +440,10 @@ class CatModel:
     def _check_read(self, address):
         elapsed = self._since_marker()
         if elapsed is not None:
-            if READ_BAND[0] <= elapsed <= READ_BAND[1]:
+            band = self.timing.read_band
+            if band[0] <= elapsed <= band[1]:
                 self._fail(f"read {elapsed} cycles after a marker, inside the result band")
-            if address == STATUS and elapsed < STATUS_IDLE_FROM:
+            if address == STATUS and elapsed < self.timing.status_idle_from:
                 self._fail(f"STATUS read {elapsed} cycles after a marker, chip may be busy")
             if address == FRAME and elapsed < FRAME_SETTLED_AFTER:
                 self._fail(f"FRAME read {elapsed} cycles after a marker")
@@ -464,9 +495,9 @@ def read_hex(path):
     return values[1:]
 
 
-def run_link(entries, lanes=None, strict=True):
+def run_link(entries, timing, lanes=None, strict=True):
     """Runs a case. Bursts beyond the queue rule are noted, not refused."""
-    model = CatModel(lanes=lanes, strict=strict)
+    model = CatModel(timing, lanes=lanes, strict=strict)
     model.check_queues = False
     for entry in entries:
         model.feed(entry & 0xFFFF, idle=entry >> 16)
@@ -486,12 +517,15 @@ def main(argv=None):
     parser = argparse.ArgumentParser(prog="python3 -m model.cat_model",
                                      description="Expected output words of a link case file.")
     parser.add_argument("link_file")
+    parser.add_argument("--case-lanes", type=int, required=True,
+                        help="lane count that the case's marker and read timing was written for")
     parser.add_argument("--lanes", type=int, help="search pass by pass with this many lanes")
     parser.add_argument("--packets", action="store_true", help="list decoded packets instead")
     parser.add_argument("--relaxed", action="store_true", help="skip the case timing checks")
     arguments = parser.parse_args(argv)
 
-    model = run_link(read_hex(arguments.link_file), arguments.lanes, not arguments.relaxed)
+    model = run_link(read_hex(arguments.link_file), case_timing(arguments.case_lanes),
+                     arguments.lanes, not arguments.relaxed)
     if model.queue_excess:
         print(f"note: {len(model.queue_excess)} events beyond the queue rule from link cycle "
               f"{model.queue_excess[0]}, counted as if none were dropped", file=sys.stderr)

@@ -129,6 +129,7 @@ module cat_tb;
     if (response_queue.size() != 0) begin
       fail($sformatf("%0d read responses arrived that no check expected", response_queue.size()));
     end
+    note($sformatf("run %s ends, watchdog at %.0f ns", test_name, watchdog_ns));
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -3,8 +3,8 @@
   localparam int CASE_LINK_WORDS = 262144;
   localparam int CASE_OUT_WORDS = 65536;
   localparam int CASE_START_IDLE = 400;
-  localparam int CASE_END_IDLE = 4000;
-  localparam int MARKER_ACCEPT_GAP = 2000;
+  localparam int CASE_END_WAIT = 4000;
+  localparam int CASE_TAIL_IDLE = 400;
 
   logic [31:0] case_link [0:CASE_LINK_WORDS-1];
   logic [31:0] case_out [0:CASE_OUT_WORDS-1];
@@ -32,8 +32,9 @@
     int cycles;
     int frame;
     int dropped;
-    longint previous_accepted;
-    real accepted_edges [$];
+    int marker_index;
+    real accepted_ns;
+    real deadline_ns;
     logic [159:0] packet;
     real start_ns;
 
@@ -51,7 +52,7 @@
       return;
     end
 
-    total_slots = CASE_START_IDLE + CASE_END_IDLE;
+    total_slots = CASE_START_IDLE + CASE_END_WAIT + CASE_TAIL_IDLE;
     for (int i = 1; i <= link_count; i++) begin
       total_slots += 1 + longint'(case_link[i][31:16]);
     end
@@ -62,14 +63,19 @@
     power_on_reset(RESET_LONG_NS, RESET_LONG_NS, RESET_LONG_NS);
     link_idle(CASE_START_IDLE);
     marker_edges_ns.delete();
-    marker_slots.delete();
     output_words.delete();
 
     for (int i = 1; i <= link_count; i++) begin
       link_idle(int'(case_link[i][31:16]));
       link_word(case_link[i][15:0]);
     end
-    link_idle(CASE_END_IDLE);
+
+    // Last expected word, then a short idle in which nothing more may come
+    deadline_ns = $realtime + real'(CASE_END_WAIT) * LINK_PERIOD_NS;
+    while (output_words.size() < out_count && $realtime < deadline_ns) begin
+      @(posedge clk_core);
+    end
+    link_idle(CASE_TAIL_IDLE);
 
     // Every output word against the case
     mismatches = 0;
@@ -89,33 +95,37 @@
       fail($sformatf("case %s: %0d output words differ", name, mismatches));
     end
 
-    // Search time of each frame, from its marker at the link pads to the
-    // first word of its result at the output pads. A marker is accepted when
-    // it comes 2,000 link cycles or more after the previous accepted one.
-    previous_accepted = -1;
-    foreach (marker_slots[i]) begin
-      if (previous_accepted < 0 || marker_slots[i] - previous_accepted >= MARKER_ACCEPT_GAP) begin
-        accepted_edges.push_back(marker_edges_ns[i]);
-        previous_accepted = marker_slots[i];
-      end
-    end
+    // Search time of each frame, from the marker that ended it at the link
+    // pads to the first word of its result at the output pads. The cases
+    // place refused markers well inside a search and accepted ones well
+    // after its result, so the accepted marker of a frame is the first one
+    // after the previous result, whatever the lane count.
     frames_timed = 0;
     worst_cycles = 0;
-    while (result_queue.size() != 0) begin
+    marker_index = 0;
+    while (result_queue.size() != 0 && marker_index < marker_edges_ns.size()) begin
+      accepted_ns = marker_edges_ns[marker_index];
       packet = result_queue.pop_front();
       start_ns = result_start_ns.pop_front();
       frame = int'(packet[11:0]);
-      if (frame < accepted_edges.size()) begin
-        cycles = int'($ceil((start_ns - accepted_edges[frame]) / core_period_ns));
-        frames_timed++;
-        if (cycles > worst_cycles) begin
-          worst_cycles = cycles;
-        end
-        if (workload) begin
-          note($sformatf("frame %0d: %0d core cycles from marker to result", frame, cycles));
-        end
+      if (frame != frames_timed || start_ns < accepted_ns) begin
+        fail($sformatf("case %s: result of frame %0d can't be timed", name, frame));
+        break;
+      end
+      cycles = int'($ceil((start_ns - accepted_ns) / core_period_ns));
+      frames_timed++;
+      if (cycles > worst_cycles) begin
+        worst_cycles = cycles;
+      end
+      if (workload) begin
+        note($sformatf("frame %0d: %0d core cycles from marker to result", frame, cycles));
+      end
+      while (marker_index < marker_edges_ns.size() && marker_edges_ns[marker_index] <= start_ns) begin
+        marker_index++;
       end
     end
+    result_queue.delete();
+    result_start_ns.delete();
     response_queue.delete();
 
     if (workload) begin

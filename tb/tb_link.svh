@@ -43,7 +43,6 @@
   longint      link_slot = 0;
   event        link_launched;
   real         marker_edges_ns [$];
-  longint      marker_slots [$];
 
   always @(posedge link_clk) begin
     #(LINK_LAUNCH_NS);
@@ -53,7 +52,6 @@
       link_data = link_next_word;
       if (link_next_word[15:13] == 3'd6) begin
         marker_edges_ns.push_back($realtime - LINK_LAUNCH_NS + LINK_PERIOD_NS);
-        marker_slots.push_back(link_slot);
       end
       link_next_full = 1'b0;
     end else if (!link_hold) begin

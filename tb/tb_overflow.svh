@@ -6,6 +6,7 @@
     bit arrived;
     watchdog_ns = 500000.0;
     power_on_reset(RESET_LONG_NS, RESET_LONG_NS, RESET_LONG_NS);
+    dropped = 0;
 
     // 45 back-to-back events to one beam are absorbed. The link and core
     // clocks come back to the same phase every third link cycle, so three
@@ -23,13 +24,19 @@
       repeat (45) begin
         send_event(1 + 2 * burst, 900, EVENT_COUNTED);
       end
+      register_read(ADDRESS_DROPPED, value);
+      if (value != dropped) begin
+        fail($sformatf("burst of 45 events to beam %0d from link slot %0d modulo 3: %0d dropped",
+                       1 + 2 * burst, burst, value - dropped));
+      end
+      dropped = value;
     end
     link_idle(30);
     send_marker_accepted();
     register_expect(ADDRESS_DROPPED, 0, "bursts of 45 events to one beam");
     expect_result("frame 0 with bursts of 45 events");
     register_write(ADDRESS_DROPPED, 0);
-    core_cycles(320);
+    core_cycles(RESULT_CLEAR_CYCLES);
 
     // 60 back-to-back events to one bin of beam 0 and a marker straight
     // after them. The queue holds 15 events and drains at most one every two
@@ -53,7 +60,7 @@
       search_sure[0][950] += 60 - dropped;
     end
     expect_result("frame 1 ended by a marker behind a full queue");
-    core_cycles(320);
+    core_cycles(RESULT_CLEAR_CYCLES);
 
     // The frame after the burst, with DROPPED unchanged and then cleared
     checked_frame(1000, 2, "frame 2 after a full queue");
@@ -75,7 +82,7 @@
     expect_result("frame 3 with a flood to beam 0");
     register_write(ADDRESS_DROPPED, 0);
     expect_counters(0, 0, 0, "DROPPED cleared after saturating");
-    core_cycles(320);
+    core_cycles(RESULT_CLEAR_CYCLES);
 
     // The model's case with a burst just before a marker
     run_case("overflow", 1'b0);

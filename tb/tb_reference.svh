@@ -244,9 +244,15 @@
     return text;
   endfunction
 
+  // A search is at most 16 passes of 256 cycles (four lanes), so a result
+  // still missing after twice that is lost. The bank clear ends 256 cycles
+  // after the search, which the wait after a result covers.
+  localparam int RESULT_WAIT_CYCLES = 8192;
+  localparam int RESULT_CLEAR_CYCLES = 320;
+
   task automatic wait_result(input string label, output bit arrived);
     real deadline;
-    deadline = $realtime + 4000.0 * core_period_ns;
+    deadline = $realtime + real'(RESULT_WAIT_CYCLES) * core_period_ns;
     while (result_queue.size() == 0 && $realtime < deadline) begin
       @(posedge clk_core);
     end
@@ -357,7 +363,7 @@
       send_ridge(frame_ridge_bin, frame_ridge_count);
       send_marker_accepted();
       expect_result(frame_label);
-      core_cycles(320);
+      core_cycles(RESULT_CLEAR_CYCLES);
       ->frame_done;
     end
   end

@@ -169,7 +169,7 @@
     register_expect(ADDRESS_CFG_ERRORS, 0, "marker after link_rst_n cleared a header");
     register_expect(ADDRESS_ALIGN + 2, 0, "marker after link_rst_n cleared a header");
     expect_result("frame 0 across link_rst_n");
-    core_cycles(320);
+    core_cycles(RESULT_CLEAR_CYCLES);
 
     // rst_n during a search and in mid-traffic, with a write header pending
     send_ridge(1000, 20);
@@ -253,10 +253,10 @@
       end
     join
     expect_result("frame 2 searched across trst_n");
-    core_cycles(320);
+    core_cycles(RESULT_CLEAR_CYCLES);
     send_marker_accepted();
     expect_result("frame 3 collected across trst_n");
-    core_cycles(320);
+    core_cycles(RESULT_CLEAR_CYCLES);
 
     // MBIST aborted by trst_n, then frames in both banks
     send_ridge(840, 4);
@@ -339,7 +339,7 @@
     real phase;
     int point;
     logic unused;
-    watchdog_ns = 3000000.0;
+    watchdog_ns = 4000000.0;
 
     // All three together at their minimum lengths, from the start state
     power_on_reset(rst_minimum_ns(), link_rst_minimum_ns(), trst_minimum_ns());
@@ -404,7 +404,7 @@
     jtag_idle(3);
     expect_idcode("after minimum trst_n");
     expect_result("frame 2 searched across minimum trst_n");
-    core_cycles(320);
+    core_cycles(RESULT_CLEAR_CYCLES);
 
     // All three together at their minimum lengths, in mid-traffic
     jtag_instruction(IR_BYPASS);

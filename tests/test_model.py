@@ -3,21 +3,26 @@
 import pathlib
 import random
 import sys
+import tempfile
 import traceback
 
 ROOT = pathlib.Path(__file__).resolve().parents[1]
+CASES = ROOT / "tests" / "cases"
 sys.path.insert(0, str(ROOT))
+sys.path.insert(0, str(CASES))
+
+import gen_cases  # noqa: E402
 
 from model import cat_model  # noqa: E402
 from model.cat_model import (  # noqa: E402
     ALIGN0, BEAMS, BINS, CFG_ERRORS, DROPPED, FRAME, GAIN0, ID, OVERRUNS, RIDGE_MIN, STATUS,
-    CaseTimingError, CatModel, data_word, event_word, marker_word, offset_table, pick_ridge,
-    read_header, result_packet, tilt_results_direct, tilt_results_grouped, tilt_shift,
-    write_header)
+    CaseTimingError, CatModel, case_timing, data_word, event_word, marker_word, offset_table,
+    pick_ridge, read_header, result_packet, tilt_results_direct, tilt_results_grouped,
+    tilt_shift, write_header)
 
 LANE_COUNTS = (4, 5, 6, 7)
-CASES = ROOT / "tests" / "cases"
-BUILD = ROOT / "build" / "model"
+TIMING = gen_cases.TIMING
+ACCEPTED = TIMING.marker_accepted_from
 
 
 def empty():
@@ -45,7 +50,7 @@ class Link:
     """Feeds words to a model with an idle gap, starting after the reset idle time."""
 
     def __init__(self, **options):
-        self.model = CatModel(**options)
+        self.model = CatModel(TIMING, **options)
         self.first = True
 
     def send(self, word, idle=0, **options):
@@ -264,15 +269,31 @@ def test_read_of_counter_right_after_a_count_is_refused():
 
 # Frames, markers and windows
 
+def test_case_timing():
+    assert case_timing(4)[1:] == (4096, 2800, 3500, 3120, (2920, 3320), 3500)
+    assert case_timing(6)[1:] == (2816, 1800, 2600, 2160, (1960, 2360), 2600)
+    for lanes in LANE_COUNTS:
+        timing = case_timing(lanes)
+        search_link = timing.search * 3 / 4
+        clear_link = (timing.search + 256) * 3 / 4
+        assert timing.marker_refused_before <= search_link - 225
+        assert timing.marker_accepted_from >= clear_link + 225
+        assert timing.marker_refused_before < timing.read_band[0] < timing.result_ready
+        assert timing.result_ready < timing.read_band[1] < timing.marker_accepted_from
+        assert timing.status_idle_from >= clear_link
+
+
 def test_marker_rules():
     link = Link()
     link.send(event_word(0, 10))
     link.send(marker_word())
     assert link.model.frame == 1
-    link.wait_marker(1999)
+    link.wait_marker(TIMING.marker_refused_before - 1)
     assert link.model.frame == 1 and link.model.counters[OVERRUNS] == 1 and link.model.merged
+    link.wait_marker(ACCEPTED)
+    assert link.model.frame == 2
     try:
-        link.wait_marker(2000)
+        link.wait_marker(TIMING.marker_refused_before)
     except CaseTimingError:
         pass
     else:
@@ -285,7 +306,7 @@ def test_refused_marker_commits_nothing():
     link.write(GAIN0 + 1, 5)
     link.wait_marker(600)
     assert link.model.committed["gain"][1] == 0
-    link.wait_marker(2500)
+    link.wait_marker(ACCEPTED)
     assert link.model.committed["gain"][1] == 5
     assert link.model.results[1]["merged"] == 1
 
@@ -306,7 +327,7 @@ def test_still_surface_settles():
         if frame == 0:
             link.send(marker_word())
         else:
-            link.wait_marker(2500)
+            link.wait_marker(ACCEPTED)
         result = link.model.results[frame]
         assert result["tilt"] == 40 and result["moved"] == 1
         assert result["position"] == (600 if frame < 2 else 512)
@@ -329,11 +350,11 @@ def test_merged_and_weak_frames_keep_the_window():
     for beam in range(BEAMS):
         link.send(event_word(beam, 100))
     link.wait_marker(100)
-    link.wait_marker(2500)
+    link.wait_marker(ACCEPTED)
     assert link.model.results[1]["merged"] == 1 and link.model.windows[3] == moved
     for beam in range(BEAMS - 3):
         link.send(event_word(beam, 100))
-    link.wait_marker(2500)
+    link.wait_marker(ACCEPTED)
     assert link.model.results[2]["moved"] == 0 and link.model.windows[4] == moved
 
 
@@ -360,15 +381,16 @@ def test_mbist_abandons_search_and_clears_banks():
 
 
 def test_outputs_follow_readiness():
+    # The second read comes just after the result band, the third inside it.
     link = Link()
     link.send(marker_word())
     link.read(ID, idle=100)
-    link.read(FRAME, idle=2400)
+    link.read(FRAME, idle=TIMING.read_band[1] - 100)
     kinds = [packet.kind for packet in link.model.packets()]
     assert kinds == ["read", "result", "read"]
-    link.wait_marker(2600)
+    link.wait_marker(ACCEPTED + 100)
     try:
-        link.read(ID, idle=2100)
+        link.read(ID, idle=TIMING.read_band[0])
     except CaseTimingError:
         pass
     else:
@@ -379,7 +401,7 @@ def test_status_read_while_busy_is_refused():
     link = Link()
     link.send(marker_word())
     try:
-        link.read(STATUS, idle=1000)
+        link.read(STATUS, idle=TIMING.read_band[1] + 10)
     except CaseTimingError:
         return
     raise AssertionError("STATUS read during a search was taken")
@@ -397,7 +419,7 @@ def test_case_files_match_the_model():
     for name in names:
         entries = cat_model.read_hex(CASES / f"{name}_link.hex")
         expected = cat_model.read_hex(CASES / f"{name}_out.hex")
-        assert cat_model.run_link(entries).output_words() == expected, name
+        assert cat_model.run_link(entries, TIMING).output_words() == expected, name
 
 
 def test_case_files_match_at_every_lane_count():
@@ -405,19 +427,23 @@ def test_case_files_match_at_every_lane_count():
         entries = cat_model.read_hex(CASES / f"{name}_link.hex")
         expected = cat_model.read_hex(CASES / f"{name}_out.hex")
         for lanes in LANE_COUNTS:
-            assert cat_model.run_link(entries, lanes=lanes).output_words() == expected, name
+            assert cat_model.run_link(entries, TIMING, lanes=lanes).output_words() == expected, name
 
 
 def test_case_files_are_current():
-    sys.path.insert(0, str(CASES))
-    import gen_cases
-    target = BUILD / "cases"
-    target.mkdir(parents=True, exist_ok=True)
-    gen_cases.CASES_DIR = target
-    for build in gen_cases.CASES:
-        build()
-    for path in sorted(CASES.glob("*.hex")):
-        assert (target / path.name).read_text() == path.read_text(), path.name
+    with tempfile.TemporaryDirectory() as folder:
+        target = pathlib.Path(folder)
+        written = gen_cases.CASES_DIR
+        gen_cases.CASES_DIR = target
+        try:
+            for build in gen_cases.CASES:
+                build()
+        finally:
+            gen_cases.CASES_DIR = written
+        assert sorted(path.name for path in target.glob("*.hex")) == \
+            sorted(path.name for path in CASES.glob("*.hex"))
+        for path in sorted(CASES.glob("*.hex")):
+            assert (target / path.name).read_text() == path.read_text(), path.name
 
 
 def main():
