@@ -14,7 +14,6 @@ module beam_accum (
   input  logic         head_marker,
   input  logic [9:0]   head_bin,
   output logic         pop,
-  output logic         pop_blocked,
 
   input  logic         flush,
   input  logic         bist_enable,
@@ -54,11 +53,11 @@ module beam_accum (
   logic [9:0]  wait_bin_q;
   logic        write_valid_q;
   logic [9:0]  write_bin_q;
+  logic [7:0]  write_pick_q;
   logic        bypass_q;
   logic [15:0] last_count_q;
 
-  logic [63:0] active_data;
-  logic [15:0] stored_count;
+  logic        bypass_next;
   logic [15:0] old_count;
   logic [15:0] new_count;
   logic [63:0] count_data;
@@ -83,9 +82,6 @@ module beam_accum (
   assign marker_pop = port_free && !clear_both && head_valid && head_marker
                       && !read_valid_q && !wait_valid_q;
   assign pop = event_pop || marker_pop;
-
-  // An event in the read stage holds back the pop of the next cycle
-  assign pop_blocked = read_valid_q;
 
   // Bank swap
   always_ff @(posedge clk or negedge rst_n) begin
@@ -136,6 +132,8 @@ module beam_accum (
     .gclk        (accum_clk)
   );
 
+  assign bypass_next = wait_valid_q && write_valid_q && wait_bin_q == write_bin_q;
+
   always_ff @(posedge accum_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid_q  <= 1'b0;
@@ -144,7 +142,9 @@ module beam_accum (
       wait_bin_q    <= '0;
       write_valid_q <= 1'b0;
       write_bin_q   <= '0;
+      write_pick_q  <= '0;
       bypass_q      <= 1'b0;
+      last_count_q  <= '0;
     end else begin
       read_valid_q  <= event_pop;
       read_bin_q    <= head_bin;
@@ -152,22 +152,24 @@ module beam_accum (
       wait_bin_q    <= read_bin_q;
       write_valid_q <= wait_valid_q && !flush;
       write_bin_q   <= wait_bin_q;
-      bypass_q      <= wait_valid_q && write_valid_q && wait_bin_q == write_bin_q;
+      bypass_q      <= bypass_next;
+      last_count_q  <= new_count;
+      for (int i = 0; i < 8; i++) begin
+        write_pick_q[i] <= !bypass_next && {active_bank_q, wait_bin_q[1:0]} == 3'(i);
+      end
     end
   end
 
-  always_ff @(posedge accum_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      last_count_q <= '0;
-    end else if (write_valid_q) begin
-      last_count_q <= new_count;
+  // Saturating increment. The count is picked from both DOUT registers, or
+  // taken from the previous write, with a select decoded a cycle ahead. The
+  // bank cannot swap while an event waits for its write.
+  always_comb begin
+    old_count = {16{bypass_q}} & last_count_q;
+    for (int i = 0; i < 8; i++) begin
+      old_count = old_count | ({16{write_pick_q[i]}} & bank_read_data[16*i +: 16]);
     end
   end
 
-  // Saturating increment
-  assign active_data  = active_bank_q ? bank_read_data[127:64] : bank_read_data[63:0];
-  assign stored_count = active_data[16*write_bin_q[1:0] +: 16];
-  assign old_count    = bypass_q ? last_count_q : stored_count;
   assign new_count    = (old_count == 16'hffff) ? old_count : old_count + 16'd1;
   assign count_data   = {4{new_count}};
   assign count_mask   = {48'd0, 16'hffff} << (16 * write_bin_q[1:0]);

@@ -5,6 +5,7 @@ module beam_engine
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_mode,
   input  logic             scan_en,
 
   input  logic             event_valid,
@@ -13,6 +14,7 @@ module beam_engine
   input  logic             marker_push,
   input  logic             marker_refused,
   output logic [5:0]       queue_event_full,
+  output logic             event_dropped,
   output logic             marker_ready,
   output logic             accept_events,
 
@@ -50,6 +52,19 @@ module beam_engine
   logic [LANES*BEAMS*2-1:0]   lane_shift;
   logic [LANES*SUM_WIDTH-1:0] lane_sum;
   logic [LANES*10-1:0]        lane_position;
+  logic [BEAMS-1:0]           beam_dropped;
+  logic                       search_rst_n;
+
+  // Reset release. Every beam, lane and the search controller leaves reset
+  // from a release flop of its own, a cycle after rst_n, so that no reset net
+  // spans the engine. In test mode each unit takes rst_n directly, as every
+  // other reset release does.
+  reset_release u_search_reset (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (search_rst_n)
+  );
 
   // Beams: queue, accumulator, two banks and aligner
   for (genvar b = 0; b < BEAMS; b++) begin : g_beam
@@ -57,7 +72,6 @@ module beam_engine
     logic         head_marker;
     logic [9:0]   head_bin;
     logic         pop;
-    logic         pop_blocked;
     logic         frozen_read;
     logic [7:0]   frozen_address;
     logic [63:0]  frozen_data;
@@ -68,33 +82,56 @@ module beam_engine
     logic [127:0] bank_write_data;
     logic [127:0] bank_write_mask;
     logic [127:0] bank_read_data;
+    logic         beam_rst_n;
+    logic         flush_q;
+    logic         bist_enable_q;
+
+    reset_release u_reset (
+      .clk       (clk),
+      .rst_n_in  (rst_n),
+      .test_mode (test_mode),
+      .rst_n_out (beam_rst_n)
+    );
+
+    // MBIST levels, registered here because they reach the pop decision.
+    // mbist_ctrl raises mbist_active some cycles before it takes the macros
+    // and drops it some cycles after their release, so the delay is safe.
+    always_ff @(posedge clk or negedge beam_rst_n) begin
+      if (!beam_rst_n) begin
+        flush_q       <= 1'b0;
+        bist_enable_q <= 1'b0;
+      end else begin
+        flush_q       <= mbist_active;
+        bist_enable_q <= mbist_bist_en;
+      end
+    end
 
     beam_queue u_queue (
-      .clk         (clk),
-      .rst_n       (rst_n),
-      .flush       (mbist_active),
-      .event_push  (event_valid && event_beam == 3'(b)),
-      .event_bin   (event_bin),
-      .marker_push (marker_push),
-      .pop         (pop),
-      .pop_blocked (pop_blocked),
-      .head_valid  (head_valid),
-      .head_marker (head_marker),
-      .head_bin    (head_bin),
-      .event_full  (queue_event_full[b])
+      .clk           (clk),
+      .rst_n         (beam_rst_n),
+      .scan_en       (scan_en),
+      .flush         (flush_q),
+      .event_push    (event_valid && event_beam == 3'(b)),
+      .event_bin     (event_bin),
+      .marker_push   (marker_push),
+      .pop           (pop),
+      .head_valid    (head_valid),
+      .head_marker   (head_marker),
+      .head_bin      (head_bin),
+      .event_full    (queue_event_full[b]),
+      .event_dropped (beam_dropped[b])
     );
 
     beam_accum u_accum (
       .clk             (clk),
-      .rst_n           (rst_n),
+      .rst_n           (beam_rst_n),
       .scan_en         (scan_en),
       .head_valid      (head_valid),
       .head_marker     (head_marker),
       .head_bin        (head_bin),
       .pop             (pop),
-      .pop_blocked     (pop_blocked),
-      .flush           (mbist_active),
-      .bist_enable     (mbist_bist_en),
+      .flush           (flush_q),
+      .bist_enable     (bist_enable_q),
       .clear_frozen    (clear_frozen),
       .clear_all       (mbist_clear_request),
       .swapped         (swapped[b]),
@@ -114,7 +151,7 @@ module beam_engine
     for (genvar h = 0; h < 2; h++) begin : g_bank
       bank u_bank (
         .clk          (clk),
-        .rst_n        (rst_n),
+        .rst_n        (beam_rst_n),
         .enable       (bank_enable[h]),
         .write        (bank_write[h]),
         .read         (bank_read[h]),
@@ -135,7 +172,7 @@ module beam_engine
 
     beam_aligner u_aligner (
       .clk            (clk),
-      .rst_n          (rst_n),
+      .rst_n          (beam_rst_n),
       .stream_load    (stream_load),
       .stream_read    (stream_read),
       .stream_base    (stream_base[12*b +: 12]),
@@ -146,13 +183,23 @@ module beam_engine
     );
   end
 
-  assign clear_busy = |beam_clear_busy;
+  assign clear_busy    = |beam_clear_busy;
+  assign event_dropped = |beam_dropped;
 
   // Tilt lanes
   for (genvar l = 0; l < LANES; l++) begin : g_lane
+    logic lane_rst_n;
+
+    reset_release u_reset (
+      .clk       (clk),
+      .rst_n_in  (rst_n),
+      .test_mode (test_mode),
+      .rst_n_out (lane_rst_n)
+    );
+
     tilt_lane u_lane (
       .clk             (clk),
-      .rst_n           (rst_n),
+      .rst_n           (lane_rst_n),
       .scan_en         (scan_en),
       .enable          (lane_enable[l]),
       .stream_first    (stream_first),
@@ -165,7 +212,8 @@ module beam_engine
 
   search_ctrl u_search (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (search_rst_n),
+    .scan_en             (scan_en),
     .marker_push         (marker_push),
     .marker_refused      (marker_refused),
     .marker_ready        (marker_ready),

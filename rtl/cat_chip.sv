@@ -48,8 +48,6 @@ module cat_chip (
     .rst_n      (from_pad_rst_n),
     .test_mode  (from_pad_test_mode),
     .scan_en    (from_pad_scan_en),
-    .scan_in    (from_pad_link_data[7:0]),
-    .scan_out   (),
     .link_clk   (from_pad_link_clk),
     .link_rst_n (from_pad_link_rst_n),
     .link_valid (from_pad_link_valid),

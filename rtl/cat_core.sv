@@ -7,8 +7,6 @@ module cat_core (
   input  logic        rst_n,
   input  logic        test_mode,
   input  logic        scan_en,
-  input  logic [7:0]  scan_in,
-  output logic [7:0]  scan_out,
 
   // Link input
   input  logic        link_clk,
@@ -89,10 +87,40 @@ module cat_core (
     .rst_n_out (tap_rst_n)
   );
 
+  // Core reset release per unit
+  // Each large unit gets its own release flop, one cycle behind the core
+  // synchronizer, so that no single net carries the reset to every flop.
+  // The engine has one per beam, lane and search controller inside.
+  logic registers_rst_n;
+  logic output_rst_n;
+  logic mbist_rst_n;
+
+  reset_release u_registers_reset (
+    .clk       (clk_core),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (registers_rst_n)
+  );
+
+  reset_release u_output_reset (
+    .clk       (clk_core),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (output_rst_n)
+  );
+
+  reset_release u_mbist_reset (
+    .clk       (clk_core),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (mbist_rst_n)
+  );
+
   // Half-rate clock
+  // The divider is released with out_tx, whose phase flop toggles in step.
   clock_div2 u_half_div (
     .clk     (clk_core),
-    .rst_n   (core_rst_n),
+    .rst_n   (output_rst_n),
     .clk_div (half_divided)
   );
 
@@ -119,8 +147,8 @@ module cat_core (
   );
 
   logic        accept_events;
-  logic [5:0]  queue_event_full;
   logic        marker_ready;
+  logic        mbist_starting;
   logic        event_valid;
   logic [2:0]  event_beam;
   logic [9:0]  event_bin;
@@ -131,6 +159,7 @@ module cat_core (
   logic [5:0]  reg_address;
   logic [11:0] reg_write_data;
   logic        event_dropped;
+  logic        queue_dropped;
   logic        config_error;
 
   link_parser u_link_parser (
@@ -139,8 +168,8 @@ module cat_core (
     .word_valid       (word_valid),
     .word             (word),
     .accept_events    (accept_events),
-    .queue_event_full (queue_event_full),
     .marker_ready     (marker_ready),
+    .mbist_starting   (mbist_starting),
     .event_valid      (event_valid),
     .event_beam       (event_beam),
     .event_bin        (event_bin),
@@ -168,13 +197,14 @@ module cat_core (
 
   cfg_regs u_cfg_regs (
     .clk              (clk_core),
-    .rst_n            (core_rst_n),
+    .rst_n            (registers_rst_n),
     .reg_write        (reg_write),
     .reg_address      (reg_address),
     .reg_write_data   (reg_write_data),
     .reg_read_data    (reg_read_data),
     .marker_push      (marker_push),
     .event_dropped    (event_dropped),
+    .queue_dropped    (queue_dropped),
     .marker_refused   (marker_refused),
     .config_error     (config_error),
     .response_dropped (response_dropped),
@@ -196,20 +226,22 @@ module cat_core (
   logic              mbist_wen;
   logic              mbist_ren;
   logic [7:0]        mbist_addr;
-  logic [63:0]       mbist_din;
+  logic              mbist_din;
   logic              mbist_clear_request;
   logic [12*64-1:0]  bank_dout;
 
   beam_engine u_beam_engine (
     .clk                 (clk_core),
     .rst_n               (core_rst_n),
+    .test_mode           (test_mode),
     .scan_en             (scan_en),
     .event_valid         (event_valid),
     .event_beam          (event_beam),
     .event_bin           (event_bin),
     .marker_push         (marker_push),
     .marker_refused      (marker_refused),
-    .queue_event_full    (queue_event_full),
+    .queue_event_full    (),
+    .event_dropped       (queue_dropped),
     .marker_ready        (marker_ready),
     .accept_events       (accept_events),
     .align               (align),
@@ -226,7 +258,7 @@ module cat_core (
     .mbist_wen           (mbist_wen),
     .mbist_ren           (mbist_ren),
     .mbist_addr          (mbist_addr),
-    .mbist_din           (mbist_din),
+    .mbist_din           ({64{mbist_din}}),
     .mbist_clear_request (mbist_clear_request),
     .bank_dout           (bank_dout)
   );
@@ -239,7 +271,7 @@ module cat_core (
   out_tx u_out_tx (
     .clk              (clk_core),
     .clk_half         (clk_half),
-    .rst_n            (core_rst_n),
+    .rst_n            (output_rst_n),
     .result_valid     (result_valid),
     .result_words     (result_words),
     .reg_read         (reg_read),
@@ -259,11 +291,12 @@ module cat_core (
 
   mbist_ctrl u_mbist_ctrl (
     .clk                 (clk_core),
-    .rst_n               (core_rst_n),
+    .rst_n               (mbist_rst_n),
     .scan_en             (scan_en),
     .run_request         (mbist_run),
     .tap_reset           (test_logic_reset),
     .bank_dout           (bank_dout),
+    .mbist_starting      (mbist_starting),
     .mbist_active        (mbist_active),
     .bist_en             (mbist_bist_en),
     .mbist_men           (mbist_men),
@@ -320,13 +353,25 @@ module cat_core (
 
   assign boundary_drive = extest && !test_mode;
 
-  // Scan chains are stitched to these by the scan flow.
-  assign scan_out = '0;
+  logic [7:0] low_data;
 
   assign out_err        = boundary_drive ? boundary_update[0] : func_out_err;
-  assign out_data[7:0]  = test_mode ? scan_out : boundary_drive ? boundary_update[8:1] : func_out_data[7:0];
+  assign low_data       = boundary_drive ? boundary_update[8:1] : func_out_data[7:0];
   assign out_valid      = boundary_drive ? boundary_update[10] : func_out_valid;
   assign out_data[15:8] = boundary_drive ? boundary_update[18:11] : func_out_data[15:8];
+
+  // Scan chain ends
+  // The chain inputs are link_data[7:0]. The scan flow connects the last
+  // flop of chain i to the chain input of g_scan_out[i].u_mux, which is tied
+  // low until then.
+  for (genvar i = 0; i < 8; i++) begin : g_scan_out
+    scan_out_mux u_mux (
+      .functional (low_data[i]),
+      .chain      (1'b0),
+      .test_mode  (test_mode),
+      .pad_out    (out_data[i])
+    );
+  end
 
   clock_mux u_out_clk_mux (
     .clk0    (clk_half),

@@ -1,7 +1,7 @@
 // Sizes shared by the datapath units
 package cat_pkg;
 
-  localparam int LANES = 6;
+  localparam int LANES = 4;
   localparam int PASSES = (64 + LANES - 1) / LANES;
 
   localparam int BEAMS = 6;

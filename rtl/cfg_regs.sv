@@ -15,6 +15,7 @@ module cfg_regs (
 
   // Counter increments
   input  logic              event_dropped,
+  input  logic              queue_dropped,
   input  logic              marker_refused,
   input  logic              config_error,
   input  logic              response_dropped,
@@ -104,6 +105,7 @@ module cfg_regs (
   logic [11:0] dropped_q;
   logic [11:0] overruns_q;
   logic [11:0] config_errors_q;
+  logic [1:0]  dropped_increment;
   logic [1:0]  config_error_increment;
   logic [12:0] dropped_sum;
   logic [12:0] overruns_sum;
@@ -112,13 +114,16 @@ module cfg_regs (
   logic        clear_overruns;
   logic        clear_config_errors;
 
+  // An event refused by the parser and an older one dropped by its queue
+  // can meet in one cycle.
+  assign dropped_increment      = {1'b0, event_dropped} + {1'b0, queue_dropped};
   assign config_error_increment = {1'b0, config_error} + {1'b0, response_dropped};
 
   assign clear_dropped       = reg_write && reg_address == ADDRESS_DROPPED;
   assign clear_overruns      = reg_write && reg_address == ADDRESS_OVERRUNS;
   assign clear_config_errors = reg_write && reg_address == ADDRESS_CFG_ERRORS;
 
-  assign dropped_sum       = (clear_dropped ? 13'd0 : {1'b0, dropped_q}) + {12'd0, event_dropped};
+  assign dropped_sum       = (clear_dropped ? 13'd0 : {1'b0, dropped_q}) + {11'd0, dropped_increment};
   assign overruns_sum      = (clear_overruns ? 13'd0 : {1'b0, overruns_q}) + {12'd0, marker_refused};
   assign config_errors_sum = (clear_config_errors ? 13'd0 : {1'b0, config_errors_q}) + {11'd0, config_error_increment};
 

@@ -5,29 +5,32 @@
 // around the run and clears the banks when the run ends or is aborted.
 module mbist_ctrl #(
   // Edges from the BIST port registers here to the bank DOUT registers
-  parameter int DOUT_DELAY = 2
+  parameter int DOUT_DELAY = 2,
+  // Copies of the BIST port registers, each placed by its own banks
+  parameter int COPIES = 1
 ) (
-  input  logic             clk,
-  input  logic             rst_n,
-  input  logic             scan_en,
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                scan_en,
 
   // TAP levels, on tck
-  input  logic             run_request,
-  input  logic             tap_reset,
+  input  logic                run_request,
+  input  logic                tap_reset,
 
   // Beam engine
-  input  logic [12*64-1:0] bank_dout,
-  output logic             mbist_active,
-  output logic             bist_en,
-  output logic             mbist_men,
-  output logic             mbist_wen,
-  output logic             mbist_ren,
-  output logic [7:0]       mbist_addr,
-  output logic [63:0]      mbist_din,
-  output logic             mbist_clear_request,
+  input  logic [12*64-1:0]    bank_dout,
+  output logic                mbist_starting,
+  output logic                mbist_active,
+  output logic [COPIES-1:0]   bist_en,
+  output logic [COPIES-1:0]   mbist_men,
+  output logic [COPIES-1:0]   mbist_wen,
+  output logic [COPIES-1:0]   mbist_ren,
+  output logic [COPIES*8-1:0] mbist_addr,
+  output logic [COPIES-1:0]   mbist_din,
+  output logic                mbist_clear_request,
 
   // Done and per-bank fail, for the TAP
-  output logic [12:0]      status
+  output logic [12:0]         status
 );
 
   // TAP synchronizers
@@ -35,6 +38,7 @@ module mbist_ctrl #(
   logic abort_sync;
   logic run_seen_q;
   logic start;
+  logic start_q;
 
   sync_2ff u_start_sync (
     .clk   (clk),
@@ -80,11 +84,24 @@ module mbist_ctrl #(
   logic        aborted_q;
   logic        march_last;
   logic        active_q;
-  logic        bist_en_q;
+  logic        bist_enable_set;
+  logic        bist_enable_clear;
   logic        clear_request_q;
 
   // Start, ignored while a run goes on
+  // The start is registered before the run takes the engine, so the parser
+  // knows a cycle ahead that the engine stops taking events and markers.
   assign start = run_sync && !run_seen_q && !abort_sync && run_state_q == RUN_IDLE && wait_q == 4'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_q <= 1'b0;
+    end else begin
+      start_q <= start;
+    end
+  end
+
+  assign mbist_starting = start_q;
 
   // After rst_n the wait counter starts at 3 and holds off a start until
   // the synchronizer and run_seen_q carry the TAP level, so a TAP left in
@@ -95,7 +112,6 @@ module mbist_ctrl #(
       wait_q          <= 4'd3;
       aborted_q       <= 1'b0;
       active_q        <= 1'b0;
-      bist_en_q       <= 1'b0;
       clear_request_q <= 1'b0;
     end else begin
       clear_request_q <= 1'b0;
@@ -107,7 +123,7 @@ module mbist_ctrl #(
           if (wait_q != 4'd0) begin
             wait_q <= wait_q - 4'd1;
           end
-          if (start) begin
+          if (start_q) begin
             run_state_q <= RUN_SETTLE;
             wait_q      <= SETTLE_CYCLES;
             aborted_q   <= 1'b0;
@@ -120,7 +136,6 @@ module mbist_ctrl #(
             wait_q      <= DRAIN_CYCLES;
           end else if (wait_q == 4'd0) begin
             run_state_q <= RUN_ENABLE;
-            bist_en_q   <= 1'b1;
           end else begin
             wait_q <= wait_q - 4'd1;
           end
@@ -141,7 +156,6 @@ module mbist_ctrl #(
         RUN_DRAIN: begin
           if (wait_q == 4'd0) begin
             run_state_q <= RUN_RELEASE;
-            bist_en_q   <= 1'b0;
           end else begin
             wait_q <= wait_q - 4'd1;
           end
@@ -159,8 +173,10 @@ module mbist_ctrl #(
   end
 
   assign mbist_active        = active_q;
-  assign bist_en             = bist_en_q;
   assign mbist_clear_request = clear_request_q;
+
+  assign bist_enable_set   = run_state_q == RUN_SETTLE && !abort_sync && wait_q == 4'd0;
+  assign bist_enable_clear = run_state_q == RUN_DRAIN && wait_q == 4'd0;
 
   // March clock gate
   logic march_clk;
@@ -218,28 +234,60 @@ module mbist_ctrl #(
   end
 
   // BIST port registers
+  // Every copy is kept apart, so that synthesis does not merge them back
+  // into one register whose net spans the whole bank array. The enable
+  // copies keep the bist_en name that the mode constraints look for.
   logic issue;
-  logic din_q;
 
   assign issue = run_state_q == RUN_MARCH && !abort_sync;
 
-  always_ff @(posedge march_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      mbist_men  <= 1'b0;
-      mbist_wen  <= 1'b0;
-      mbist_ren  <= 1'b0;
-      mbist_addr <= '0;
-      din_q      <= 1'b0;
-    end else begin
-      mbist_men  <= issue;
-      mbist_wen  <= issue && operation_write;
-      mbist_ren  <= issue && !operation_write;
-      mbist_addr <= address_q;
-      din_q      <= operation_value;
+  for (genvar c = 0; c < COPIES; c++) begin : bist_en_copy
+    logic enable_q;
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        enable_q <= 1'b0;
+      end else if (bist_enable_set) begin
+        enable_q <= 1'b1;
+      end else if (bist_enable_clear) begin
+        enable_q <= 1'b0;
+      end
     end
+
+    assign bist_en[c] = enable_q;
   end
 
-  assign mbist_din = {64{din_q}};
+  for (genvar c = 0; c < COPIES; c++) begin : g_port
+    logic       men_q;
+    logic       wen_q;
+    logic       ren_q;
+    logic [7:0] port_address_q;
+    logic       din_q;
+
+    (* keep *)
+    always_ff @(posedge march_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        men_q          <= 1'b0;
+        wen_q          <= 1'b0;
+        ren_q          <= 1'b0;
+        port_address_q <= '0;
+        din_q          <= 1'b0;
+      end else begin
+        men_q          <= issue;
+        wen_q          <= issue && operation_write;
+        ren_q          <= issue && !operation_write;
+        port_address_q <= address_q;
+        din_q          <= operation_value;
+      end
+    end
+
+    assign mbist_men[c]         = men_q;
+    assign mbist_wen[c]         = wen_q;
+    assign mbist_ren[c]         = ren_q;
+    assign mbist_addr[c*8 +: 8] = port_address_q;
+    assign mbist_din[c]         = din_q;
+  end
 
   // Compare pipeline
   // Expected words are all zeros or all ones, so a reduction of DOUT is the compare.
@@ -278,7 +326,7 @@ module mbist_ctrl #(
     if (!rst_n) begin
       done_q        <= 1'b0;
       result_fail_q <= '0;
-    end else if (start || abort_sync) begin
+    end else if (start_q || abort_sync) begin
       done_q        <= 1'b0;
       result_fail_q <= '0;
     end else if (run_state_q == RUN_RELEASE && !aborted_q) begin

@@ -9,6 +9,7 @@ module search_ctrl
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
 
   input  logic                       marker_push,
   input  logic                       marker_refused,
@@ -47,7 +48,7 @@ module search_ctrl
   // 265 cycles after the first read of its pass
   localparam logic [7:0] SCAN_WORD = 8'd10;
   localparam logic [7:0] WINDOW_WORD = SCAN_WORD + 8'(LANES) - 8'd1;
-  localparam logic [7:0] RESULT_WORD = WINDOW_WORD + 8'(BEAMS) + 8'd2;
+  localparam logic [7:0] RESULT_WORD = WINDOW_WORD + 8'(BEAMS) + 8'd5;
   localparam logic [7:0] LANE_STOP_WORD = 8'd16;
   localparam logic [4:0] LAST_PASS = 5'(PASSES - 1);
   localparam logic [4:0] TAIL_PASS = 5'(PASSES);
@@ -70,12 +71,8 @@ module search_ctrl
   logic             tail;
   logic             start_search;
   logic             offsets_done;
-  logic             moved;
-  logic [15:0]      window_search_q  [BEAMS];
-  logic [15:0]      window_collect_q [BEAMS];
-  logic [15:0]      window_next_q    [BEAMS];
-  logic [11:0]      base_q           [BEAMS];
-  logic [1:0]       shift_q          [LANES][BEAMS];
+  logic             moved_q;
+  logic [15:0]      window_search    [BEAMS];
 
   assign abandon       = mbist_active || mbist_clear_request;
   assign all_swapped   = &(swapped_q | swapped);
@@ -210,10 +207,10 @@ module search_ctrl
 
   assign lane_enable = lane_enable_q;
 
-  // Offset unit. It serves one beam per cycle in three stages: beam select,
-  // then the slope numerator of the pass's base tilt and the beam's reach,
-  // then the base offset with every lane's shift. The same unit moves the
-  // windows once the best tilt is known.
+  // Offset unit. It serves one beam per cycle in five stages: beam select,
+  // window drift and slope, reach, clamped base offset, and every lane's
+  // shift. The same unit moves the windows once the best tilt is known,
+  // with one more stage for the window registers.
   logic       unit_start;
   logic       window_start;
   logic       unit_active_q;
@@ -267,7 +264,7 @@ module search_ctrl
     assign gain_value[b]  = gain[5*b +: 5];
   end
 
-  assign select_window = window_search_q[unit_beam_q];
+  assign select_window = window_search[unit_beam_q];
   assign select_align  = align_value[unit_beam_q];
   assign select_gain   = gain_value[unit_beam_q];
 
@@ -300,21 +297,63 @@ module search_ctrl
     end
   end
 
-  // Stage 2: slope numerator (k - 32) x gain, and the reach, the alignment
-  // less the window drift. Anything past +-1088 stays clamped whatever the
-  // slope adds, so the reach is kept to 12 bits.
-  logic signed [7:0]  tilt_centered;
-  logic signed [9:0]  numerator;
-  logic signed [15:0] window_difference;
-  logic signed [17:0] reach;
-  logic [9:0]         ridge_position;
-  logic [15:0]        ridge_shift;
+  // Stage 2: window drift d_b, slope numerator (k - 32) x gain, and the
+  // window start moved by the ridge for the window pass
+  logic signed [7:0] tilt_centered;
+  logic signed [9:0] numerator;
+  logic [15:0]       ridge_shift_q;
 
-  assign tilt_centered     = {1'b0, select_tilt_q} - 8'd32;
-  assign numerator         = tilt_centered * select_gain_q;
-  assign window_difference = select_start_q - window_search_q[0];
-  assign reach             = 18'(select_align_q) - 18'(window_difference);
-  assign ridge_shift       = 16'(ridge_position) - 16'd512;
+  assign tilt_centered = {1'b0, select_tilt_q} - 8'd32;
+  assign numerator     = tilt_centered * select_gain_q;
+
+  logic               drift_valid_q;
+  logic               drift_window_q;
+  logic [2:0]         drift_beam_q;
+  logic signed [15:0] drift_q;
+  logic signed [10:0] drift_align_q;
+  logic [15:0]        drift_moved_start_q;
+  logic signed [5:0]  drift_slope_q;
+  logic [3:0]         drift_remainder_q;
+  logic [3:0]         drift_magnitude_q;
+  logic               drift_descending_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drift_valid_q       <= 1'b0;
+      drift_window_q      <= 1'b0;
+      drift_beam_q        <= '0;
+      drift_q             <= '0;
+      drift_align_q       <= '0;
+      drift_moved_start_q <= '0;
+      drift_slope_q       <= '0;
+      drift_remainder_q   <= '0;
+      drift_magnitude_q   <= '0;
+      drift_descending_q  <= 1'b0;
+    end else begin
+      drift_valid_q       <= select_valid_q;
+      drift_window_q      <= select_window_q;
+      drift_beam_q        <= select_beam_q;
+      drift_q             <= select_start_q - window_search[0];
+      drift_align_q       <= select_align_q;
+      drift_moved_start_q <= select_start_q + ridge_shift_q;
+      drift_slope_q       <= numerator[9:4];
+      drift_remainder_q   <= numerator[3:0];
+      drift_magnitude_q   <= select_gain_q[4] ? 4'(-select_gain_q) : select_gain_q[3:0];
+      drift_descending_q  <= select_gain_q[4];
+    end
+  end
+
+  // Stage 3: reach, the alignment less the drift, clamped to +-1088.
+  // Anything past that stays clamped whatever the slope adds. A drift
+  // beyond +-2112 clamps for every alignment, so the subtraction needs only
+  // the low 13 bits of the drift.
+  logic               drift_high;
+  logic               drift_low;
+  logic signed [12:0] reach_near;
+
+  assign drift_high = drift_q > 16'sd2111;
+  assign drift_low  = drift_q < -16'sd2112;
+  assign reach_near = 13'(drift_align_q) - drift_q[12:0];
 
   logic               reach_valid_q;
   logic               reach_window_q;
@@ -338,80 +377,112 @@ module search_ctrl
       reach_magnitude_q   <= '0;
       reach_descending_q  <= 1'b0;
     end else begin
-      reach_valid_q       <= select_valid_q;
-      reach_window_q      <= select_window_q;
-      reach_beam_q        <= select_beam_q;
-      reach_q             <= (reach > 18'sd1088) ? 12'sd1088
-                           : (reach < -18'sd1088) ? -12'sd1088 : 12'(reach);
-      reach_moved_start_q <= select_start_q + ridge_shift;
-      reach_slope_q       <= numerator[9:4];
-      reach_remainder_q   <= numerator[3:0];
-      reach_magnitude_q   <= select_gain_q[4] ? 4'(-select_gain_q) : select_gain_q[3:0];
-      reach_descending_q  <= select_gain_q[4];
+      reach_valid_q       <= drift_valid_q;
+      reach_window_q      <= drift_window_q;
+      reach_beam_q        <= drift_beam_q;
+      reach_q             <= (drift_low || (!drift_high && reach_near > 13'sd1088)) ? 12'sd1088
+                           : (drift_high || reach_near < -13'sd1088) ? -12'sd1088 : 12'(reach_near);
+      reach_moved_start_q <= drift_moved_start_q;
+      reach_slope_q       <= drift_slope_q;
+      reach_remainder_q   <= drift_remainder_q;
+      reach_magnitude_q   <= drift_magnitude_q;
+      reach_descending_q  <= drift_descending_q;
     end
   end
 
-  // Stage 3: base offset and lane shifts. The lane j tilts away from the base
-  // tilt has j x |gain| more in its numerator, so its slope is higher by the
-  // carry of that sum and the remainder out of the low four bits. Near the
-  // clamp at +-1024 the room above caps that step and the overshoot below
-  // takes part of it.
+  // Stage 4: base offset o_min, clamped to +-1024. Near the clamp the room
+  // above caps the lanes' steps and the overshoot below takes part of them.
   logic signed [12:0] offset_full;
-  logic               offset_high;
-  logic               offset_low;
-  logic [11:0]        offset;
-  logic [15:0]        moved_start;
-  logic [1:0]         room;
-  logic [1:0]         overshoot;
   logic [1:0]         negated_low;
-  logic [1:0]         step_shift [LANES];
 
   assign offset_full = 13'(reach_q) + 13'(reach_slope_q);
-  assign offset_high = offset_full > 13'sd1024;
-  assign offset_low  = offset_full < -13'sd1024;
-  assign offset = offset_high ? 12'd1024 : offset_low ? -12'sd1024 : 12'(offset_full);
-
-  // The moved start adds the unclamped sum alongside the clamp, to keep the
-  // clamp compare off the 16-bit carry path
-  assign moved_start = offset_high ? reach_moved_start_q + 16'd1024
-                     : offset_low ? reach_moved_start_q - 16'd1024
-                     : reach_moved_start_q + 16'(reach_q) + 16'(reach_slope_q);
   assign negated_low = 2'd0 - offset_full[1:0];
-  assign room = (offset_full >= 13'sd1024) ? 2'd0
-              : (offset_full >= 13'sd1022) ? negated_low : 2'd3;
-  assign overshoot = (offset_full <= -13'sd1027) ? 2'd3
-                   : (offset_full <= -13'sd1025) ? negated_low : 2'd0;
+
+  logic               offset_valid_q;
+  logic               offset_window_q;
+  logic [2:0]         offset_beam_q;
+  logic signed [11:0] offset_q;
+  logic [15:0]        offset_moved_start_q;
+  logic [1:0]         offset_room_q;
+  logic [1:0]         offset_overshoot_q;
+  logic [3:0]         offset_remainder_q;
+  logic [3:0]         offset_magnitude_q;
+  logic               offset_descending_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      offset_valid_q       <= 1'b0;
+      offset_window_q      <= 1'b0;
+      offset_beam_q        <= '0;
+      offset_q             <= '0;
+      offset_moved_start_q <= '0;
+      offset_room_q        <= '0;
+      offset_overshoot_q   <= '0;
+      offset_remainder_q   <= '0;
+      offset_magnitude_q   <= '0;
+      offset_descending_q  <= 1'b0;
+    end else begin
+      offset_valid_q       <= reach_valid_q;
+      offset_window_q      <= reach_window_q;
+      offset_beam_q        <= reach_beam_q;
+      offset_q             <= (offset_full > 13'sd1024) ? 12'sd1024
+                            : (offset_full < -13'sd1024) ? -12'sd1024 : 12'(offset_full);
+      offset_moved_start_q <= reach_moved_start_q;
+      offset_room_q        <= (offset_full >= 13'sd1024) ? 2'd0
+                            : (offset_full >= 13'sd1022) ? negated_low : 2'd3;
+      offset_overshoot_q   <= (offset_full <= -13'sd1027) ? 2'd3
+                            : (offset_full <= -13'sd1025) ? negated_low : 2'd0;
+      offset_remainder_q   <= reach_remainder_q;
+      offset_magnitude_q   <= reach_magnitude_q;
+      offset_descending_q  <= reach_descending_q;
+    end
+  end
+
+  // Stage 5: base offset and lane shifts. The lane j tilts away from the
+  // base tilt has j x |gain| more in its numerator, so its slope is higher
+  // by the carry of that sum and the remainder out of the low four bits.
+  logic [1:0] step_shift [LANES];
 
   for (genvar j = 0; j < LANES; j++) begin : g_step
     logic [1:0] step;
     logic [1:0] raised;
 
-    assign step          = 2'((6'(reach_remainder_q) + 6'(reach_magnitude_q) * 6'(j)) >> 4);
-    assign raised        = (step > overshoot) ? step - overshoot : 2'd0;
-    assign step_shift[j] = (raised < room) ? raised : room;
+    assign step          = 2'((6'(offset_remainder_q) + 6'(offset_magnitude_q) * 6'(j)) >> 4);
+    assign raised        = (step > offset_overshoot_q) ? step - offset_overshoot_q : 2'd0;
+    assign step_shift[j] = (raised < offset_room_q) ? raised : offset_room_q;
   end
 
   logic unit_write;
-  logic window_write;
 
-  assign unit_write   = reach_valid_q && !reach_window_q;
-  assign window_write = reach_valid_q && reach_window_q && state_q == SEARCH && !abandon;
+  assign unit_write = offset_valid_q && !offset_window_q;
 
+  // The offsets of a beam sit behind a clock gate of their own
   for (genvar b = 0; b < BEAMS; b++) begin : g_beam
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic        offset_clk;
+    logic [11:0] base_q;
+
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (unit_write && offset_beam_q == 3'(b)),
+      .test_enable (scan_en),
+      .gclk        (offset_clk)
+    );
+
+    always_ff @(posedge offset_clk or negedge rst_n) begin
       if (!rst_n) begin
-        base_q[b] <= '0;
-      end else if (unit_write && reach_beam_q == 3'(b)) begin
-        base_q[b] <= offset;
+        base_q <= '0;
+      end else begin
+        base_q <= offset_q;
       end
     end
 
     for (genvar l = 0; l < LANES; l++) begin : g_lane
       logic [1:0] lane_shift_next;
+      logic [1:0] shift_q;
 
       always_comb begin
         lane_shift_next = step_shift[l];
-        if (reach_descending_q) begin
+        if (offset_descending_q) begin
           lane_shift_next = 2'd0;
           for (int j = 0; j < LANES; j++) begin
             if (32'(last_lane) == l + j) begin
@@ -421,35 +492,52 @@ module search_ctrl
         end
       end
 
-      always_ff @(posedge clk or negedge rst_n) begin
+      always_ff @(posedge offset_clk or negedge rst_n) begin
         if (!rst_n) begin
-          shift_q[l][b] <= '0;
-        end else if (unit_write && reach_beam_q == 3'(b)) begin
-          shift_q[l][b] <= lane_shift_next;
+          shift_q <= '0;
+        end else begin
+          shift_q <= lane_shift_next;
         end
       end
 
-      assign lane_shift[2*(BEAMS*l + b) +: 2] = shift_q[l][b];
+      assign lane_shift[2*(BEAMS*l + b) +: 2] = shift_q;
     end
 
-    assign stream_base[12*b +: 12] = base_q[b];
+    assign stream_base[12*b +: 12] = base_q;
   end
 
-  assign offsets_done = offsets_ready_q || (unit_write && reach_beam_q == 3'(BEAMS - 1));
+  assign offsets_done = offsets_ready_q || (unit_write && offset_beam_q == 3'(BEAMS - 1));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       offsets_ready_q <= 1'b0;
     end else if (state_q == IDLE && marker_push) begin
       offsets_ready_q <= 1'b0;
-    end else if (unit_write && reach_beam_q == 3'(BEAMS - 1)) begin
+    end else if (unit_write && offset_beam_q == 3'(BEAMS - 1)) begin
       offsets_ready_q <= 1'b1;
     end
   end
 
-  // Pass results in tilt order; a later tilt must have a higher sum to win.
-  // The lane select is registered a cycle ahead, so that only the lane's
-  // result wire, the select and the compare remain in the cycle.
+  // Stage 5 of the window pass: the moved start s_b + p* + o(k*,b) - 512
+  logic        moved_valid_q;
+  logic [2:0]  moved_beam_q;
+  logic [15:0] moved_start_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      moved_valid_q <= 1'b0;
+      moved_beam_q  <= '0;
+      moved_start_q <= '0;
+    end else begin
+      moved_valid_q <= offset_valid_q && offset_window_q;
+      moved_beam_q  <= offset_beam_q;
+      moved_start_q <= offset_moved_start_q + 16'(offset_q);
+    end
+  end
+
+  // Pass results in tilt order. The lane select is registered a cycle ahead,
+  // so that only the lane's result wire, the select and the compare remain
+  // in the cycle.
   logic [7:0]           next_word;
   logic [2:0]           next_lane;
   logic [6:0]           next_tilt;
@@ -492,14 +580,10 @@ module search_ctrl
   end
 
   // Tilt order: the larger sum wins, then the lower ridge position, so a
-  // full tie keeps the lower tilt. Lane positions below 3 all mean ridge 0.
-  logic [9:0] scan_ridge;
-  logic [9:0] best_ridge;
-  logic       scan_better;
+  // full tie keeps the lower tilt
+  logic scan_better;
 
-  assign scan_ridge  = (scan_position < 10'd3) ? 10'd0 : scan_position - 10'd3;
-  assign best_ridge  = (best_position_q < 10'd3) ? 10'd0 : best_position_q - 10'd3;
-  assign scan_better = scan_sum > best_sum_q || (scan_sum == best_sum_q && scan_ridge < best_ridge);
+  assign scan_better = scan_sum > best_sum_q || (scan_sum == best_sum_q && scan_position < best_position_q);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -513,10 +597,6 @@ module search_ctrl
     end
   end
 
-  // Lane positions are 3 above the ridge position. Values below 3 only come
-  // from a tilt whose sums are all zero, and its ridge is then at 0.
-  assign ridge_position = best_ridge;
-
   // Frames, merges and windows
   logic        result_now;
   logic [11:0] frame_q;
@@ -525,7 +605,6 @@ module search_ctrl
   logic        keep_window_q;
 
   assign result_now = state_q == SEARCH && tail && word_q == RESULT_WORD && !abandon;
-  assign moved      = !merged_search_q && best_sum_q >= SUM_WIDTH'(ridge_min);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -543,6 +622,17 @@ module search_ctrl
 
   assign frame_number = frame_q;
 
+  // Ridge move and its threshold, ready before the window pass
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ridge_shift_q <= '0;
+      moved_q       <= 1'b0;
+    end else begin
+      ridge_shift_q <= 16'(best_position_q) - 16'd512;
+      moved_q       <= !merged_search_q && best_sum_q >= SUM_WIDTH'(ridge_min);
+    end
+  end
+
   // A window computed from frame n applies to frame n+2. An abandoned search
   // leaves the next frame's window as it is, which the next marker honours.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -555,26 +645,69 @@ module search_ctrl
     end
   end
 
+  // Window registers, on clock gates. The starts of the frames being
+  // searched and collected move on at an accepted marker, and the start of
+  // each beam's next window is written in the window pass.
+  logic window_write;
+  logic search_clk;
+  logic collect_clk;
+
+  assign window_write = moved_valid_q && state_q == SEARCH && !abandon;
+
+  clock_gate u_search_clock_gate (
+    .clk         (clk),
+    .enable      (accepted_q),
+    .test_enable (scan_en),
+    .gclk        (search_clk)
+  );
+
+  clock_gate u_collect_clock_gate (
+    .clk         (clk),
+    .enable      (accepted_q && !keep_window_q),
+    .test_enable (scan_en),
+    .gclk        (collect_clk)
+  );
+
   for (genvar b = 0; b < BEAMS; b++) begin : g_window
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic        next_clk;
+    logic [15:0] window_search_q;
+    logic [15:0] window_collect_q;
+    logic [15:0] window_next_q;
+
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (window_write && moved_beam_q == 3'(b)),
+      .test_enable (scan_en),
+      .gclk        (next_clk)
+    );
+
+    always_ff @(posedge search_clk or negedge rst_n) begin
       if (!rst_n) begin
-        window_search_q[b]  <= '0;
-        window_collect_q[b] <= '0;
-        window_next_q[b]    <= '0;
+        window_search_q <= '0;
       end else begin
-        if (accepted_q) begin
-          window_search_q[b] <= window_collect_q[b];
-          if (!keep_window_q) begin
-            window_collect_q[b] <= window_next_q[b];
-          end
-        end
-        if (window_write && reach_beam_q == 3'(b)) begin
-          window_next_q[b] <= moved ? moved_start : window_collect_q[b];
-        end
+        window_search_q <= window_collect_q;
       end
     end
 
-    assign result_words[16*(4 + b) +: 16] = window_next_q[b];
+    always_ff @(posedge collect_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        window_collect_q <= '0;
+      end else begin
+        window_collect_q <= window_next_q;
+      end
+    end
+
+    always_ff @(posedge next_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        window_next_q <= '0;
+      end else begin
+        window_next_q <= moved_q ? moved_start_q : window_collect_q;
+      end
+    end
+
+    assign window_search[b] = window_search_q;
+
+    assign result_words[16*(4 + b) +: 16] = window_next_q;
   end
 
   // Result packet
@@ -586,9 +719,25 @@ module search_ctrl
   logic [SUM_WIDTH-1:0] result_sum_q;
   logic [9:0]           result_position_q;
 
+  logic result_clk;
+
+  clock_gate u_result_clock_gate (
+    .clk         (clk),
+    .enable      (result_now),
+    .test_enable (scan_en),
+    .gclk        (result_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      result_valid_q    <= 1'b0;
+      result_valid_q <= 1'b0;
+    end else begin
+      result_valid_q <= result_now;
+    end
+  end
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
       result_frame_q    <= '0;
       result_merged_q   <= 1'b0;
       result_moved_q    <= 1'b0;
@@ -596,15 +745,12 @@ module search_ctrl
       result_sum_q      <= '0;
       result_position_q <= '0;
     end else begin
-      result_valid_q <= result_now;
-      if (result_now) begin
-        result_frame_q    <= frame_q - 12'd1;
-        result_merged_q   <= merged_search_q;
-        result_moved_q    <= moved;
-        result_tilt_q     <= best_tilt_q;
-        result_sum_q      <= best_sum_q;
-        result_position_q <= ridge_position;
-      end
+      result_frame_q    <= frame_q - 12'd1;
+      result_merged_q   <= merged_search_q;
+      result_moved_q    <= moved_q;
+      result_tilt_q     <= best_tilt_q;
+      result_sum_q      <= best_sum_q;
+      result_position_q <= best_position_q;
     end
   end
 

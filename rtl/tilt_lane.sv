@@ -2,8 +2,8 @@
 // bins by that beam's 0 to 3 bin offset, sums the six beams for four ridge
 // positions and reduces them to the best one. The running maximum keeps the
 // lowest position among equal sums, restarts with every pass and is handed to
-// the search controller as the pass result when the pass ends. Positions are
-// counted from -3, so the result position is 3 above the ridge position.
+// the search controller as the pass result when the pass ends. Inside the lane
+// positions are counted from -3, and the result gives the ridge position.
 module tilt_lane
   import cat_pkg::*;
 (
@@ -83,9 +83,33 @@ module tilt_lane
     end
   end
 
-  // Carry-save tree, six beams to two vectors per position
+  // Group of four positions. The groups of a pass run from 0 (positions -3
+  // to 0) to 255 (positions 1017 to 1020).
+  logic       tree_first_q;
+  logic [7:0] tree_group_q;
+  logic       sum_first_q;
+
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tree_first_q <= 1'b0;
+      tree_group_q <= '0;
+      sum_first_q  <= 1'b0;
+    end else begin
+      tree_first_q <= first_q;
+      tree_group_q <= first_q ? 8'd0 : tree_group_q + 8'd1;
+      sum_first_q  <= tree_first_q;
+    end
+  end
+
+  // Carry-save tree, six beams to two vectors per position. Positions
+  // outside 0 to 1017 leave the tree as zero, so that they never win.
   logic [SUM_WIDTH-1:0] save_q  [4];
   logic [SUM_WIDTH-1:0] carry_q [4];
+  logic                 lower_excluded;
+  logic                 upper_excluded;
+
+  assign lower_excluded = first_q;
+  assign upper_excluded = !first_q && tree_group_q == 8'd254;
 
   for (genvar i = 0; i < 4; i++) begin : g_tree
     logic [SUM_WIDTH-1:0] save_low;
@@ -110,53 +134,30 @@ module tilt_lane
     assign carry_out  = ((save_mid & carry_mid) | (save_mid & carry_high)
                         | (carry_mid & carry_high)) << 1;
 
-    always_ff @(posedge lane_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        save_q[i]  <= '0;
-        carry_q[i] <= '0;
-      end else begin
-        save_q[i]  <= save_out;
-        carry_q[i] <= carry_out;
-      end
-    end
-  end
-
-  // Group of four positions. The groups of a pass run from 0 (positions -3
-  // to 0) to 255 (positions 1017 to 1020).
-  logic       tree_first_q;
-  logic [7:0] tree_group_q;
-  logic       sum_first_q;
-
-  always_ff @(posedge lane_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      tree_first_q <= 1'b0;
-      tree_group_q <= '0;
-      sum_first_q  <= 1'b0;
-    end else begin
-      tree_first_q <= first_q;
-      tree_group_q <= first_q ? 8'd0 : tree_group_q + 8'd1;
-      sum_first_q  <= tree_first_q;
-    end
-  end
-
-  // Sums; positions outside 0 to 1017 read as zero so that they never win
-  logic [SUM_WIDTH-1:0] sum_q [4];
-  logic                 lower_excluded;
-  logic                 upper_excluded;
-
-  assign lower_excluded = tree_group_q == 8'd0;
-  assign upper_excluded = tree_group_q == 8'd255;
-
-  for (genvar i = 0; i < 4; i++) begin : g_sum
     logic excluded;
 
     assign excluded = (lower_excluded && i < 3) || (upper_excluded && i > 0);
 
     always_ff @(posedge lane_clk or negedge rst_n) begin
       if (!rst_n) begin
+        save_q[i]  <= '0;
+        carry_q[i] <= '0;
+      end else begin
+        save_q[i]  <= excluded ? '0 : save_out;
+        carry_q[i] <= excluded ? '0 : carry_out;
+      end
+    end
+  end
+
+  // Sums
+  logic [SUM_WIDTH-1:0] sum_q [4];
+
+  for (genvar i = 0; i < 4; i++) begin : g_sum
+    always_ff @(posedge lane_clk or negedge rst_n) begin
+      if (!rst_n) begin
         sum_q[i] <= '0;
       end else begin
-        sum_q[i] <= excluded ? '0 : save_q[i] + carry_q[i];
+        sum_q[i] <= save_q[i] + carry_q[i];
       end
     end
   end
@@ -225,7 +226,9 @@ module tilt_lane
     end
   end
 
-  // The pass result is taken once the maximum has seen group 255
+  // The pass result is taken once the maximum has seen group 255. A lane
+  // position below 3 only wins when every sum of the tilt is zero, and its
+  // ridge is then at 0.
   logic maximum_last_q;
 
   always_ff @(posedge lane_clk or negedge rst_n) begin
@@ -237,7 +240,7 @@ module tilt_lane
       maximum_last_q <= candidate_last_q;
       if (maximum_last_q) begin
         result_sum_q      <= maximum_sum_q;
-        result_position_q <= maximum_position_q;
+        result_position_q <= (maximum_position_q < 10'd3) ? 10'd0 : maximum_position_q - 10'd3;
       end
     end
   end
