@@ -1,0 +1,78 @@
+# ORFS design configuration for cat_chip
+
+export DESIGN_NAME = cat_chip
+export PLATFORM = ihp-sg13g2
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+export FLOW_DIR
+
+# Sources and constraints
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/cat_chip_flow.sdc
+
+# ORFS unsets SDC_FILE after synthesis, so our own checks read it under
+# this name. The placed design is judged in the main mode, func.
+export CAT_SDC_FILE := $(SDC_FILE)
+export CAT_FUNC_SDC ?= $(PROJECT_DIR)/constraints/func.sdc
+
+# SRAM views
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+
+# Corners
+# The platform adds the pad Liberty to each list because FOOTPRINT_TCL is set.
+# Synthesis maps against the slow corner, where the design is closed.
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Synthesis
+# Hierarchy is kept: the SDC names pins inside the wrappers, and the units
+# stay countable and findable by name. A flat run of the six-lane RTL had 6%
+# fewer cells but left 60,000 buffers from ABC and renamed the wrapper pins.
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL ?= 1
+export SYNTH_MINIMUM_KEEP_SIZE ?= 0
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7500
+export REMOVE_ABC_BUFFERS = 1
+export DONT_USE_CELLS = sg13g2_IOPad*
+
+# Floorplan
+# The west and east edges take 23 pads of 80 um between corners of 180 um,
+# and the bond pads and seal ring take 140 um outside the pads, so the die
+# must be at least 2,480 um. At 2,600 um the pads leave 5 um between each
+# other, and the core of about 1,900 um keeps 30 um inside the pads for the
+# core ring. The core corners sit on the site and row grid.
+export DIE_AREA = 0 0 2600 2600
+export CORE_AREA = 350.4 351.54 2249.76 2249.1
+export FOOTPRINT_TCL = $(FLOW_DIR)/pad_ring.tcl
+export MAKE_TRACKS = $(FLOW_DIR)/make_tracks.tcl
+export DONT_BUFFER_PORTS = 1
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
+
+# Macro placement
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export MACRO_PLACE_HALO = 5 5
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/check_macros.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+
+# Power grid
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/check_grid.tcl
+
+# Placement
+# Timing-driven placement repairs as it places, and its buffer trees follow
+# the timing. The density stays just above the placer's lower bound, since a
+# denser placement (0.54 instead of 0.45) left seven times the global-route
+# overflow over the SRAMs.
+export PLACE_DENSITY_LB_ADDON ?= 0.05
+export GPL_TIMING_DRIVEN ?= 1
+export GPL_ROUTABILITY_DRIVEN ?= 1
+export SKIP_REPORT_METRICS ?= 1

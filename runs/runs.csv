@@ -1,0 +1,15 @@
+record,variant,input,stage_reached,result,wns_ns,tns_ns,hold_ns,overflow,drc,std_cell_area_um2,utilization_pct,std_cells
+01_first_placement,main,RTL LANES=6,3_5_place_dp,all checks pass,-8.076,-4608.062,-0.132,0 (global route),0,1161166,63,66630
+02_flow_checks,main,flow SDC without tdo output delay,1_3_constraints,FLW-0502,,,,,,,,
+02_flow_checks,main,flow SDC with a missing register,1_3_constraints,FLW-0501,,,,,,,,
+02_flow_checks,main_bad,bank 5 off grid and bank 11 on bank 10,2_2_floorplan_macro,FLW-0306,,,,,,,,
+02_flow_checks,main_bad,no VDDARRAY! connection,2_4_floorplan_pdn,FLW-0404,,,,,,,,
+02_flow_checks,main_bad,no SRAM grid,2_4_floorplan_pdn,PSM-0069,,,,,,,,
+02_flow_checks,main_bad,TopMetal2 straps 3 um apart,2_4_floorplan_pdn,TM2.bR,,,,,,,,
+03_timing_driven,nr,RTL LANES=6 no placement drivers,3_5_place_dp,timing only,-8.083,-3937.953,-0.147,,0,,63,
+03_timing_driven,td,RTL LANES=6 timing driven,3_5_place_dp,timing only,-8.072,-16.105,-0.541,6984 after 5 iterations (GRT-0229 at 6),0,,63,65946
+03_timing_driven,tdnr,RTL LANES=6 timing driven no routability,3_5_place_dp,timing only,-8.073,-20.619,-0.544,,0,,63,
+03_timing_driven,main,RTL LANES=6 250 um central gap,3_5_place_dp,all checks pass,-8.128,-16.123,-0.375,7791 (global route),0,1122420,62,62473
+04_four_lanes,main,RTL LANES=4 density 0.54,3_5_place_dp,all checks pass,-8.173,-43.693,-0.139,1371 (global route),0,925677,57,50985
+04_four_lanes,l4s,RTL LANES=4 density 0.45,3_5_place_dp,timing only,-8.165,-79.753,-0.278,185 (global route),0,931654,57,
+05_current_rtl,main,RTL LANES=4 with queue and parser fixes,3_5_place_dp,all checks pass,-4.601,-9.069,-0.307,120 (global route),0,922437,57,47984
