@@ -22,9 +22,12 @@ fixed specification.
        in queue 0 and beam 0 never swaps, so the search never starts and
        every later marker is refused until reset.
      - high
-     - The sixteenth entry of every queue is kept for the marker. Events see
-       the queue full at 15, which still absorbs a burst of 45.
-     - bench run ``overflow``
+     - The sixteenth entry of every queue is kept for the marker, so events
+       see the queue full at 15. The queue decides with its exact fill and
+       passes an event that finds it empty straight on, which absorbs a
+       burst of 45 in every phase of the link crossing.
+     - bench run ``overflow`` (bursts of 45 from three phases, then 60 and
+       a marker)
    * - R2 configuration after a marker
      - A marker is dispatched at cycle d with 10 events in queue 0, and a
        ``GAIN`` write that follows it reaches the registers at d+4. The
@@ -104,9 +107,10 @@ fixed specification.
        Five lanes need 3,328 read cycles and four need 4,096, while seven
        leave the bound 256 cycles loose.
      - medium
-     - The bound is restated at RTL freeze as ``ceil(64/LANES) x 256 + 64``
-       if synthesis sets another lane count, and the minimum frame with it.
-     - bench run ``workload`` (``FIGURE search_cycles``, goal
+     - The trial synthesis count set ``LANES`` = 4. The bound is restated as
+       ``ceil(64/LANES) x 256 + 64`` = 4,160, and the minimum frame with it.
+       The goal stays pending until the limits are restated at RTL freeze.
+     - bench run ``workload`` (``FIGURE search_cycles`` 4,142, goal
        ``bench_search_cycles``)
    * - R10 link and output pad span
      - The west edge carries 23 pads, so the 19 link pads span about

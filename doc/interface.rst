@@ -200,7 +200,13 @@ frame have finished and no earlier marker is still waiting in a beam queue.
 Otherwise the marker is refused: it is counted in ``OVERRUNS``, the frame
 goes on collecting (the two frames merge), and the result of the merged
 frame has its ``merged`` bit set. In normal operation a frame must therefore
-last at least 3,100 core clock cycles (about 2,330 link words) at six lanes.
+last at least the search (see Search time), the bank clear and about 40
+cycles more::
+
+    ceil(64/LANES) x 256 + 256 + 40 core clock cycles
+
+With the chip's four lanes that is about 4,400 core clock cycles (33 us, or
+about 3,300 link words).
 
 Configuration follows link order. Writes to the staged registers (ALIGN,
 GAIN, RIDGE_MIN) are held until a marker is accepted, and are then committed
@@ -231,9 +237,8 @@ For each tilt and each ridge position ``p`` from 0 to 1017::
     S(k,p) = sum over b of c_b[p + o(k,b)]           (19 bits, no overflow)
 
 The result of a tilt is its largest ``S(k,p)``, at the lowest ``p`` where it
-occurs. The tilt results are then taken in tilt order, keeping the larger
-sum, and among equal sums the lower position, so that a full tie goes to the
-lower tilt. This gives ``k*``, ``p*`` and ``sum*``.
+occurs. The best tilt result has the larger sum, then the lower position,
+then the lower tilt. This gives ``k*``, ``p*`` and ``sum*``.
 
 Windows
 ~~~~~~~
@@ -254,9 +259,11 @@ window of the next frame is kept.
 Search time
 ~~~~~~~~~~~
 
-A search takes ``ceil(64/LANES) x 256`` cycles of bank reads, 2,816 cycles at
-six lanes. From a marker at the link pads to the first word of its result at
-the output pads the chip takes at most 2,880 core cycles at six lanes, when
+``LANES`` is the number of tilt lanes, which may be 4 to 7. The chip is
+built with four. A search takes ``ceil(64/LANES) x 256`` cycles of bank
+reads, which is 16 x 256 = 4,096 cycles at four lanes. From a marker at the
+link pads to the first word of its result at the output pads the chip takes
+at most ``ceil(64/LANES) x 256 + 64`` core cycles (4,160 at four lanes), when
 the marker finds no more than 8 events ahead of it in any beam queue. Each
 further queued event adds up to 2 cycles. After the search the frozen banks
 are cleared in 256 cycles.
@@ -264,12 +271,25 @@ are cleared in 256 cycles.
 Events and queues
 ~~~~~~~~~~~~~~~~~
 
-Each beam has a 16-entry queue. An event is accepted while its queue holds
-fewer than 15 events; otherwise it is dropped and counted in ``DROPPED``. The
-sixteenth entry is kept for the frame marker, which is never dropped. A beam
-takes one event from its queue every two core cycles at most, so it keeps up
-with two thirds of the link rate, and a burst of 45 back-to-back events to a
-single beam is absorbed without loss.
+Each beam has a queue of 16 entries. Events may fill 15 of them, and the
+sixteenth is kept for the frame marker, which is never dropped. The queue
+decides on each event from its exact fill in the cycle in which the event
+reaches it, and an event that leaves in that same cycle no longer counts.
+
+* With fewer than 15 events queued, the event is accepted.
+* With 15 events and no marker queued, the event is accepted only if an
+  event leaves in the same cycle.
+* With 15 events and a marker queued, the event is dropped, even if an
+  event leaves in the same cycle.
+
+A dropped event is counted in ``DROPPED``. An event that finds its queue
+empty goes straight on to the accumulator. A beam takes one event every two
+core cycles at most, so it keeps up with two thirds of the link rate. During
+a burst to one beam at the full link rate its queue therefore grows by one
+entry for every three events. A burst of 45 back-to-back events to a beam
+whose queue is empty is absorbed in every phase of the clocks. The first
+event that can be lost is the 47th, depending on the phase, and a burst of
+60 loses five.
 
 Output link
 -----------
@@ -391,8 +411,16 @@ Unmapped addresses read 0 and ignore writes.
      - fixed
 
 A read of a staged register returns the staged value. A write to a counter
-clears it at once, whatever the data. An error that is counted in the same
-cycle as the clear is kept, so the counter reads 1 afterwards.
+clears it at once, whatever the data. A count that lands in the same cycle
+as the clear is kept, so the counter reads 1 afterwards. Only ``DROPPED`` can
+meet its clear in this way, through a drop by a queue.
+
+``DROPPED`` counts two kinds of drop: events that arrive during the bank
+clear after ``rst_n`` or MBIST or during an MBIST run, and events that a
+full queue drops. A queue's drop reaches the counter two core cycles later
+than the other kind, so a read of ``DROPPED`` includes the drop of every
+event at least three words ahead of it on the link. The drop of an event one
+or two words ahead may be counted just after the read.
 
 Resets
 ------
@@ -420,6 +448,9 @@ each clock domain it acts on. Every clock must run during a reset.
      - TAP to Test-Logic-Reset, IR to IDCODE, boundary cells to functional
        mode. A running MBIST is aborted, and the banks are then cleared.
      - 2 ``tck`` cycles (80 ns)
+
+After ``trst_n`` rises, the TAP stays in Test-Logic-Reset over the next two
+rising edges of ``tck`` and samples ``tms`` from the third one on.
 
 Words that arrive while ``rst_n`` or ``link_rst_n`` is low are discarded
 without being counted. After ``link_rst_n`` rises, the words on the first two
@@ -458,7 +489,9 @@ JTAG TAP
 --------
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR
-loads ``0101``. Unused codes select BYPASS.
+loads ``0101``. Unused codes select BYPASS. The instruction register and the
+update stage of the boundary register change on the falling edge of ``tck``,
+as the standard requires.
 
 .. list-table::
    :header-rows: 1
@@ -496,10 +529,11 @@ Shift registers shift towards bit 0, which is next on ``tdo``.
 TDO launch edge
 ~~~~~~~~~~~~~~~
 
-The chip departs from the falling-edge rule of IEEE 1149.1: ``tdo`` and its
-enable are launched from the rising edge of ``tck``, the same edge on which
-the chip shifts. The board samples ``tdo`` on the next rising edge, as usual,
-and sees the same bit sequence as from a standard part. The board must allow
+The chip departs from IEEE 1149.1 in one place only. ``tdo`` and its enable
+are launched from the rising edge of ``tck``, the same edge on which the
+chip shifts, instead of the falling edge. The board samples ``tdo`` on the
+next rising edge, as usual, and sees the same bit sequence as from a
+standard part. The board must allow
 for ``tdo`` changing shortly after each rising edge: its hold time is the
 chip's clock-to-output, and none beyond it. The BSDL file states this.
 
@@ -536,8 +570,10 @@ With ``test_mode`` at 1 every flip-flop is clocked from ``clk_core``, the
 reset synchronizers are bypassed so that ``rst_n``, ``link_rst_n`` and
 ``trst_n`` reset their domains directly, and clock gates are opened by
 ``scan_en``. The eight chains run from ``link_data[i]`` to ``out_data[i]``
-(``i`` = 0 to 7), shifting while ``scan_en`` is 1. The chain map lists every
-flip-flop in order.
+(``i`` = 0 to 7), shifting while ``scan_en`` is 1. While ``test_mode`` is 1,
+``out_data[i]`` shows the last flip-flop of chain ``i`` and the boundary
+register never drives the output pads. The chain map lists every flip-flop
+in order.
 
 Order where requests meet
 -------------------------
@@ -552,7 +588,8 @@ Order where requests meet
    * - Events to one beam, one before and one after a marker
      - the first goes to the old frame, the second to the new one
    * - An event to a beam whose queue holds 15 events
-     - dropped and counted, the marker entry stays free
+     - dropped and counted, unless an event leaves in the same cycle and no
+       marker is queued. The marker entry stays free.
    * - A marker while a search, a bank clear or a queued marker is pending
      - refused and counted, frames merge
    * - A register write and a marker
@@ -561,6 +598,12 @@ Order where requests meet
      - link order: a read returns every write before it on the link
    * - A counter clear and a count in the same cycle
      - the count is kept (reads 1)
+   * - Two counts for one counter in one cycle (a drop as MBIST starts and a
+       drop by a queue, or a lone write header and the read behind it
+       finding the read buffer full)
+     - both are counted
+   * - A dropped event and a read of ``DROPPED`` one or two words behind it
+     - the drop may be counted after the read
    * - A result packet and a read response
      - order of readiness, the result first when ready together
    * - MBIST_RUN during a search
