@@ -46,7 +46,9 @@ timing: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_pad_routes.tcl \
 	  CHECK_ODB=3_place.odb RUN_LOG_NAME_STEM=3_7_pad_routes
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_timing.tcl \
-	  CHECK_ODB=3_place.odb RUN_LOG_NAME_STEM=3_8_timing
+	  CHECK_ODB=3_place.odb CAT_MODE=func RUN_LOG_NAME_STEM=3_8_func_timing
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_timing.tcl \
+	  CHECK_ODB=3_place.odb CAT_MODE=bist RUN_LOG_NAME_STEM=3_8_bist_timing
 
 # Layout picture of the placed design for the README, from the DEF that
 # the timing step writes
@@ -55,3 +57,55 @@ picture: timing
 
 clean-flow:
 	rm -rf $(WORK_HOME)/*/ihp-sg13g2/cat_chip/$(FLOW_VARIANT)
+
+# Sign-off and the project's own checks
+# The sign-off command judges; each target names its own output folder,
+# because a run empties the folder it writes to.
+SIGNOFF := signoff run signoff/cat_chip.toml
+SIGNOFF_JOBS ?= 8
+SIGNOFF_OUT := $(CURDIR)/build/signoff
+DAMAGED := $(WORK_HOME)/damaged_3_place.odb
+
+.PHONY: model bench mutants early check check-bad ci
+
+# Reference model self-test, including that the committed cases are current
+model:
+	$(PYTHON_EXE) tests/test_model.py
+
+# Testbench on the RTL, with the locked limits and design.json
+bench:
+	$(SIGNOFF) --only lock,design,bench --out $(SIGNOFF_OUT)/bench -j $(SIGNOFF_JOBS)
+
+mutants:
+	$(SIGNOFF) --only mutants --out $(SIGNOFF_OUT)/mutants -j $(SIGNOFF_JOBS)
+
+# Constraints and taps of the placed design in every mode and corner
+early:
+	$(SIGNOFF) --early $(RESULTS)/3_place.odb --out $(SIGNOFF_OUT)/early -j $(SIGNOFF_JOBS)
+
+# Floorplan and scan targets of the placed design and the flow's settings
+check:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl \
+	  CHECK_ODB=3_place.odb RUN_LOG_NAME_STEM=3_9_check_floorplan
+
+# The same check must fail on a damaged copy of the placement
+check-bad:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/floorplan_damage.tcl \
+	  CHECK_ODB=3_place.odb DAMAGED_ODB=$(DAMAGED) RUN_LOG_NAME_STEM=3_9_damage
+	! $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl \
+	  CHECK_ODB=$(DAMAGED) MAX_ROUTING_LAYER=TopMetal1 \
+	  RUN_LOG_NAME_STEM=3_9_check_damaged > $(WORK_HOME)/check_damaged.log 2>&1
+	grep -q "FLW-0808" $(WORK_HOME)/check_damaged.log
+
+# What CI runs, in order; every step is run and counted
+CI_STEPS := model bench mutants flow early check check-bad
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0

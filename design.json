@@ -6,6 +6,7 @@
     "rtl/clock_mux.sv",
     "rtl/clock_div2.sv",
     "rtl/scan_out_mux.sv",
+    "rtl/scan_enable_gate.sv",
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
     "rtl/reset_release.sv",

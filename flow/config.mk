@@ -12,9 +12,10 @@ export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
 export SDC_FILE ?= $(PROJECT_DIR)/constraints/cat_chip_flow.sdc
 
 # ORFS unsets SDC_FILE after synthesis, so our own checks read it under
-# this name. The placed design is judged in the main mode, func.
+# this name. The placed design is judged in func and bist, each from its
+# own mode SDC under constraints/.
 export CAT_SDC_FILE := $(SDC_FILE)
-export CAT_FUNC_SDC ?= $(PROJECT_DIR)/constraints/func.sdc
+export CAT_PROJECT_DIR := $(PROJECT_DIR)
 
 # SRAM views
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram

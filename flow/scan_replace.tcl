@@ -5,10 +5,11 @@ scan_replace
 
 # Scan enable and placeholder scan data
 # The chains are stitched by placement later. Until then every scan flop
-# takes its enable from the scan_en pad and shifts its own output, so the
-# scan pins carry a load and a timed path instead of floating.
+# takes its enable from the core's scan enable (the scan_en pad gated by
+# test_mode) and shifts its own output, so the scan pins carry a load and a
+# timed path instead of floating.
 set block [ord::get_db_block]
-set scan_enable [[[$block findInst u_pad_scan_en] findITerm p2c] getNet]
+set scan_enable [[[$block findInst u_core/u_scan_enable_gate/u_cell] findITerm X] getNet]
 set scan_flops 0
 foreach inst [$block getInsts] {
   if { ![string match sg13g2_sdf* [[$inst getMaster] getName]] } {

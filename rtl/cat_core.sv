@@ -87,6 +87,17 @@ module cat_core (
     .rst_n_out (tap_rst_n)
   );
 
+  // Scan enable
+  // The scan_en pad reaches the scan flops and clock gates only in test mode,
+  // so that in the functional modes it is no timed input of every flop.
+  logic scan_enable;
+
+  scan_enable_gate u_scan_enable_gate (
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_enable (scan_enable)
+  );
+
   // Core reset release per unit
   // Each large unit gets its own release flop, one cycle behind the core
   // synchronizer, so that no single net carries the reset to every flop.
@@ -234,7 +245,7 @@ module cat_core (
     .clk                 (clk_core),
     .rst_n               (core_rst_n),
     .test_mode           (test_mode),
-    .scan_en             (scan_en),
+    .scan_en             (scan_enable),
     .event_valid         (event_valid),
     .event_beam          (event_beam),
     .event_bin           (event_bin),
@@ -292,7 +303,7 @@ module cat_core (
   mbist_ctrl u_mbist_ctrl (
     .clk                 (clk_core),
     .rst_n               (mbist_rst_n),
-    .scan_en             (scan_en),
+    .scan_en             (scan_enable),
     .run_request         (mbist_run),
     .tap_reset           (test_logic_reset),
     .bank_dout           (bank_dout),
