@@ -17,6 +17,13 @@ set_false_path -hold -from [get_clocks link_clk] -to [get_clocks clk_core]
 set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks tck] $core_tck_bound
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks tck]
 
+# The clock pads' observe-only boundary cells read a free-running clock,
+# which only means something while the board holds that clock still. The
+# pad is therefore held to one tck period into the boundary register and
+# the tdo flop, instead of the synchronizer bound above.
+set_max_delay -ignore_clock_latency -from [get_ports {clk_core link_clk}] -to [get_clocks tck] 40.0
+set_false_path -hold -from [get_ports {clk_core link_clk}] -to [get_clocks tck]
+
 # MBIST start and TAP reset levels into their synchronizers on clk_core
 set_max_delay -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk_core] $core_tck_bound
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk_core]

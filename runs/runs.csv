@@ -13,3 +13,5 @@ record,variant,input,stage_reached,result,wns_ns,tns_ns,hold_ns,overflow,drc,std
 04_four_lanes,main,RTL LANES=4 density 0.54,3_5_place_dp,all checks pass,-8.173,-43.693,-0.139,1371 (global route),0,925677,57,50985
 04_four_lanes,l4s,RTL LANES=4 density 0.45,3_5_place_dp,timing only,-8.165,-79.753,-0.278,185 (global route),0,931654,57,
 05_current_rtl,main,RTL LANES=4 with queue and parser fixes,3_5_place_dp,all checks pass,-4.601,-9.069,-0.307,120 (global route),0,922437,57,47984
+06_scan_enable_and_clock_pads,main,RTL LANES=4 eef17bb bist before fix,3_5_place_dp,bist SCE fanout,-6.308,-4376.063,-0.501,,,,,
+06_scan_enable_and_clock_pads,main,RTL LANES=4 eef17bb,3_5_place_dp,func and bist met,0.000 (clk_core +1.20),0.000,-0.501,not routed,,906545,56.2,
