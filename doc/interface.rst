@@ -470,8 +470,8 @@ ports, at the core clock::
 
     up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)
 
-with all-zero and all-one words. A run takes about 2,600 core clock cycles
-(under 25 us). Bank ``2b`` and ``2b+1`` belong to beam ``b``.
+with all-zero and all-one words, 2,560 accesses to every bank. Bank ``2b`` and
+``2b+1`` belong to beam ``b``.
 
 A run starts when the TAP holds ``MBIST_RUN`` in its IR and passes through
 Run-Test/Idle. A start while a run is going on is ignored. When a run starts,
@@ -484,6 +484,13 @@ counters are kept. The frame that was being collected when the run started
 goes on after that clear, with only the events that arrive after it. A run
 started during the bank clear after ``rst_n`` takes over the banks, and the
 clear is done again after the run.
+
+A run is timed from its start, the rising edge of ``tck`` on which the TAP
+enters Run-Test/Idle with ``MBIST_RUN``, and done rises about 2,590 core clock
+cycles later. A Capture-DR of the MBIST status register reads done as 0 when
+its ``tck`` edge comes less than 2,570 core clock cycles after the start, and
+as 1 when it comes at least 2,600 core clock cycles and three ``tck`` cycles
+after the start (19.62 us at 7.5 ns and 40 ns).
 
 JTAG TAP
 --------

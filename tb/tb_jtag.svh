@@ -237,13 +237,45 @@
     end
   endtask
 
-  // Loads MBIST_RUN, passes Run-Test/Idle once and moves on to MBIST_STATUS
+  // Loads MBIST_RUN, passes Run-Test/Idle once and moves on to MBIST_STATUS.
+  // The run starts on the tck edge that enters Run-Test/Idle.
   real mbist_start_ns = 0.0;
 
   task automatic mbist_start();
     jtag_instruction(IR_MBIST_RUN);
     mbist_start_ns = $realtime;
     jtag_instruction(IR_MBIST_STATUS);
+  endtask
+
+  // Run length, in core cycles from the start. A capture before
+  // MBIST_BUSY_CYCLES reads done 0, one from MBIST_DONE_CYCLES and three tck
+  // cycles on reads done 1.
+  localparam int MBIST_BUSY_CYCLES = 2570;
+  localparam int MBIST_DONE_CYCLES = 2600;
+
+  // Last tck edge after the start that must capture done 0, and first one
+  // that must capture done 1
+  function automatic int mbist_busy_edge();
+    return int'($ceil(real'(MBIST_BUSY_CYCLES) * core_period_ns / TCK_PERIOD_NS)) - 1;
+  endfunction
+
+  function automatic int mbist_done_edge();
+    return int'($ceil(real'(MBIST_DONE_CYCLES) * core_period_ns / TCK_PERIOD_NS)) + 3;
+  endfunction
+
+  // An MBIST_STATUS scan from Run-Test/Idle whose capture falls on the given
+  // tck edge after the start. The scan passes Select-DR and Capture-DR on the
+  // two edges before it.
+  task automatic expect_mbist_status_on_edge(input int capture_edge, input logic done, input string label);
+    int edges;
+    @(posedge tck);
+    edges = int'(($realtime - mbist_start_ns) / TCK_PERIOD_NS + 0.5);
+    if (edges > capture_edge - 3) begin
+      fail($sformatf("bench: %s comes on tck edge %0d, after edge %0d", label, edges + 3, capture_edge));
+    end else begin
+      jtag_idle(capture_edge - 3 - edges);
+    end
+    expect_mbist_status(done, $sformatf("%s (tck edge %0d after the start)", label, capture_edge));
   endtask
 
   task automatic pulse_trst(input real low_ns);

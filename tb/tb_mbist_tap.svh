@@ -1,7 +1,5 @@
 // MBIST and TAP runs
 
-  localparam real MBIST_LIMIT_NS = 25000.0;
-
   task automatic wait_until(input real time_ns);
     while ($realtime < time_ns) begin
       @(posedge clk_core);
@@ -31,8 +29,8 @@
     wait_until(mbist_start_ns + 10000.0);
     jtag_instruction(IR_MBIST_RUN);
     jtag_instruction(IR_MBIST_STATUS);
-    wait_until(mbist_start_ns + MBIST_LIMIT_NS);
-    expect_mbist_status(1'b1, "MBIST status 25 us after the start");
+    expect_mbist_status_on_edge(mbist_busy_edge(), 1'b0, "MBIST status before the end of the run");
+    expect_mbist_status(1'b1, "MBIST status after the run");
     core_cycles(CLEAR_WAIT_CYCLES);
     register_expect(ADDRESS_STATUS, 0, "STATUS after a run and its bank clear");
     expect_counters(10, 1, 0, "link traffic during MBIST");
@@ -46,8 +44,7 @@
     mbist_start();
     reference_abandon();
     reference_mbist_start();
-    wait_until(mbist_start_ns + MBIST_LIMIT_NS);
-    expect_mbist_status(1'b1, "MBIST started during a search");
+    expect_mbist_status_on_edge(mbist_done_edge(), 1'b1, "MBIST started during a search");
     core_cycles(CLEAR_WAIT_CYCLES);
     checked_frame(860, 2, "frame 3 after MBIST abandoned frame 2");
     checked_frame(900, 2, "frame 4 after MBIST abandoned frame 2");
@@ -64,6 +61,8 @@
     core_cycles(CLEAR_WAIT_CYCLES);
     jtag_instruction(IR_MBIST_STATUS);
     expect_mbist_status(1'b0, "MBIST status after Test-Logic-Reset aborted a run");
+    expect_mbist_status_on_edge(mbist_done_edge() + 10, 1'b0,
+                                "MBIST status after Test-Logic-Reset, past the end of a whole run");
     checked_frame(830, 2, "frame 5 after Test-Logic-Reset aborted MBIST");
 
     // rst_n aborts a run, and a run started in the bank clear after rst_n
@@ -80,8 +79,8 @@
     if (mbist_start_ns - core_release_ns > 250.0 * core_period_ns) begin
       fail("bench: the run meant for the bank clear after rst_n started after it");
     end
-    wait_until(mbist_start_ns + MBIST_LIMIT_NS);
-    expect_mbist_status(1'b1, "MBIST started in the bank clear after rst_n");
+    expect_mbist_status_on_edge(mbist_busy_edge(), 1'b0, "MBIST started in the bank clear after rst_n, before its end");
+    expect_mbist_status_on_edge(mbist_done_edge() + 18, 1'b1, "MBIST started in the bank clear after rst_n, after its end");
     core_cycles(CLEAR_WAIT_CYCLES);
     expect_reset_values("after a run in the bank clear after rst_n");
     checked_frame(960, 2, "frame 0 after a run in the bank clear after rst_n");

@@ -4,7 +4,7 @@
     int dropped;
     int value;
     bit arrived;
-    watchdog_ns = 500000.0;
+    watchdog_ns = 1000000.0;
     power_on_reset(RESET_LONG_NS, RESET_LONG_NS, RESET_LONG_NS);
     dropped = 0;
 
@@ -36,35 +36,42 @@
     register_expect(ADDRESS_DROPPED, 0, "bursts of 45 events to one beam");
     expect_result("frame 0 with bursts of 45 events");
     register_write(ADDRESS_DROPPED, 0);
+    dropped = 0;
     core_cycles(RESULT_CLEAR_CYCLES);
 
-    // 60 back-to-back events to one bin of beam 0 and a marker straight
-    // after them. The queue holds 15 events and drains at most one every two
-    // core cycles, so at most 15 + 41 of the 60 get in. The 45 that are
-    // absorbed and the two thirds of the link rate that drain give 5, and
-    // one more either way covers the phase of the crossing.
-    for (int round = 0; round < 3; round++) begin
-      for (int beam = 1; beam < BEAMS; beam++) begin
-        send_event(beam, 950, EVENT_COUNTED);
+    // 60 back-to-back events to one bin of each beam in turn, each with a
+    // marker straight after them. The queue holds 15 events and drains one
+    // every two core cycles, so the burst loses five in every phase of the
+    // crossing. OVERRUNS is read first, which puts the read of DROPPED three
+    // words behind the last event, as a queue's drop needs.
+    for (int beam = 0; beam < BEAMS; beam++) begin
+      for (int round = 0; round < 3; round++) begin
+        for (int other = 0; other < BEAMS; other++) begin
+          if (other != beam) begin
+            send_event(other, 950, EVENT_COUNTED);
+          end
+        end
       end
+      link_idle(10);
+      repeat (60) begin
+        send_event(beam, 950, EVENT_LOST);
+      end
+      send_marker_accepted();
+      register_expect(ADDRESS_OVERRUNS, 0, $sformatf("marker after a burst of 60 events to beam %0d", beam));
+      register_expect_range(ADDRESS_DROPPED, dropped + 5, dropped + 5,
+                            $sformatf("burst of 60 events to beam %0d", beam), value);
+      expect_out_err(1'b1, "DROPPED not at 0");
+      if (value >= dropped) begin
+        search_sure[beam][950] += 60 - (value - dropped);
+        dropped = value;
+      end
+      expect_result($sformatf("frame %0d ended by a marker behind a full queue of beam %0d", beam + 1, beam));
+      core_cycles(RESULT_CLEAR_CYCLES);
     end
-    link_idle(10);
-    repeat (60) begin
-      send_event(0, 950, EVENT_LOST);
-    end
-    send_marker_accepted();
-    register_expect_range(ADDRESS_DROPPED, 4, 6, "burst of 60 events to one beam", dropped);
-    register_expect(ADDRESS_OVERRUNS, 0, "marker after a burst of 60 events");
-    expect_out_err(1'b1, "DROPPED not at 0");
-    if (dropped >= 0) begin
-      search_sure[0][950] += 60 - dropped;
-    end
-    expect_result("frame 1 ended by a marker behind a full queue");
-    core_cycles(RESULT_CLEAR_CYCLES);
 
-    // The frame after the burst, with DROPPED unchanged and then cleared
-    checked_frame(1000, 2, "frame 2 after a full queue");
-    register_expect(ADDRESS_DROPPED, dropped, "DROPPED after the frame that followed the burst");
+    // The frame after the bursts, with DROPPED unchanged and then cleared
+    checked_frame(1000, 2, "frame 7 after full queues");
+    register_expect(ADDRESS_DROPPED, dropped, "DROPPED after the frame that followed the bursts");
     register_write(ADDRESS_DROPPED, 0);
     expect_counters(0, 0, 0, "DROPPED cleared");
     expect_out_err(1'b0, "every counter at 0");
@@ -79,7 +86,7 @@
     link_idle(30);
     send_marker_accepted();
     register_expect(ADDRESS_DROPPED, 'hFFF, "DROPPED after over 4,095 drops");
-    expect_result("frame 3 with a flood to beam 0");
+    expect_result("frame 8 with a flood to beam 0");
     register_write(ADDRESS_DROPPED, 0);
     expect_counters(0, 0, 0, "DROPPED cleared after saturating");
     core_cycles(RESULT_CLEAR_CYCLES);

@@ -269,6 +269,7 @@
     core_cycles(CLEAR_WAIT_CYCLES);
     jtag_instruction(IR_MBIST_STATUS);
     expect_mbist_status(1'b0, "MBIST status after trst_n aborted a run");
+    expect_mbist_status_on_edge(mbist_done_edge() + 10, 1'b0, "MBIST status after trst_n, past the end of a whole run");
     register_expect(ADDRESS_STATUS, 0, "STATUS after an aborted run");
     expect_counters(0, 0, 0, "MBIST aborted by trst_n");
     checked_frame(930, 2, "frame 4 after trst_n aborted MBIST");

@@ -168,7 +168,26 @@ class CaseWriter:
         return [event_word(self.random.choice(list(beams)), self.random.randint(low, high))
                 for _ in range(count)]
 
+    def drift(self):
+        """d_b of the frame now being collected."""
+        starts = self.model.windows[self.model.frame]
+        return [to_signed(starts[beam] - starts[0], 16) for beam in range(BEAMS)]
+
     # Checks
+
+    def sums(self, frame, tilt, positions):
+        """S(k,p) of a searched frame at the given positions."""
+        align, gain = self.configs[frame]
+        table = offset_table(align, gain, self.model.windows[frame])
+        sums = []
+        for position in positions:
+            total = 0
+            for beam in range(BEAMS):
+                bin_index = position + table[tilt][beam]
+                if 0 <= bin_index < BINS:
+                    total += self.snapshots[frame][beam][bin_index]
+            sums.append(total)
+        return sums
 
     def result(self, frame):
         return self.model.results[frame]
@@ -659,7 +678,105 @@ def case_search():
     check((result["tilt"], result["position"]) == (51, 500) and result["moved"],
           "search: frame 8")
     check(result["windows"][5] == 500 + 1024 - 512, "search: frame 8 clamp")
+
+    search_reduction(case)
+    search_lane_steps(case)
+    search_clamp(case)
     case.finish()
+
+
+def search_reduction(case):
+    # Best of four positions in every lane. The tilt k of each frame is the
+    # first of the two tilts that share beam 1's offset (gain 8 for an even
+    # k, -8 for an odd one), and beam 1 adds one event at the winning
+    # position for those two tilts only. Beam 0 (gain 0) makes up the four
+    # sums of one bank word, positions 4w+1 to 4w+4, which a lane compares in
+    # one cycle. Each comparison that decides the winner has a margin of one
+    # or two counts, and the four patterns, keyed by the winner's place in the
+    # word, take every comparison both ways. ALIGN cancels the window drift,
+    # so o(k,b) = t(k,b).
+    patterns = {3: lambda peak: (peak - 2, peak - 2, peak - 2, peak),
+                2: lambda peak: (peak // 2, peak - 2, peak, peak - 1),
+                1: lambda peak: (peak // 2, peak, peak - 2, peak - 1),
+                0: lambda peak: (peak, peak // 2, peak - 2, peak - 1)}
+    case.configure(ridge_min=0xFFF)
+    for lane in range(4):
+        for place, pattern in patterns.items():
+            tilt = 4 * (5 + 3 * place) + lane
+            peak = 17 + 9 * lane + 6 * place
+            sums = pattern(peak)
+            first = 4 * (60 + 37 * (4 * lane + place) % 180) + 1
+            gain = (0, 8 if tilt % 2 == 0 else -8, 0, 0, 0, 0)
+            case.configure(case.drift(), gain)
+            table = case.offsets()
+            words = []
+            for index, total in enumerate(sums):
+                words += [event_word(0, first + index + table[tilt][0])] * (total - (index == place))
+            words.append(event_word(1, first + place + table[tilt][1]))
+            words += case.noise(24, beams=range(2, BEAMS), high=200)
+            frame = case.model.frame
+            case.frame(words)
+            result = case.result(frame)
+            check((result["tilt"], result["position"], result["sum"]) == (tilt, first + place, peak),
+                  f"search: frame {frame} winner")
+            check(case.sums(frame, tilt, range(first, first + 4)) == list(sums),
+                  f"search: frame {frame} sums of the word")
+
+
+def search_lane_steps(case):
+    # Each lane adds a step of 0 to 3 bins to the pass's base offset, from
+    # the remainder of (k - 32) x gain / 16. A ridge at a tilt of every lane,
+    # with rising and falling gains whose steps differ from lane to lane.
+    gain = (0, 7, -7, 5, -3, 8)
+    for tilt in (44, 37, 38, 51):
+        drift = case.drift()
+        align = [drift[beam] + (0, 9, -6, 4, -11, 2)[beam] for beam in range(BEAMS)]
+        case.configure(align, gain)
+        position = 300 + 97 * (tilt % 4)
+        frame = case.model.frame
+        case.frame(case.ridge(tilt, position, [6] * BEAMS) + case.noise(120, high=250))
+        result = case.result(frame)
+        check((result["tilt"], result["position"], result["sum"]) == (tilt, position, 36),
+              f"search: frame {frame} lane steps")
+
+
+def search_clamp(case):
+    # Offsets at the clamp. Beam 2 has ALIGN 1,020 or 1,021 and an offset of
+    # 1,023 or 1,022 at the winning tilt, while other tilts of the same pass
+    # reach 1,024, so only a ridge at the lowest positions reads its top
+    # bins. Once with a rising gain and once with a falling one.
+    for tilt, gain, offset, position in ((24, 8, 1023, 0), (43, -8, 1022, 1)):
+        drift = case.drift()
+        align = list(drift)
+        align[2] = offset - tilt_shift(tilt, gain) + drift[2]
+        case.configure(align, (0, 0, gain, 0, 0, 0))
+        pass_tilts = range(tilt - tilt % 4, tilt - tilt % 4 + 4)
+        raw = [offset + tilt_shift(other, gain) - tilt_shift(tilt, gain) for other in pass_tilts]
+        check(max(raw) >= 1024 and 1020 <= align[2] <= 1023, "search: clamp inside a pass")
+        counts = [5, 5, 9, 5, 5, 5]
+        frame = case.model.frame
+        case.frame(case.ridge(tilt, position, counts) + case.noise(60, beams=(0, 1, 3, 4, 5), high=900))
+        result = case.result(frame)
+        check((result["tilt"], result["position"], result["sum"]) == (tilt, position, 34),
+              f"search: frame {frame} clamp")
+
+    # ALIGN at both ends with moving windows. The first two frames pull the
+    # windows of beams 1 and 2 about 1,024 bins away from beam 0, and the
+    # next two swap their ALIGN, so the alignment less the drift is beyond
+    # the clamp and their windows move back by the clamped offset.
+    gain = (0, 3, -4, 6, -2, 0)
+    reach = 0
+    for ends in ((1023, -1024), (1023, -1024), (-1024, 1023), (-1024, 1023)):
+        drift = case.drift()
+        align = (0, ends[0], ends[1], drift[3] + 20, drift[4] - 30, drift[5])
+        reach = max([reach] + [abs(align[beam] - drift[beam]) for beam in (1, 2)])
+        case.configure(align, gain, ridge_min=12)
+        table = case.offsets()
+        counts = [8 if 0 <= 500 + table[45][beam] < BINS else 0 for beam in range(BEAMS)]
+        frame = case.model.frame
+        case.frame(case.ridge(45, 500, counts) + case.noise(40, beams=(0, 5), high=250))
+        check(case.result(frame)["moved"] == 1, f"search: frame {frame} must move")
+    check(reach > 1088, "search: the alignment less the drift must pass the clamp")
 
 
 def case_tracking():
@@ -727,22 +844,28 @@ def case_overflow():
 
 
 def case_saturation():
-    # Bin 700 of beam 2 gets 65,600 events at two thirds of the link and
-    # saturates at 65,535. The other beams share the third slot on the same
-    # ridge, so sum* needs 17 bits. This case is long (about 105,000 link
-    # cycles) and kept apart from the hazards case for that reason.
+    # A ridge whose sum needs 18 bits. Bin 700 of beam 2 gets 65,600 events
+    # and saturates at 65,535, and beams 1 and 4 get 49,200 and 32,800 on the
+    # same ridge, in a pattern of nine link slots that keeps every queue
+    # below its drain rate. Beam 4 has gain -1, so tilts 1 to 16 share the
+    # best alignment and tilt 1 wins at position 700. With four lanes that is
+    # lane 1 and the last position of a bank word, and these counts make its
+    # carry-save tree carry into bit 17. The case is long (about 155,000
+    # link cycles) and kept apart from the hazards case for that reason.
     case = CaseWriter("saturation", 18)
-    zero = (0,) * BEAMS
-    case.configure(zero, zero, ridge_min=1)
-    turn = 0
-    for index in range(98400):
-        if index % 3 < 2:
-            case.event(2, 700)
-        else:
-            case.event((0, 1, 3, 4, 5)[turn % 5], 700)
-            turn += 1
+    gain = (0, 0, 0, 0, -1, 0)
+    case.configure((0,) * BEAMS, gain, ridge_min=1)
+    table = case.offsets()
+    pattern = (2, 1, 4, 2, 1, 2, 4, 1, 2)
+    for _ in range(65600 // 4):
+        for beam in pattern:
+            case.event(beam, 700 + table[1][beam])
     case.marker()
-    check(case.result(0)["sum"] == 65535 + 5 * 6560, "saturation: sum")
+    result = case.result(0)
+    check((result["tilt"], result["position"], result["sum"]) == (1, 700, 65535 + 49200 + 32800),
+          "saturation: result")
+    counts = [case.snapshots[0][beam][700 + table[1][beam]] for beam in range(BEAMS)]
+    check(counts == [0, 49200, 65535, 0, 32800, 0], "saturation: ridge counts")
     case.finish([DROPPED])
 
 
