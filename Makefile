@@ -66,7 +66,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT := $(CURDIR)/build/signoff
 DAMAGED := $(WORK_HOME)/damaged_3_place.odb
 
-.PHONY: model bench mutants early check check-bad ci
+.PHONY: model bench coverage mutants early check check-bad ci
 
 # Reference model self-test, including that the committed cases are current
 model:
@@ -75,6 +75,9 @@ model:
 # Testbench on the RTL, with the locked limits and design.json
 bench:
 	$(SIGNOFF) --only lock,design,bench --out $(SIGNOFF_OUT)/bench -j $(SIGNOFF_JOBS)
+
+coverage:
+	$(SIGNOFF) --only coverage --out $(SIGNOFF_OUT)/coverage -j $(SIGNOFF_JOBS)
 
 mutants:
 	$(SIGNOFF) --only mutants --out $(SIGNOFF_OUT)/mutants -j $(SIGNOFF_JOBS)
@@ -98,7 +101,7 @@ check-bad:
 	grep -q "FLW-0808" $(WORK_HOME)/check_damaged.log
 
 # What CI runs, in order; every step is run and counted
-CI_STEPS := model bench mutants flow early check check-bad
+CI_STEPS := model bench coverage mutants flow early check check-bad
 
 ci:
 	@passed=0; failed=0; \
@@ -109,3 +112,11 @@ ci:
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Scan chains stitched on the placed design, with the chain map
+.PHONY: scan
+
+scan:
+	rm -f $(RESULTS)/3_9_scan.odb $(RESULTS)/scan_chains.csv
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scan_stitch.tcl \
+	  CHECK_ODB=3_place.odb RUN_LOG_NAME_STEM=3_9_scan

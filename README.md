@@ -28,6 +28,7 @@ Figures name the run record in `runs/` and the commit they were made on.
 | bench on the RTL | every run passes | 12 of 12 runs pass | `make bench`, 3f7411c | closed |
 | search cycles, marker to result | 2,880 locked (six lanes); 4,160 at four lanes | 4,142 | bench run workload, 3f7411c | open: the locked bound is restated at RTL freeze (`signoff/pending`) |
 | dropped events, sustained workload | 0 | 0 | bench run workload, 3f7411c | closed |
+| coverage of lines and branches | 90% each | 99.1% lines, 98.6% branches | `make coverage`, 6cb1cde | closed |
 | mutants caught | 26 of 30, 14 of 20 in control logic | 27 of 30, 19 of 20 | `make mutants`, 6cb1cde | closed; survivors listed below |
 | cells (planned size) | about 32,000 | 39,666 after synthesis at four lanes, without ABC buffers | run 06, eef17bb | above plan at any lane count (doc/spec.rst, Sizes and margins) |
 | LANES | 4 to 7, nearest 32,000 cells | 4 | run 04 and 05 | closed |
@@ -87,9 +88,10 @@ The project needs these installed tools; `.ci/run` checks for them.
 
 | command | what it does |
 |---|---|
-| `make ci` | what CI runs: model self-test, bench, mutants, flow through placement, early sign-off, floorplan check and its failing case; ends with `ci: N passed, N failed` |
+| `make ci` | what CI runs: model self-test, bench, coverage, mutants, flow through placement, early sign-off, floorplan check and its failing case; ends with `ci: N passed, N failed` |
 | `make model` | reference model self-test (`tests/test_model.py`) |
 | `make bench` | `signoff run ... --only lock,design,bench` |
+| `make coverage` | `signoff run ... --only coverage` |
 | `make mutants` | `signoff run ... --only mutants` |
 | `make flow` | synthesis, pad ring, floorplan, banks, grid, scan flops, placement and timing in func and bist |
 | `make early` | `signoff run ... --early` on the placed database |
