@@ -16,3 +16,4 @@ record,variant,input,stage_reached,result,wns_ns,tns_ns,hold_ns,overflow,drc,std
 06_scan_enable_and_clock_pads,main,RTL LANES=4 eef17bb bist before fix,3_5_place_dp,bist SCE fanout,-6.308,-4376.063,-0.501,,,,,
 06_scan_enable_and_clock_pads,main,RTL LANES=4 eef17bb,3_5_place_dp,func and bist met,0.000 (clk_core +1.20),0.000,-0.501,not routed,,906545,56.2,
 07_trial_clock_tree,ctsprobe,run 06 placement,4_1_cts (stock),trial only,0.000,0.000,-5.70,,,,,
+08_scan_stitch,main,run 06 placement,3_9_scan,8 chains balanced 0.09%,,,,,,,,
