@@ -37,6 +37,7 @@ Figures name the run record in `runs/` and the commit they were made on.
 | hold, fast corner | no violation | -0.501 ns with ideal clocks, SRAM inputs | run 06 | open: clock tree and hold repair come next |
 | early sign-off on the placed database | PARTIAL | PARTIAL, every mode and corner | `make early`, 3f7411c | closed |
 | floorplan and scan check | passes; fails on a bad input | passes (56.2% utilization); fails on the damaged copy | `make check`, `make check-bad`, 3f7411c | closed |
+| scan chains | eight, within 1% | 1,109 and 1,108 flops (0.09%), 126 lockup latches | run 08, d6a10f6 | stitched on the placement; flush simulation not run yet |
 | core utilization | 53% at RTL freeze | 56.2% at placement | run 06 | open until RTL freeze |
 | global route overflow | 0 | 120 (trial route) | run 05 | open |
 | clock tree, routing, GDS, DRC, LVS, IR drop, power | sign-off | not run | | open (`signoff/pending`) |
@@ -96,6 +97,7 @@ The project needs these installed tools; `.ci/run` checks for them.
 | `make flow` | synthesis, pad ring, floorplan, banks, grid, scan flops, placement and timing in func and bist |
 | `make early` | `signoff run ... --early` on the placed database |
 | `make check` | floorplan and scan targets of the placed design |
+| `make scan` | stitches the eight scan chains on the placed database and writes the chain map (not yet part of `make flow`) |
 | `make units` | cells per unit of the synthesized netlist |
 | `python3 tests/cases/gen_cases.py` | regenerates the bench's case files from the model |
 
