@@ -88,7 +88,7 @@ utl::info FLW 803 "Keep-outs: [llength $macros] banks with a halo of $halo_x x $
   [llength $intruders] cells inside, $soft_blockages soft blockages."
 
 # Pad ring
-# The order comes from the pad order table of doc/interface.rst. South and
+# The order comes from the pad order table of the interface document. South and
 # north run left to right, west and east bottom to top.
 set document [file join [file dirname [file normalize [info script]]] .. doc interface.rst]
 set stream [open $document]

@@ -11,8 +11,10 @@ running at 133.33 MHz, with full scan, MBIST on every bank and a JTAG TAP.
 
 ![Placed floorplan](runs/cat_chip_placed.png)
 
-The picture is the placed design of run 06 (`runs/06_scan_enable_and_clock_pads.rst`) (pads and bond pads in gold, the
-banks in teal, standard cells in grey, TopMetal1 and TopMetal2 straps).
+The picture is the placed design of run 06, recorded in
+`runs/06_scan_enable_and_clock_pads.rst`: pads and bond pads in gold, the
+banks in teal, standard cells in grey, TopMetal1 and TopMetal2 straps in red
+and blue.
 
 ## Status
 
@@ -30,7 +32,7 @@ Figures name the run record in `runs/` and the commit they were made on.
 | dropped events, sustained workload | 0 | 0 | bench run workload, 3f7411c | closed |
 | coverage of lines and branches | 90% each | 99.1% lines, 98.6% branches | `make coverage`, 6cb1cde | closed |
 | mutants caught | 26 of 30, 14 of 20 in control logic | 27 of 30, 19 of 20 | `make mutants`, 6cb1cde | closed; survivors listed below |
-| cells (planned size) | about 32,000 | 39,666 after synthesis at four lanes, without ABC buffers | run 06, eef17bb | above plan at any lane count (doc/spec.rst, Sizes and margins) |
+| cells (planned size) | about 32,000 | 39,666 after synthesis at four lanes, without ABC buffers | run 06, eef17bb | above plan at any lane count (the specification, section Sizes and margins) |
 | LANES | 4 to 7, nearest 32,000 cells | 4 | run 04 and 05 | closed |
 | setup after placement, func, slow corner | WNS no worse than -0.375 ns | 0.000 (clk_core +1.20 ns) | run 06, 3f7411c | closed |
 | setup after placement, bist, slow corner | WNS no worse than -0.375 ns | 0.000 (clk_core +1.20 ns) | run 06, 3f7411c | closed |
