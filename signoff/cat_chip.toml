@@ -60,6 +60,15 @@ name = ["scan_en"]
 modes = ["bist", "jtag"]
 input_ns = [1.0, 3.0]
 
+# Decks
+# Over 10,000 cells a release runs the kit's main rules without the extra
+# ones; a full run here does the same, so that one make signoff ends inside
+# a working day (the extra decks run on one core each and had not all ended
+# after 165 minutes on run 10's 3.5 mm die). The main deck, density and LVS
+# are run in full; the extra rules are left out and listed in the README.
+[decks]
+extra_rules = false
+
 # Banks
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
