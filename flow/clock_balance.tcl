@@ -1,22 +1,21 @@
-# Clock gate balancing after the tree
+# Clock balancing after the tree
 #
-# The tree builder balances the clk_core registers below each tap, but a
-# clock gate's own delay and the tree below it leave whole branches late or
-# early. Each branch whose registers arrive on average more than
-# CLOCK_BALANCE_NS away from the mean of the ungated registers is moved:
-# a late gate takes its clock from a buffer higher up the tree, and an early
-# one gets buffers in front of its clock pin. A late gate climbs only to
-# buffers within 250 um of it, since a longer unbuffered wire gave its clock
-# pin over 1 ns of slew.
+# The tree builder balances the clk_core registers below each tap, but the
+# taps, the clock gates and the trees below them leave whole branches late
+# or early. Three steps move them towards the mean of the registers:
+# the earlier of the register and gate taps gets buffers at its input, each
+# clock gate whose registers are off by more than CLOCK_BALANCE_NS is moved
+# (a late gate is fed from an earlier point of the tree through a buffer of
+# its own, an early one gets buffers in front of its clock pin), and the
+# clock divider is set CLOCK_DIVIDER_LEAD_NS ahead of the mean, so that
+# clk_half, one divider and one mux later, arrives close to it.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
 set power [$block findNet VDD]
 set ground [$block findNet VSS]
-set tolerance 0.12
-if { [info exists ::env(CLOCK_BALANCE_NS)] } {
-  set tolerance $::env(CLOCK_BALANCE_NS)
-}
+set tolerance $::env(CLOCK_BALANCE_NS)
+set divider_lead $::env(CLOCK_DIVIDER_LEAD_NS)
 
 proc net_driver { net } {
   foreach iterm [$net getITerms] {
@@ -60,96 +59,214 @@ proc pin_arrival { iterm } {
   get_property [get_pins $name] arrival_max_rise
 }
 
-# Two passes, since a moved gate changes the load on the tree above it
-for { set pass 1 } { $pass <= 2 } { incr pass } {
-  # Register arrivals by branch
-  set total 0.0
-  set count 0
-  set branches [dict create]
+proc mean { values } {
+  expr { [tcl::mathop::+ {*}$values] / double([llength $values]) }
+}
+
+# Buffers in front of a clock pin, at its cell
+proc delay_pin { iterm master_name stages prefix } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  lassign [[$iterm getInst] getLocation] x y
+  for { set stage 0 } { $stage < $stages } { incr stage } {
+    set input [$iterm getNet]
+    set output [odb::dbNet_create $block ${prefix}_$stage]
+    $output setSigType CLOCK
+    set buffer [odb::dbInst_create $block $master ${prefix}_buf_$stage]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm VDD] connect [$block findNet VDD]
+    [$buffer findITerm VSS] connect [$block findNet VSS]
+    [$buffer findITerm A] connect $input
+    $iterm disconnect
+    [$buffer findITerm X] connect $output
+    $iterm connect $output
+  }
+}
+
+# Register arrivals below the register and gate taps, by tap and by gate
+proc register_arrivals {} {
+  set block [ord::get_db_block]
+  set taps [dict create]
+  set gates [dict create]
+  set ungated {}
   foreach inst [$block getInsts] {
     if { ![string match sg13g2_sdfrbpq* [[$inst getMaster] getName]] } {
       continue
     }
-    set clock [$inst findITerm CLK]
-    set arrival [pin_arrival $clock]
+    set arrival [pin_arrival [$inst findITerm CLK]]
     if { $arrival eq "" } {
       continue
     }
-    # Only registers below the clk_core taps count
     lassign [clock_source_of $inst] gate root
-    if { $root == "NULL" || ![string match clk_core_tap_* [$root getName]] } {
+    if { $root == "NULL" || [lsearch -exact {clk_core_tap_regs clk_core_tap_gates} [$root getName]] < 0 } {
       continue
     }
+    dict lappend taps [$root getName] $arrival
     if { $gate != "NULL" } {
-      dict lappend branches [$gate getName] $arrival
+      dict lappend gates [$gate getName] $arrival
     } else {
-      set total [expr { $total + $arrival }]
-      incr count
+      lappend ungated $arrival
     }
   }
-  set mean [expr { $total / $count }]
-  utl::info FLW 511 [format "Pass %d: ungated clk_core registers arrive at %.3f ns on average (%d)." $pass $mean $count]
-  
-  set buffer_master [$db findMaster sg13g2_buf_2]
-  set moved 0
+  list $taps $gates $ungated
+}
+
+# Taps
+# The earlier of the two taps gets large buffers at its input. One is put
+# in first to measure a stage, then the rest at once.
+proc tap_error {} {
+  lassign [register_arrivals] taps gates
+  set means {}
+  dict for { tap arrivals } $taps {
+    lappend means $tap [mean $arrivals]
+  }
+  if { [llength $means] < 4 } {
+    return {}
+  }
+  set early [lindex [lsort -real -stride 2 -index 1 $means] 0]
+  set late_mean [tcl::mathfunc::max {*}[dict values $means]]
+  list $early [expr { $late_mean - [dict get $means $early] }]
+}
+
+lassign [tap_error] early error
+if { $early ne "" && $error > $tolerance } {
+  utl::info FLW 510 [format "Tap %s is %.3f ns ahead of the later tap." $early $error]
+  set tap_input [[$block findInst $early] findITerm A]
+  delay_pin $tap_input sg13g2_buf_16 1 ${early}_delay_0
+  estimate_parasitics -placement
+  lassign [tap_error] early_after error_after
+  set stage_delay [expr { $error - $error_after }]
+  if { $early_after eq $early && $stage_delay > 0.02 } {
+    set stages [expr { int(round($error_after / $stage_delay)) }]
+    if { $stages > 0 } {
+      delay_pin $tap_input sg13g2_buf_16 $stages ${early}_delay_1
+      estimate_parasitics -placement
+    }
+    utl::info FLW 514 [format "Tap %s: %.3f ns a stage, %d more stages." $early $stage_delay $stages]
+  }
+}
+
+# Buffers of the ungated tree below the register and gate taps, with the
+# arrival at their outputs, as feeder sources for late gates
+proc ungated_buffers {} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach inst [$block getInsts] {
+    if { ![string match sg13g2_buf* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set output [$inst findITerm X]
+    if { [$output getNet] == "NULL" || [[$output getNet] getSigType] ne "CLOCK" } {
+      continue
+    }
+    set net [[$inst findITerm A] getNet]
+    set root NULL
+    while { $net != "NULL" } {
+      set driver [net_driver $net]
+      if { $driver == "NULL" } {
+        break
+      }
+      set source [$driver getInst]
+      if { [lsearch -exact {clk_core_tap_regs clk_core_tap_gates} [$source getName]] >= 0 } {
+        set root $source
+        break
+      }
+      if { ![string match sg13g2_buf* [[$source getMaster] getName]] } {
+        break
+      }
+      set net [[$source findITerm A] getNet]
+    }
+    if { $root == "NULL" } {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set arrival [pin_arrival $output]
+    if { $arrival ne "" } {
+      lappend found [list $inst $x $y $arrival]
+    }
+  }
+  return $found
+}
+
+# Gates
+# A branch is judged by the middle of its registers' arrivals against the
+# mean of the ungated registers. A late gate gets its own buffer, fed from
+# the ungated tree at a point early enough and within CLOCK_FEED_UM of it.
+# Later passes mend what the feeders' loads moved, and feed again only
+# gates that are late by twice the tolerance.
+set feed_reach [expr { $::env(CLOCK_FEED_UM) * [$block getDbUnitsPerMicron] }]
+set feeder_delay 0.12
+for { set pass 1 } { $pass <= $::env(CLOCK_BALANCE_PASSES) } { incr pass } {
+  lassign [register_arrivals] taps gates ungated
+  set target [mean $ungated]
+  utl::info FLW 511 [format "Pass %d: ungated clk_core registers arrive at %.3f ns on average." $pass $target]
+  set sources [ungated_buffers]
+
+  set fed 0
   set delayed 0
-  dict for { name arrivals } $branches {
-    set branch_mean [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
+  dict for { name arrivals } $gates {
+    set middle [expr { ([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2 }]
     set gate [$block findInst $name]
     set gate_clock [$gate findITerm CLK]
-    set error [expr { $branch_mean - $mean }]
-    if { $error > $tolerance } {
-      # Late: climb the tree until the clock is early enough
-      set wanted [expr { [pin_arrival $gate_clock] - $error }]
-      set net [$gate_clock getNet]
-      set target NULL
-      while { 1 } {
-        set driver [net_driver $net]
-        if { $driver == "NULL" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]] } {
-          break
+    set error [expr { $middle - $target }]
+    if { $error > $tolerance * ($pass == 1 ? 1 : 2) } {
+      # Late: the latest source that is early enough, within reach
+      set wanted [expr { [pin_arrival $gate_clock] - $error - $feeder_delay }]
+      lassign [$gate getLocation] gate_x gate_y
+      set best NULL
+      set best_arrival 0
+      foreach source $sources {
+        lassign $source inst x y arrival
+        if { $arrival > $wanted || abs($x - $gate_x) + abs($y - $gate_y) > $feed_reach } {
+          continue
         }
-        set upper [[[$driver getInst] findITerm A] getNet]
-        set upper_driver [net_driver $upper]
-        if { $upper_driver == "NULL" } {
-          break
+        if { $best == "NULL" || $arrival > $best_arrival } {
+          set best $inst
+          set best_arrival $arrival
         }
-        lassign [[$upper_driver getInst] getLocation] upper_x upper_y
-        lassign [$gate getLocation] gate_x gate_y
-        if { abs($upper_x - $gate_x) + abs($upper_y - $gate_y) > 250 * [$block getDbUnitsPerMicron] } {
-          break
-        }
-        set target $upper
-        if { [pin_arrival $upper_driver] <= $wanted } {
-          break
-        }
-        set net $upper
       }
-      if { $target != "NULL" } {
+      if { $best != "NULL" } {
+        set feed_net [[$best findITerm X] getNet]
         $gate_clock disconnect
-        $gate_clock connect $target
-        incr moved
+        $gate_clock connect $feed_net
+        delay_pin $gate_clock sg13g2_buf_8 1 clock_feed_${pass}_$fed
+        incr fed
       }
     } elseif { $error < -$tolerance } {
-      # Early: buffers in front of the gate, about 0.1 ns each
+      # Early: small buffers in front of the gate, about 0.1 ns each
       set stages [expr { max(1, int(round(-$error / 0.1))) }]
-      lassign [$gate getLocation] x y
-      for { set stage 0 } { $stage < $stages } { incr stage } {
-        set input [$gate_clock getNet]
-        set output [odb::dbNet_create $block clock_balance_${pass}_${delayed}_$stage]
-        $output setSigType CLOCK
-        set buffer [odb::dbInst_create $block $buffer_master clock_balance_buf_${pass}_${delayed}_$stage]
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        [$buffer findITerm VDD] connect $power
-        [$buffer findITerm VSS] connect $ground
-        [$buffer findITerm A] connect $input
-        $gate_clock disconnect
-        [$buffer findITerm X] connect $output
-        $gate_clock connect $output
-      }
+      delay_pin $gate_clock sg13g2_buf_2 $stages clock_balance_${pass}_$delayed
       incr delayed
     }
   }
-  utl::info FLW 512 "Pass $pass: $moved clock gates moved up the tree, $delayed delayed."
+  utl::info FLW 512 "Pass $pass: $fed clock gates fed from earlier in the tree, $delayed delayed."
   estimate_parasitics -placement
+}
+
+# Divider
+# One small buffer is put in first to measure a stage, then the rest at once.
+lassign [register_arrivals] taps gates ungated
+set target [mean $ungated]
+foreach inst [$block getInsts] {
+  if { ![string match u_core/u_half_div/* [$inst getName]] || ![string match sg13g2_sdfrbpq* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set clock [$inst findITerm CLK]
+  set start [pin_arrival $clock]
+  set wanted [expr { $target - $divider_lead }]
+  set stages 0
+  if { $start < $wanted - 0.05 } {
+    delay_pin $clock sg13g2_buf_2 1 clock_divider_delay_0
+    estimate_parasitics -placement
+    set stage_delay [expr { [pin_arrival $clock] - $start }]
+    set stages [expr { max(0, int(round(($wanted - [pin_arrival $clock]) / $stage_delay))) }]
+    if { $stages > 0 } {
+      delay_pin $clock sg13g2_buf_2 $stages clock_divider_delay_1
+      estimate_parasitics -placement
+    }
+    incr stages
+  }
+  utl::info FLW 513 [format "Divider %s: %d stages, clock at %.3f ns against a mean of %.3f ns." \
+    [$inst getName] $stages [pin_arrival $clock] $target]
 }

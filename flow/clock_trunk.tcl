@@ -50,7 +50,7 @@ foreach iterm [$pad_net getITerms] {
     dict lappend tap_sinks early $iterm
   } elseif { [string match sg13g2_slgcp* $master] } {
     set fanout [llength [[[$inst findITerm GCLK] getNet] getITerms]]
-    if { $fanout > 500 } {
+    if { $fanout > $::env(CLOCK_GATE_TAP_FANOUT) } {
       dict lappend tap_sinks gates $iterm
     } else {
       dict lappend tap_sinks regs $iterm
@@ -64,7 +64,7 @@ foreach iterm [$pad_net getITerms] {
 }
 dict for { tap sinks } $tap_sinks {
   utl::info FLW 501 "clk_core tap $tap: [llength $sinks] sinks."
-  if { [llength $sinks] == 0 } {
+  if { [llength $sinks] == 0 && $tap ne "gates" } {
     utl::error FLW 502 "clk_core tap $tap has no sinks."
   }
 }
@@ -83,14 +83,15 @@ set end_x [expr { int($sum_x / $count) }]
 set end_y [expr { int($sum_y / $count) }]
 
 # Trunk
-# Stages of about 350 um of wire each, on the straight line from the pad
-# pin; the router takes each one as an L. A large buffer drives that
-# length in about 0.15 ns at the slow corner.
+# Stages of CLOCK_TRUNK_STAGE_UM of wire each, on the straight line from the
+# pad pin; the router takes each one as an L. A large buffer's delay hardly
+# depends on its wire up to about 600 um, so fewer and longer stages take
+# less of the insertion budget.
 set pin_box [[[$block findInst u_pad_clk_core] findITerm p2c] getBBox]
 set start_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
 set start_y [expr { [$pin_box yMax] + 20 * $dbu }]
 set length [expr { abs($end_x - $start_x) + abs($end_y - $start_y) }]
-set stages [expr { max(1, int(ceil($length / (350.0 * $dbu)))) }]
+set stages [expr { max(1, int(ceil($length / double($::env(CLOCK_TRUNK_STAGE_UM) * $dbu)))) }]
 set net $pad_net
 for { set stage 1 } { $stage <= $stages } { incr stage } {
   set x [expr { $start_x + ($end_x - $start_x) * $stage / $stages }]
@@ -111,6 +112,9 @@ utl::info FLW 504 [format "clk_core trunk: %d stages over %.0f um to (%.1f, %.1f
 set tap_nets {}
 set offset 0
 dict for { tap sinks } $tap_sinks {
+  if { [llength $sinks] == 0 } {
+    continue
+  }
   set tap_net [odb::dbNet_create $block clk_core_$tap]
   $tap_net setSigType CLOCK
   place_buffer $block $buffer_master $power $ground clk_core_tap_$tap \

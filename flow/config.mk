@@ -87,9 +87,19 @@ export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # At 100 um between buffers the tree below a tap took 17 levels and 2 ns
-# at the slow corner, most of the 3.5 ns insertion budget.
-export CTS_BUF_DISTANCE = 200
+# at the slow corner, most of the 3.5 ns insertion budget, and 400 um took
+# 0.4 ns less than 200 um. The trunk's two stages of about 900 um reached
+# the registers 0.27 ns sooner than three of 600 um on the same placement.
+export CTS_BUF_DISTANCE ?= 400
 export CTS_CLUSTER_SIZE = 8
+export CLOCK_TRUNK_STAGE_UM ?= 900
+# Clock gates with more than this many registers get a tap of their own
+export CLOCK_GATE_TAP_FANOUT ?= 500
+# Balancing after the tree (flow/clock_balance.tcl)
+export CLOCK_BALANCE_NS ?= 0.12
+export CLOCK_BALANCE_PASSES ?= 3
+export CLOCK_FEED_UM ?= 800
+export CLOCK_DIVIDER_LEAD_NS ?= 0.25
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.05
 

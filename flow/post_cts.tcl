@@ -6,7 +6,57 @@ read_sdc $::env(CAT_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+source [file join $::env(FLOW_DIR) clock_fanout.tcl]
+estimate_parasitics -placement
 source [file join $::env(FLOW_DIR) clock_balance.tcl]
+
+# Every register keeps a clock through the edits above
+set unclocked 0
+foreach pin [all_registers -clock_pins] {
+  if { [llength [get_property $pin clocks]] == 0 } {
+    incr unclocked
+  }
+}
+if { $unclocked > 0 } {
+  utl::error FLW 516 "$unclocked register clock pins lost their clock in the tree step."
+}
+
+# clk_core sample of the boundary register
+# The boundary cell of the clk_core pad samples the pad itself. In test
+# mode its register runs on clk_core too, a whole tree later, and timing
+# repair leaves a clock net alone, so the sample gets delay cells of its own
+# until it holds with margin in the flow's constraints.
+set block [ord::get_db_block]
+set pad_net [[[$block findInst u_pad_clk_core] findITerm p2c] getNet]
+set sample_pin ""
+foreach iterm [$pad_net getITerms] {
+  if { ![$iterm isOutputSignal] && ![string match clk_core_trunk_buf_* [[$iterm getInst] getName]] } {
+    set sample_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+}
+if { $sample_pin eq "" } {
+  utl::error FLW 517 "The boundary sample of clk_core is not on the pad net."
+}
+proc sample_hold_slack { pin } {
+  set paths [find_timing_paths -path_delay min -through [get_pins $pin] -group_path_count 1]
+  if { [llength $paths] == 0 } {
+    utl::error FLW 518 "No hold path through $pin."
+  }
+  get_property [lindex $paths 0] slack
+}
+set sample_cells 0
+while { [sample_hold_slack $sample_pin] < 0.3 && $sample_cells < 12 } {
+  set delay [insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $sample_pin] \
+    -buffer_name clk_core_sample_delay_$sample_cells -net_name clk_core_sample_$sample_cells]
+  set delay [sta::sta_to_db_inst $delay]
+  [$delay findITerm VDD] connect [$block findNet VDD]
+  [$delay findITerm VSS] connect [$block findNet VSS]
+  $delay setDoNotTouch 1
+  estimate_parasitics -placement
+  incr sample_cells
+}
+utl::info FLW 519 [format "%d delay cells on the clk_core boundary sample, hold slack %.3f ns." \
+  $sample_cells [sample_hold_slack $sample_pin]]
 
 # Slew and load first: the scan chains join flops that lie far apart.
 repair_design_helper
