@@ -43,7 +43,7 @@ sdc = ["constraints/jtag.sdc"]
 
 # Port budgets that the specification leaves to the project
 # In the scan modes the tester drives the signal pads 4 to 12 ns after
-# clk_core and strobes them 12 ns before its next edge. scan_en is timed
+# clk_core and strobes them 12 ns before its next edge, out_clk 8 ns. scan_en is timed
 # like the link wherever a mode leaves it free.
 [[timing.port]]
 name = ["link_valid", "link_data*", "tms", "tdi"]
@@ -51,9 +51,15 @@ modes = ["scan_shift", "scan_capture"]
 input_ns = [4.0, 12.0]
 
 [[timing.port]]
-name = ["out_clk", "out_valid", "out_data*", "out_err", "tdo"]
+name = ["out_valid", "out_data*", "out_err", "tdo"]
 modes = ["scan_shift", "scan_capture"]
 output_ns = [0.0, 12.0]
+
+# out_clk is clk_core itself in test mode and is strobed while it is low
+[[timing.port]]
+name = ["out_clk"]
+modes = ["scan_shift", "scan_capture"]
+output_ns = [0.0, 8.0]
 
 [[timing.port]]
 name = ["scan_en"]
