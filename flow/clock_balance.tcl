@@ -221,6 +221,10 @@ for { set pass 1 } { $pass <= $::env(CLOCK_BALANCE_PASSES) } { incr pass } {
         if { $arrival > $wanted || abs($x - $gate_x) + abs($y - $gate_y) > $feed_reach } {
           continue
         }
+        # The cells' fanout limit of 8 binds the tree too
+        if { [llength [[[$inst findITerm X] getNet] getITerms]] > 8 } {
+          continue
+        }
         if { $best == "NULL" || $arrival > $best_arrival } {
           set best $inst
           set best_arrival $arrival
