@@ -3,8 +3,8 @@
 # What the routed design still needs is fixed here, on the router's result,
 # and only the nets whose pins changed are routed again. The stage adds the
 # output-link delay cells where the tree step did not leave them, and
-# repairs slew, load and fanout with global-route parasitics, since repair
-# at global route itself is skipped. Unchanged cells are locked while new
+# repairs slew, load, fanout, setup and hold on the extracted routing, since
+# repair at global route itself is skipped. Unchanged cells are locked while new
 # and resized ones are legalized, and the rerouted nets get antenna repair.
 
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -76,9 +76,21 @@ foreach pad [$block getInsts] {
 }
 utl::info FLW 701 "ECO: $delays output-link delay cells added."
 
-# Slew, load and fanout
-estimate_parasitics -global_routing
+# Parasitics of the routed wires
+# Repair works on the extracted routing, as sign-off will; nets that repair
+# changes fall back to estimates until they are routed again.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef_file $::env(RESULTS_DIR)/5_4_eco.spef
+write_spef $spef_file
+read_spef $spef_file
+file delete $spef_file
+
+# Slew, load and fanout, then setup and hold
 repair_design_helper
+repair_timing_helper -setup -hold
+report_worst_slack -max
+report_worst_slack -min
 
 # New and resized cells move, the rest stay
 set locked {}
