@@ -11,7 +11,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
   FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
 
-.PHONY: flow synth units constraints floorplan place timing picture clean-flow
+.PHONY: flow synth units constraints floorplan place timing picture picture-final clean-flow
 .PHONY: cts route eco final chip density signal-layers
 
 # Through placement, with the flow's own checks
@@ -56,6 +56,10 @@ timing: place
 picture: timing
 	$(PYTHON_EXE) flow/picture.py $(RESULTS)/3_place.def runs/cat_chip_placed.png
 
+# The same of the final database
+picture-final:
+	$(PYTHON_EXE) flow/picture.py $(RESULTS)/6_final.def runs/cat_chip_final.png
+
 # Scan chains, clk_core trunk and clock trees, then timing repair
 cts: timing
 	$(ORFS) cts
@@ -67,6 +71,7 @@ route: cts
 # ECO on the routed database; it reads the router's own result and
 # writes the database that the final stage reads
 eco: route
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_extract
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 # Final database, netlist and the flow's GDS

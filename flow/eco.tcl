@@ -76,15 +76,10 @@ foreach pad [$block getInsts] {
 }
 utl::info FLW 701 "ECO: $delays output-link delay cells added."
 
-# Parasitics of the routed wires
+# Parasitics of the routed wires, from flow/eco_extract.tcl
 # Repair works on the extracted routing, as sign-off will; nets that repair
 # changes fall back to estimates until they are routed again.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef_file $::env(RESULTS_DIR)/5_4_eco.spef
-write_spef $spef_file
-read_spef $spef_file
-file delete $spef_file
+read_spef $::env(RESULTS_DIR)/5_3_fillcell.spef
 
 # Slew, load and fanout, then setup and hold
 repair_design_helper
