@@ -147,12 +147,20 @@ check-bad:
 SIGNOFF_FULL := $(SIGNOFF_OUT)/cat_chip
 OWN_STEPS := figures-clocks figures-layout figures-power scan-sim reset-sim gate-bad signal-layers
 
-.PHONY: signoff
+.PHONY: signoff signoff-checks
 
 signoff: chip
+	@$(MAKE) --no-print-directory signoff-checks
+
+# The sign-off command and our own checks on the built chip. The figures
+# are held to runs/signoff.csv; SIGNOFF_FLAGS=--record renews it after a
+# change that moves them.
+SIGNOFF_FLAGS ?=
+
+signoff-checks:
 	@failed=0; \
 	echo "== signoff run"; \
-	$(SIGNOFF) --out $(SIGNOFF_FULL) -j $(SIGNOFF_JOBS) || failed=$$((failed + 1)); \
+	$(SIGNOFF) --out $(SIGNOFF_FULL) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
 	spef=$$(test -d $(SIGNOFF_FULL)/parasitics && echo $(SIGNOFF_FULL)/parasitics); \
 	for step in $(OWN_STEPS); do \
 	  echo "== $$step"; \
