@@ -18,3 +18,9 @@ set_output_delay -clock tck -max 16.0 $driven_outputs
 # the link period, with no hold check.
 set_max_delay -ignore_clock_latency -from [get_clocks tck] -to [get_clocks link_clk] 26.0
 set_false_path -hold -from [get_clocks tck] -to [get_clocks link_clk]
+
+# The same pads reach the scan inputs of the chain heads on clk_core, which
+# only test mode selects. They are held to the board's 16 ns plus the core
+# period, with no hold check, instead of the synchronizer bound from tck.
+set_max_delay -ignore_clock_latency -from $observed_link -to [get_clocks clk_core] [expr { 16.0 + $core_period }]
+set_false_path -hold -from $observed_link -to [get_clocks clk_core]
