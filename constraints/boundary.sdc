@@ -13,6 +13,16 @@ set driven_outputs [get_ports {out_clk out_valid out_data[*] out_err}]
 set_output_delay -clock tck -min 0.0 $driven_outputs
 set_output_delay -clock tck -max 16.0 $driven_outputs
 
+# The update stage loads on the falling edge of tck in Update-DR. A value
+# that it drives is captured by another device on the board in Capture-DR,
+# which every TAP reaches two rising edges later at the soonest (Update-DR
+# to Select-DR-Scan to Capture-DR) and leaves with the capturing edge, the
+# third. The setup check moves to the second rising edge after the launch,
+# a period short of that, and the hold check stays where it was.
+set boundary_updates [get_cells {u_core/u_jtag_tap/boundary_update[*]*}]
+set_multicycle_path -setup 2 -from $boundary_updates -to $driven_outputs
+set_multicycle_path -hold 1 -from $boundary_updates -to $driven_outputs
+
 # A link pad that the controller drives from tck reaches the link capture
 # registers asynchronously. Such a path is held to the board's 16 ns plus
 # the link period, with no hold check.
