@@ -5,9 +5,11 @@
 # their update stage drives the output pads from the same edge. The reset
 # pads are bounded as asynchronous inputs. scan_en keeps its clk_core budget,
 # and its boundary cell is bounded as a crossing from clk_core.
+# Under EXTEST the link pads are driven by other devices' update stages,
+# which change on the falling edge of tck.
 set observed_link [get_ports {link_valid link_data[*]}]
-set_input_delay -clock tck -min 0.0 -add_delay $observed_link
-set_input_delay -clock tck -max 16.0 -add_delay $observed_link
+set_input_delay -clock tck -clock_fall -min 0.0 -add_delay $observed_link
+set_input_delay -clock tck -clock_fall -max 16.0 -add_delay $observed_link
 
 set driven_outputs [get_ports {out_clk out_valid out_data[*] out_err}]
 set_output_delay -clock tck -min 0.0 $driven_outputs
