@@ -6,6 +6,7 @@ import os
 import re
 import subprocess
 import sys
+import tomllib
 from pathlib import Path
 
 PROJECT = Path(__file__).resolve().parent.parent
@@ -233,27 +234,32 @@ def report(odb, out, netlist, spef):
 
     # Verdict
     # The pads' power leaves the core grid, so the loads are compared by
-    # their core power. signoff judges the drop at its workload, which must
-    # therefore be the heavier load; the lighter load is judged here.
-    workload, search, mbist = figures["workload"], figures["search"], figures["mbist"]
+    # their core power. signoff judges the drop at the load that its [power]
+    # table names, which must be the heavier of the workload and MBIST runs;
+    # the lighter one is judged here.
+    with open(PROJECT / "signoff" / "cat_chip.toml", "rb") as stream:
+        power = tomllib.load(stream).get("power", {})
+    signoff_load = {"test=mbist": "mbist", "test=workload": "workload"}.get(power.get("workload", "test=workload"))
+    if signoff_load is None:
+        fail(f"signoff's power workload {power.get('workload')!r} is neither run")
+    lighter = "workload" if signoff_load == "mbist" else "mbist"
     failures = []
-    if mbist["core_mw"] > workload["core_mw"]:
-        failures.append(f"the MBIST run draws {mbist['core_mw']:.2f} mW in the core, above the"
-                        f" {workload['core_mw']:.2f} mW of the workload run that signoff takes")
-    lighter = "mbist" if mbist["core_mw"] <= search["core_mw"] else "search"
+    if figures[lighter]["core_mw"] > figures[signoff_load]["core_mw"]:
+        failures.append(f"the {lighter} run draws {figures[lighter]['core_mw']:.2f} mW in the core, above the"
+                        f" {figures[signoff_load]['core_mw']:.2f} mW of the {signoff_load} run that signoff takes")
     for rail in ("vdd", "vss"):
         drop = figures[lighter][f"ir_{rail}_pct"]
         if drop > 1.6:
             failures.append(f"IR drop on {rail.upper()} at the lighter load ({lighter}) is {drop:.3f}%, above 1.6%")
-    unconnected = int(workload["unconnected_supply_pins"])
+    unconnected = int(figures["workload"]["unconnected_supply_pins"])
     if unconnected:
         failures.append(f"{unconnected} supply pins of cells are unconnected in the database"
                         " (connected for these figures only)")
     if failures:
         fail("; ".join(failures))
-    print(f"PASS power: workload {workload['core_mw']:.2f} mW against MBIST {mbist['core_mw']:.2f} mW in the core;"
-          f" IR drop at the lighter load ({lighter}) VDD {figures[lighter]['ir_vdd_pct']:.3f}%,"
-          f" VSS {figures[lighter]['ir_vss_pct']:.3f}%")
+    print(f"PASS power: {signoff_load} {figures[signoff_load]['core_mw']:.2f} mW against {lighter}"
+          f" {figures[lighter]['core_mw']:.2f} mW in the core; IR drop at the lighter load ({lighter})"
+          f" VDD {figures[lighter]['ir_vdd_pct']:.3f}%, VSS {figures[lighter]['ir_vss_pct']:.3f}%")
 
 
 if __name__ == "__main__":
