@@ -21,3 +21,4 @@ record,variant,input,stage_reached,result,wns_ns,tns_ns,hold_ns,overflow,drc,std
 09_clock_tree,ck14,balancer with feeders and buffers every 400 um,4_cts,insertion 3.593 ns and skew 0.516 ns at slow,,,,,,,,
 10_first_full_pass,main,RTL eef17bb flow 721e27c,6_final and cat_chip.gds,not signed off (decks running when recorded),-1.773,-136.6,-0.172,2 (global route),0 (router),1049224,60.1,
 10_first_full_pass,release,clean clone of 67305ea (make signoff),cat_chip.gds,structure and antenna and grid pass; full sign-off run unfinished,,,,,,,,
+11_clean_make_signoff,release,clean clone of a98473e (make signoff),cat_chip.gds and the whole sign-off,SIGNOFF FAIL (ir row stale and no runs/signoff.csv; open: slack clocks electrical drc routing goals),-11.683,,-1.886,30 (global route),0 (router),1077792,60.9,57766
