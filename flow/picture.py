@@ -1,13 +1,15 @@
-"""Draws a placed flow database (its DEF) as a PNG for the README.
+"""Draws a placed or routed flow database (its DEF) as a PNG for the README.
 
 Cells are drawn as filled boxes by kind (standard cells, SRAM macros, pads)
 over the TopMetal grid, which reads better at die scale than the cells'
-own abstracts.
+own abstracts. Routed clock nets are drawn on top, the clk_core trunk
+apart from the trees.
 
 Usage: python picture.py DEF PNG
 """
 
 import os
+import re
 import sys
 
 import klayout.db as db
@@ -27,6 +29,8 @@ options.lefdef_config.lef_files = [
     os.path.join(platform, "bondpad_70x70.lef"),
     sram,
 ]
+options.lefdef_config.produce_net_names = True
+options.lefdef_config.net_property_name = "net"
 source = db.Layout()
 source.read(def_file, options)
 top = source.top_cell()
@@ -35,7 +39,7 @@ top = source.top_cell()
 picture = db.Layout()
 picture.dbu = source.dbu
 picture_top = picture.create_cell("cat_chip")
-kinds = ["die", "cells", "macros", "pads", "TopMetal1", "TopMetal2"]
+kinds = ["die", "cells", "macros", "pads", "TopMetal1", "TopMetal2", "clock", "trunk"]
 layers = {kind: picture.layer(index + 1, 0) for index, kind in enumerate(kinds)}
 
 # The DEF reader leaves the LEF macros as empty ghost cells, so their
@@ -64,10 +68,24 @@ for instance in top.each_inst():
     else:
         kind = "cells"
     picture_top.shapes(layers[kind]).insert(outline)
+# Clock nets by name: the trunk and its taps, the tree builder's nets, the
+# nets behind gates and muxes, and those of our own balancing steps
+trunk = re.compile(r"^clk_core_trunk_|^clk_core$")
+clock = re.compile(r"^clknet_|^clk_core_|^clock_|_clk$|clk_half|_muxed$")
 for index in source.layer_indexes():
     name = source.get_info(index).name
     if name in ("TopMetal1", "TopMetal2"):
         picture_top.shapes(layers[name]).insert(top.shapes(index))
+    elif name in ("Metal2", "Metal3", "Metal4", "Metal5"):
+        for shape in top.shapes(index).each():
+            net = shape.property("net")
+            if net is None:
+                continue
+            net = str(net).replace("\\", "")
+            if trunk.search(net):
+                picture_top.shapes(layers["trunk"]).insert(shape)
+            elif clock.search(net):
+                picture_top.shapes(layers["clock"]).insert(shape)
 
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
@@ -81,6 +99,8 @@ styles = {
     "pads": (0xd4a017, 0, True),
     "TopMetal1": (0xd62828, 5, True),
     "TopMetal2": (0x1d4ed8, 5, True),
+    "clock": (0x7fdbff, 0, True),
+    "trunk": (0xff4fd8, 0, True),
 }
 view.add_missing_layers()
 layer = view.begin_layers()
@@ -92,6 +112,7 @@ while not layer.at_end():
     props.frame_color = color
     props.dither_pattern = dither if filled else 1
     props.transparent = kind.startswith("TopMetal")
+    props.width = 5 if kind == "trunk" else 1
     view.set_layer_properties(layer, props)
     layer.next()
 
