@@ -76,6 +76,53 @@ foreach pad [$block getInsts] {
 }
 utl::info FLW 701 "ECO: $delays output-link delay cells added."
 
+# BIST data tree
+# One March register drives the data pins of all twelve banks (768 pins),
+# and placement's repair left it a chain of about 30 small buffers across
+# the die (9.4 ns at slow). Its buffers are taken out and the pins are
+# driven by a tree of eight-way groups by place instead.
+source [file join $::env(FLOW_DIR) fanout_tree.tcl]
+set data_register [$block findInst {u_core/u_mbist_ctrl/mbist_din$_DFF_PN0_}]
+if { $data_register == "NULL" } {
+  utl::error FLW 703 "The BIST data register is not in the design."
+}
+set data_net [[$data_register findITerm Q] getNet]
+set sinks {}
+set chain {}
+set nets [list $data_net]
+while { [llength $nets] > 0 } {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+      lappend chain $inst
+      lappend nets [[$inst findITerm X] getNet]
+    } else {
+      lappend sinks $iterm
+    }
+  }
+}
+foreach inst $chain {
+  set output [[$inst findITerm X] getNet]
+  odb::dbInst_destroy $inst
+  foreach iterm [$output getITerms] {
+    $iterm disconnect
+  }
+  odb::dbNet_destroy $output
+}
+foreach iterm $sinks {
+  if { [$iterm getNet] != "NULL" } {
+    $iterm disconnect
+  }
+  $iterm connect $data_net
+}
+set tree_buffers [build_fanout_tree $data_net sg13g2_buf_8 8 bist_data_tree SIGNAL]
+utl::info FLW 704 "ECO: BIST data net, [llength $chain] buffers taken out, [llength $sinks] pins on a tree of $tree_buffers buffers."
+
 # Parasitics of the routed wires, from flow/eco_extract.tcl
 # Repair works on the extracted routing, as sign-off will; nets that repair
 # changes fall back to estimates until they are routed again.
