@@ -22,3 +22,4 @@ record,variant,input,stage_reached,result,wns_ns,tns_ns,hold_ns,overflow,drc,std
 10_first_full_pass,main,RTL eef17bb flow 721e27c,6_final and cat_chip.gds,not signed off (decks running when recorded),-1.773,-136.6,-0.172,2 (global route),0 (router),1049224,60.1,
 10_first_full_pass,release,clean clone of 67305ea (make signoff),cat_chip.gds,structure and antenna and grid pass; full sign-off run unfinished,,,,,,,,
 11_clean_make_signoff,release,clean clone of a98473e (make signoff),cat_chip.gds and the whole sign-off,SIGNOFF FAIL (ir row stale and no runs/signoff.csv; open: slack clocks electrical drc routing goals),-11.683,,-1.886,30 (global route),0 (router),1077792,60.9,57766
+12_clock_tree_and_eco,main,tree 8d0d30f ECO 09a4fb4 sign-off b7ebfd0,cat_chip.gds and the whole sign-off,SIGNOFF OPEN (23 checks pass; open: slack clocks electrical drc routing goals),-2.958,-459.6,-0.031,26 (global route),0 (router),1077090,60.9,57709

@@ -3,9 +3,11 @@
 
     python3 tests/cases/scan_swap_flops.py NETLIST CHAIN_MAP OUTPUT [CHAIN POSITION]
 
-The flops at POSITION and POSITION + 1 (default 500 and 501 of chain 3) are
-reconnected in the other order, so the chain keeps its length and the
-netlist no longer matches the map.
+The flops at POSITION and POSITION + 1 are reconnected in the other order,
+so the chain keeps its length and the netlist no longer matches the map.
+Without CHAIN and POSITION, the first pair of chain 3 from position 500 on
+whose three flops are wired Q to scan input without a buffer between them
+is taken, since hold repair may put buffers on any scan link.
 """
 
 import csv
@@ -41,26 +43,34 @@ def main():
         print(__doc__.strip())
         return 2
     netlist, chain_map, target = sys.argv[1:4]
-    chain, position = (sys.argv[4], int(sys.argv[5])) if len(sys.argv) == 6 else ("3", 500)
+    explicit = len(sys.argv) == 6
+    chain, position = (sys.argv[4], int(sys.argv[5])) if explicit else ("3", 500)
     with open(chain_map, newline="") as stream:
         rows = {int(row["order"]): row for row in csv.DictReader(stream) if row["chain"] == chain}
-    if position + 2 not in rows:
-        print(f"scan_swap_flops: chain {chain} is too short for position {position}")
-        return 1
-    first, second, third = (rows[position + offset] for offset in range(3))
-    if len({first["clock_branch"], second["clock_branch"], third["clock_branch"]}) != 1:
-        print(f"scan_swap_flops: positions {position} to {position + 2} of chain {chain} cross a clock branch")
-        return 1
-    first_name, second_name, third_name = (row["instance"].replace("\\", "") for row in (first, second, third))
+    text = open(netlist).read()
 
     # Chain before: source -> first -> second -> third. After: source -> second -> first -> third.
-    text = open(netlist).read()
-    source_net = pin_net(text, first_name, "SCD")
-    first_q = pin_net(text, first_name, "Q")
-    second_q = pin_net(text, second_name, "Q")
-    if pin_net(text, second_name, "SCD") != first_q or pin_net(text, third_name, "SCD") != second_q:
-        print(f"scan_swap_flops: positions {position} to {position + 2} of chain {chain} are not directly connected")
-        return 1
+    while True:
+        if position + 2 not in rows:
+            print(f"scan_swap_flops: chain {chain} has no position from which to swap")
+            return 1
+        first, second, third = (rows[position + offset] for offset in range(3))
+        first_name, second_name, third_name = (row["instance"].replace("\\", "") for row in (first, second, third))
+        problem = None
+        if len({first["clock_branch"], second["clock_branch"], third["clock_branch"]}) != 1:
+            problem = "cross a clock branch"
+        else:
+            source_net = pin_net(text, first_name, "SCD")
+            first_q = pin_net(text, first_name, "Q")
+            second_q = pin_net(text, second_name, "Q")
+            if pin_net(text, second_name, "SCD") != first_q or pin_net(text, third_name, "SCD") != second_q:
+                problem = "are not directly connected"
+        if problem is None:
+            break
+        if explicit:
+            print(f"scan_swap_flops: positions {position} to {position + 2} of chain {chain} {problem}")
+            return 1
+        position += 1
     text = connect(text, second_name, "SCD", source_net)
     text = connect(text, first_name, "SCD", second_q)
     text = connect(text, third_name, "SCD", first_q)

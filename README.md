@@ -11,62 +11,68 @@ running at 133.33 MHz, with full scan, MBIST on every bank and a JTAG TAP.
 
 ![Routed chip](runs/cat_chip_final.png)
 
-The picture is the final database of run 10, recorded in
-`runs/10_first_full_pass.rst`: pads and bond pads in gold, the banks in
+The picture is the final database of run 12, recorded in
+`runs/12_clock_tree_and_eco.rst`: pads and bond pads in gold, the banks in
 teal, standard and filler cells in grey, TopMetal1 and TopMetal2 straps in
-red and blue. The placed design of run 06 is in `runs/cat_chip_placed.png`.
+red and blue, routed clock nets in light blue and the `clk_core` trunk in
+magenta. The placed design of run 06 is in `runs/cat_chip_placed.png`.
 
 ## Status
 
-The design has had its first full pass: full-size netlist with scan, the
-designed `clk_core` trunk and trees, global and detailed routing, a
-routed-database ECO, the sign-off GDS with seal ring and fill, the sign-off
-command with every check in every mode and corner, and the project's own
-checks. It is not signed off. Every miss stands in `signoff/pending` with
-its figure and cause; closure is the next milestone.
+The design has had its full pass, and one `make signoff` from a clean
+checkout (run 11, commit a98473e) rebuilt it from the RTL to the sealed
+GDS in 1 h 51 min and ran the sign-off command and our own checks, 2 h 59
+min in all. Run 12 then rebuilt the tree step and the ECO on the same
+placement. It is not signed off: its verdict is SIGNOFF OPEN, every miss
+standing in `signoff/pending` with its figure and cause. Closure is the
+next milestone.
 
-**RTL freeze** is declared with this pass. The frozen RTL is that of commit
-eef17bb, the last to change `rtl/`, which this pass built. From here on an
-RTL change needs a reason from a report, a review or a failing test. The
-outline that 53% core utilization gives (core about 2,022 um, die about
-2,725 um) is in the specification, section RTL freeze.
+The sign-off runs leave out the kit's extra DRC rules (`[decks]
+extra_rules = false`), as the command's release does for a design of over
+10,000 cells; the main deck, the density rules and LVS run in full.
+`runs/signoff.csv` holds run 12's main figures, against which the
+command's `record` check holds later runs.
+
+**RTL freeze** is declared. The frozen RTL is that of commit eef17bb, the
+last to change `rtl/`. From here on an RTL change needs a reason from a
+report, a review or a failing test. The outline that 53% core utilization
+gives (core about 2,022 um, die about 2,725 um) is in the specification,
+section RTL freeze.
 
 Figures name the run record in `runs/` and the commit they were made on.
 
-| target | specification | measured | run, commit | state |
+| target | specification | measured | run | state |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | not signed off; every miss in `signoff/pending` | run 10, 721e27c | open |
-| bench on the RTL | every run passes | 12 of 12 runs pass | run 10, 721e27c | closed |
-| bench on the synthesized and final netlists | every run passes from three random starts and from all ones | passes | run 10 | closed |
-| search cycles, marker to result | 2,880 locked (six lanes); 4,160 at four lanes | 4,142 | run 10 | open: the locked bound holds only at six lanes (`signoff/pending`) |
-| dropped events, sustained workload | 0 | 0 | run 10 | closed |
-| coverage of lines and branches | 90% each | passes | run 10 | closed |
-| mutants caught | 26 of 30, 14 of 20 in control logic | passes | run 10 | closed; survivors listed below |
-| final netlist against the synthesized one and the RTL | proved equal | passes (scan_en and test_mode at 0) | run 10 | closed |
-| crossings, structure | every crossing listed, no unlisted latch | crossings pass; 126 lockup latches now listed and structure passes | run 10, and `--only structure` after it | closed |
-| setup, slow corner, func and bist | no negative slack | -1.773 ns, 373 endpoints | run 10 | open: clock skew |
-| hold, fast corner, func | no negative slack | -0.172 ns, 65 endpoints | run 10 | open |
-| hold, scan modes | no negative slack | -2.186 ns into one boundary cell | run 10 | open |
-| `clk_core` insertion, slow | 3.5 ns | 4.334 ns | run 10, `make figures-clocks` | open (best tree experiment 3.593 ns, run 09) |
-| `clk_core` register skew, slow | 0.6 ns | 2.107 ns | run 10 | open (best tree experiment 0.516 ns, run 09) |
-| clock-pin slew, typical | 150 ps | 365 ps on 62 pins | run 10 | open |
-| slew, capacitance, fanout | Liberty and SDC limits | 45, 61 and 7 pins over | run 10 | open |
-| scan chains | eight, within 1%, lockups at branch changes | 1,109 and 1,108 flops (0.09%), 126 lockup latches | run 10, `make figures-layout` | closed |
-| scan shift on the final netlist | every chain flushes and shifts a pattern | 8 chains, 18,262 bits, 0 mismatches | run 10, `make scan-sim` | closed |
-| no unknown output after reset | four-state | 400 cycles, 0 unknown | run 10, `make reset-sim` | closed |
-| core utilization | 53% at RTL freeze | 60.1% (routed) | run 10 | outline for 53% in the specification |
-| hold-buffer area | under 10% of cell area | 0.66% | run 10 | closed |
-| TopMetal2 spacing (TM2.bR) | clean | clean | run 10 | closed |
-| global route | no overflow | 2 single-track overflows, passed to the detailed router | run 10 | open |
-| detailed route | no violation | 0 violations | run 10 | closed |
-| antenna | ratio 200 | 29 nets over in run 10, from the ECO's reroutes; none on the clean build of 67305ea | run 10 | closed on the clean build |
-| signal layers | Metal1 to Metal5 | no signal wire above Metal5 | run 10, `make signal-layers` | sign-off's item is a `tool:` row |
-| power and IR drop | 1.6% at the heavier load (the MBIST run) | no figure in run 10: 36 delay cells without supply nets (tied on the clean build of 67305ea, whose grid check passes) | run 10 | open |
-| MBIST power against the workload | the power check reads the heavier | MBIST 224 mW, workload 115 mW (tree database); drop at the lighter load 1.44% | `make figures-power` on the trial tree | closed on the trial database; open on run 10 |
-| LVS | clean | passes (banks and pads as the kit's black boxes) | run 10 | closed |
-| DRC and density | clean | Metal2 density 27.86% against 35% (M2.j) and 9 windows under M2Fil.h; see run 10 for the other decks | run 10 | open |
-| GDS with seal ring and fill | present | `cat_chip.gds`, check passes | run 10, `make chip` | closed |
-
+| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 23 checks pass | run 12 | open |
+| bench on the RTL | every run passes | 12 of 12 runs pass | run 12 | closed |
+| bench on the synthesized and final netlists | every run passes from three random starts and from all ones | passes | run 12 | closed |
+| search cycles, marker to result | 2,880 locked (six lanes); 4,160 at four lanes | 4,142 | run 12 | open: the locked bound holds only at six lanes (`signoff/pending`) |
+| dropped events, sustained workload | 0 | 0 | run 12 | closed |
+| coverage of lines and branches | 90% each | 99.1% and 98.6% | run 12 | closed |
+| mutants caught | 26 of 30, 14 of 20 in control logic | 90% and 95% | run 12 | closed; survivors listed below |
+| final netlist against the synthesized one and the RTL | proved equal | passes (scan_en and test_mode at 0) | run 12 | closed |
+| crossings, structure | every crossing listed, no unlisted latch | pass | run 12 | closed |
+| setup, slow corner | no negative slack | -2.958 ns in func, bist and jtag, all on the BIST data net (465 bank pins) | run 12 | open: a buffer chain, replaced by a tree in the ECO of the committed flow |
+| hold, every mode and corner | no negative slack | -0.031 ns at fast in the scan modes, one boundary cell | run 12 | open |
+| `clk_core` insertion, slow | 3.5 ns | 4.004 ns (3.719 ns with placement parasitics) | run 12, `make figures-clocks` | open |
+| `clk_core` register skew, slow | 0.6 ns | 1.084 ns (0.626 ns with placement parasitics) | run 12 | open |
+| clock-pin slew, typical | 150 ps | 415.9 ps on 55 pins below the MBIST March gate | run 12 | open |
+| slew, capacitance, fanout | Liberty and SDC limits | 314, 77 and 1 pins over at slow | run 12 | open |
+| scan chains | eight, within 1%, lockups at branch changes | within 0.09%, 126 lockup latches | run 12, `make figures-layout` | closed |
+| scan shift on the final netlist | every chain flushes and shifts a pattern | 8 chains, 18,262 bits, 0 mismatches | run 12, `make scan-sim` | closed |
+| no unknown output after reset | four-state | 400 cycles, 0 unknown | run 12, `make reset-sim` | closed |
+| core utilization | 53% at RTL freeze | 60.1% (routed) | run 12 | outline for 53% in the specification |
+| hold-buffer area | under 10% of cell area | 0.81% | run 12 | closed |
+| TopMetal2 spacing (TM2.bR) | clean | clean | run 12 | closed |
+| global route | no overflow | 26 overflows of at most 3 tracks, passed to the detailed router | run 12 | open |
+| detailed route | no violation | 0 violations | run 12 | closed |
+| antenna | ratio 200 | passes | run 12 | closed |
+| signal layers | Metal1 to Metal5 | no signal wire above Metal5 | run 12, `make signal-layers` | sign-off's item is a `tool:` row |
+| power and IR drop | 1.6% at the heavier load (the MBIST run) | 147.9 mW, drop 1.14% | run 12 | closed |
+| MBIST power against the workload | the power check reads the heavier | MBIST 136.3 mW against 99.0 mW in the core; drop at the workload 1.46% | run 12, `make figures-power` | closed |
+| LVS | clean | passes (banks and pads as the kit's black boxes) | run 12 | closed |
+| DRC and density | clean | Metal2 under 35% (M2.j) and 10 windows under M2Fil.h; nothing else | run 12 | open |
+| GDS with seal ring and fill | present | `cat_chip.gds`, check passes | run 12, `make chip` | closed |
 
 ## Checks of our own
 
@@ -77,7 +83,7 @@ does not give, and each has been seen to fail on a bad input:
 |---|---|
 | `make figures-clocks` | `clk_core` insertion from the pad and register skew at the slow corner (limits 3.5 and 0.6 ns), the same at the fast corner, other clocks' latencies, bank clock pins against the registers, and clock-network slew (the SDC sets no clock-path slew limit, so slew is reported only); one corner per OpenROAD session |
 | `make figures-layout` | chain lengths within 1%, core utilization with the banks counted, hold-buffer area under 10% of the standard-cell area, TopMetal2 spacing (TM2.bR) in straps and rings |
-| `make figures-power` | power of the sustained workload, a search window and the MBIST run from the testbench's activity on the netlist, and static drop at the lighter load |
+| `make figures-power` | power of the sustained workload, a search window and the MBIST run from the testbench's activity on the netlist; the load that the sign-off configuration names (the MBIST run) must be the heavier of the workload and MBIST runs, and the static drop at the other, lighter one must stay within 1.6% |
 | `make scan-sim` | shifts a flush and a random load through all eight chains at the pads (Verilator), after tracing every chain in the netlist against the chain map; `SIM=icarus` repeats it in four states |
 | `make reset-sim` | four-state simulation (Icarus): after the reset sequence, no output of the chip is unknown for 400 `clk_core` cycles, and the ID register and IDCODE read back |
 | `make gate-bad` | the two simulations fail on a chain map with a flop missing, a netlist with two scan flops swapped, and a netlist with one flop's reset tied off |
@@ -89,7 +95,7 @@ One item of the sign-off command cannot serve this chip, and stands in
 `signoff/pending` as a `tool:` row: the routing check's top-layer item
 counts the die's 47 ports as signal routing above Metal5, because they sit
 on the bond pads, which the kit draws on TopMetal2. `make signal-layers`
-stands in for it; it reads the routed DEF and passes on run 10.
+stands in for it; it reads the routed DEF and passes on runs 10 to 12.
 
 The simulations have no delays, so they show connectivity, chain order and
 reset, not timing. Scan capture is not simulated, and bank contents stay
