@@ -143,22 +143,75 @@ activ_fill = fill_cell("activ", 4.6, 4.8, [
 # First squares of 3.0 um at a space of 1.2 um (51%), kept 1.0 um from the
 # layer's own shapes. What is left, mostly between routes, then takes bars of
 # 1.0 by 4.0 um along the routing direction and squares of 1.0 um, at a space
-# of 0.5 um and kept 0.5 um from the layer's shapes (the kit asks 0.42). The
-# routes leave Metal2 short of its 35% otherwise. Metal1 carries no signal
-# routing, and its bars of 4.0 by 2.0 um fit between the rails of a row of
-# filler cells.
+# of 0.5 um and kept 0.5 um from the layer's shapes (the kit asks 0.42).
+# Metal1 carries no signal routing, and its bars of 4.0 by 2.0 um fit between
+# the rails of a row of filler cells.
 METALS = {"Metal1": (8, "horizontal"), "Metal2": (10, "vertical"), "Metal3": (30, "horizontal"),
           "Metal4": (50, "vertical"), "Metal5": (67, "horizontal")}
 stages = {}
 for name, (number, direction) in METALS.items():
     bar = (4.0, 2.0) if name == "Metal1" else (4.0, 1.0) if direction == "horizontal" else (1.0, 4.0)
+    patterns = [("large", (3.0, 3.0), 1.2, 1.0 if name != "Metal1" else 0.6),
+                ("bar", bar, 0.5, 0.5), ("small", (1.0, 1.0), 0.5, 0.5)]
+    if name == "Metal2":
+        patterns = [("large", (3.36, 3.36), 0.84, 0.42)]
     stages[name] = []
-    for stage, (width, height), space, clearance_um in (("large", (3.0, 3.0), 1.2, 1.0 if name != "Metal1" else 0.6),
-                                                         ("bar", bar, 0.5, 0.5), ("small", (1.0, 1.0), 0.5, 0.5)):
+    for stage, (width, height), space, clearance_um in patterns:
         half = space / 2
         cell = fill_cell(f"{name.lower()}_{stage}", width + space, height + space,
                          [((number, 22), (half, half, half + width, half + height))])
         stages[name].append((cell, um(clearance_um - half), stage == "large"))
+
+# Metal2
+# The vertical Metal2 routes leave gaps of a few tracks that the patterns above
+# miss, and with them Metal2 reached only 27.9% of the die against the 35% of
+# M2.j. Metal2 therefore takes squares of 3.36 um at a space of 0.84 um (64%),
+# kept 0.42 um from its shapes (M2Fil.c), and then gap fill. The gap fill is
+# the free area itself, 0.42 um from Metal2 and from the squares, less every
+# part narrower than 1.0 um (M2Fil.a1). Cuts of 0.42 um (M2Fil.b) every 5.04 um
+# across the routes make pieces of at most 4.62 um, and cuts along the routes
+# split the pieces wider than 5.0 um (M2Fil.a2). Tile edges lie on the cut grid.
+GAP_LAYER = (10, 22)
+GAP_CLEARANCE = um(0.42)
+GAP_SPACE = um(0.42)
+GAP_WIDTH = um(1.0)
+GAP_PITCH = um(5.04)
+GAP_LONGEST = um(5.0)
+
+
+def opened(region, width):
+    # Open by 2 nm under half the width, so that parts of exactly the width
+    # stay (coordinates are on the 5 nm grid).
+    return region.sized(-(width // 2 - 2)).sized(width // 2 - 2)
+
+
+def cuts(box, horizontal):
+    low, high = (box.bottom, box.top) if horizontal else (box.left, box.right)
+    strips = pya.Region()
+    for at in range(low // GAP_PITCH * GAP_PITCH, high + GAP_PITCH, GAP_PITCH):
+        if horizontal:
+            strips.insert(pya.Box(box.left, at - GAP_SPACE // 2, box.right, at + GAP_SPACE // 2))
+        else:
+            strips.insert(pya.Box(at - GAP_SPACE // 2, box.bottom, at + GAP_SPACE // 2, box.top))
+    return strips
+
+
+def gap_fill(free, box):
+    free = opened(free & pya.Region(box.enlarged(-GAP_SPACE // 2, -GAP_SPACE // 2)), GAP_WIDTH)
+    pieces = opened(free - cuts(box, True), GAP_WIDTH)
+    # Give all three arguments: with two, KLayout takes the second as "inverse".
+    wide = pieces.with_bbox_width(GAP_LONGEST + 1, None, False)
+    pieces = pieces.with_bbox_width(0, GAP_LONGEST + 1, False) + opened(wide - cuts(box, False), GAP_WIDTH)
+    pieces.merge()
+
+    # The opening leaves some pieces that meet only at a corner or nearly so,
+    # which breaks the fill's width or space. Those pieces are dropped. The
+    # markers are widened by 1 nm, since a corner that touches gives a marker
+    # without area.
+    faults = pieces.width_check(GAP_WIDTH).polygons(1) + pieces.space_check(GAP_SPACE).polygons(1)
+    dropped = pieces.interacting(faults)
+    return pieces - dropped, dropped.count()
+
 
 # Fill
 # The die is filled in tiles of about 200 um, spread over worker processes.
@@ -207,19 +260,35 @@ for name, (number, _) in METALS.items():
     blocked[name] = outlines.sized(um(1.0)) + no_metal
 
 jobs = [("Activ", box) for box in tiles(4.6, 4.8)]
-jobs += [(name, box) for name in METALS for box in tiles(4.2, 4.2)]
+metal_tiles = list(tiles(4.2, 4.2))
+if metal_tiles[0].width() % GAP_PITCH:
+    fail("the tiles do not end on the Metal2 cut grid")
+jobs += [(name, box) for name in METALS for box in metal_tiles]
+gap_dropped = 0
 
 
 def run(job, scratch):
+    global gap_dropped
     name, box = job
     if name == "Activ":
         scratch.fill_region(front_end_free & pya.Region(box), *activ_fill, pya.Point(0, 0))
         return
     number = METALS[name][0]
     own = [layer(number, purpose) for purpose in (0, 2, 23, 24)]
-    reach = max(room for _, room, _ in stages[name])
+    reach = max([room for _, room, _ in stages[name]] + [GAP_CLEARANCE])
     near = shapes_near(own, box.enlarged(reach, reach), black_boxes)
     area = (allowed & pya.Region(box)) - blocked[name]
+    if name == "Metal2":
+        # The gap fill starts from every part that the squares leave, so the
+        # fill takes the remaining parts here, not the remaining polygons.
+        (index, footprint), room, _ = stages[name][0]
+        free = area - near.sized(room)
+        rest = pya.Region()
+        scratch.fill_region(free, index, footprint, pya.Point(0, 0), rest)
+        pieces, dropped = gap_fill(area - (free - rest) - near.sized(GAP_CLEARANCE), box)
+        scratch.shapes(layer(*GAP_LAYER)).insert(pieces)
+        gap_dropped += dropped
+        return
     for (index, footprint), room, on_grid in stages[name]:
         free = area - near.sized(room)
         left = pya.Region()
@@ -229,13 +298,19 @@ def run(job, scratch):
 
 
 def placements(scratch):
-    """Fill instances as flat numbers: cell, displacement, array vectors and counts."""
+    """Fill instances and Metal2 gap pieces as flat numbers."""
     numbers = array.array("q")
     for instance in scratch.each_inst():
         cell_array = instance.cell_inst
         numbers.extend((cell_array.cell_index, cell_array.trans.disp.x, cell_array.trans.disp.y,
                         cell_array.a.x, cell_array.a.y, cell_array.b.x, cell_array.b.y, cell_array.na, cell_array.nb))
-    return numbers
+    shapes = array.array("q")
+    for shape in scratch.shapes(layer(*GAP_LAYER)).each():
+        points = list(shape.polygon.resolved_holes().each_point_hull())
+        shapes.append(len(points))
+        for point in points:
+            shapes.extend((point.x, point.y))
+    return numbers, shapes, gap_dropped
 
 
 children = []
@@ -258,16 +333,28 @@ for worker in range(workers):
     children.append((pid, reader))
 
 counts = {}
+gap_cell = layout.create_cell(f"{TOP}_fill_metal2_gap")
+gap_shapes = gap_cell.shapes(layer(*GAP_LAYER))
+dropped = 0
 for pid, reader in children:
     with os.fdopen(reader, "rb") as source:
         data = source.read()
     if os.waitpid(pid, 0)[1] != 0 or not data:
         fail(f"fill worker {pid} failed")
-    numbers = pickle.loads(data)
+    numbers, shapes, worker_dropped = pickle.loads(data)
     for at in range(0, len(numbers), 9):
         index, x, y, ax, ay, bx, by, na, nb = numbers[at:at + 9]
         top.insert(pya.CellInstArray(index, pya.Trans(pya.Vector(x, y)), pya.Vector(ax, ay), pya.Vector(bx, by), max(na, 1), max(nb, 1)))
         counts[index] = counts.get(index, 0) + max(na, 1) * max(nb, 1)
+    at = 0
+    while at < len(shapes):
+        size = shapes[at]
+        points = [pya.Point(shapes[at + 1 + 2 * k], shapes[at + 2 + 2 * k]) for k in range(size)]
+        gap_shapes.insert(pya.Polygon(points, True) if size > 4 else pya.Polygon(points).bbox())
+        at += 1 + 2 * size
+    dropped += worker_dropped
+top.insert(pya.CellInstArray(gap_cell.cell_index(), pya.Trans()))
+log(f"{gap_cell.name}: {gap_shapes.size()} pieces, {dropped} dropped for width or space")
 
 for index in sorted(counts):
     log(f"{layout.cell(index).name}: {counts[index]} placed")
