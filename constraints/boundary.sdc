@@ -31,8 +31,11 @@ set_multicycle_path -hold 1 -from $boundary_updates -to $driven_outputs
 set_max_delay -ignore_clock_latency -from [get_clocks tck] -to [get_clocks link_clk] 26.0
 set_false_path -hold -from [get_clocks tck] -to [get_clocks link_clk]
 
-# The same pads reach the scan inputs of the chain heads on clk_core, which
-# only test mode selects. They are held to the board's 16 ns plus the core
-# period, with no hold check, instead of the synchronizer bound from tck.
-set_max_delay -ignore_clock_latency -from $observed_link -to [get_clocks clk_core] [expr { 16.0 + $core_period }]
-set_false_path -hold -from $observed_link -to [get_clocks clk_core]
+# Once the chains are stitched (their lockup latches show it), the same
+# pads reach the scan inputs of the chain heads on clk_core, which only test
+# mode selects. They are held to the board's 16 ns plus the core period, with
+# no hold check, instead of the synchronizer bound from tck.
+if { [llength [get_cells -quiet scan_lockup_*]] > 0 } {
+  set_max_delay -ignore_clock_latency -from $observed_link -to [get_clocks clk_core] [expr { 16.0 + $core_period }]
+  set_false_path -hold -from $observed_link -to [get_clocks clk_core]
+}
