@@ -100,7 +100,7 @@ clean-flow:
 # Sign-off and the project's own checks
 # The sign-off command judges; each target names its own output folder,
 # because a run empties the folder it writes to.
-SIGNOFF := signoff run signoff/cat_chip.toml
+SIGNOFF := signoff run signoff/cat_chip.toml -D variant=$(FLOW_VARIANT)
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT := $(CURDIR)/build/signoff
 DAMAGED := $(WORK_HOME)/damaged_3_place.odb

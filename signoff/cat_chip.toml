@@ -1,10 +1,14 @@
 include = "signoff/cat_chip.limits.toml"
 design = "design.json"
 
+# The flow variant whose results are judged (make passes FLOW_VARIANT)
+[vars]
+variant = "main"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/cat_chip/main/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/cat_chip/main/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/cat_chip/main/cat_chip.gds"
+synth = "build/flow/results/ihp-sg13g2/cat_chip/$variant/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/cat_chip/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/cat_chip/$variant/cat_chip.gds"
 
 # Corners
 # The kit's corners, with the pads' Liberty at the same core supply.
