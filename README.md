@@ -154,6 +154,7 @@ The project needs these installed tools; `.ci/run` checks for them.
 |---|---|
 | `make ci` | what CI runs: model self-test, bench, coverage, mutants, flow through placement, early sign-off, floorplan check and its failing case; ends with `ci: N passed, N failed` |
 | `make signoff` | the whole chip from the sources to the sign-off GDS, `signoff run signoff/cat_chip.toml` in every mode and corner, then every check of our own; ends with the number of failed steps |
+| `make signoff-checks` | the sign-off command and our own checks on a chip already built; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `FLOW_VARIANT=NAME` judges another variant's results |
 | `make model` | reference model self-test (`tests/test_model.py`) |
 | `make bench` | `signoff run ... --only lock,design,bench` |
 | `make coverage` | `signoff run ... --only coverage` |
@@ -163,9 +164,10 @@ The project needs these installed tools; `.ci/run` checks for them.
 | `make check` | floorplan and scan targets of the placed design |
 | `make cts` | scan chains and chain map, the `clk_core` trunk and taps, clock trees, branch balancing and timing repair |
 | `make route` | global and detailed routing, antenna repair, filler cells |
-| `make eco` | repair on the routed database, rerouting only the nets it touches |
+| `make eco` | extraction of the routed database, then repair of slew, load, setup and hold on it and a buffer tree for the BIST data net, rerouting only the nets it touches |
 | `make final` | final database, netlist and the flow's GDS |
 | `make chip` | the sign-off GDS (`cat_chip.gds`) with seal ring and fill, and its check |
+| `make picture-final` | `runs/cat_chip_final.png` from the final database |
 | `make scan` | stitches the chains on the placed database alone, as the tree step does |
 | `make units` | cells per unit of the synthesized netlist |
 | `python3 tests/cases/gen_cases.py` | regenerates the bench's case files from the model |
