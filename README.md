@@ -74,6 +74,17 @@ Figures name the run record in `runs/` and the commit they were made on.
 | DRC and density | clean | Metal2 under 35% (M2.j) and 10 windows under M2Fil.h; nothing else | run 12 | open |
 | GDS with seal ring and fill | present | `cat_chip.gds`, check passes | run 12, `make chip` | closed |
 
+Open in the flow, besides the misses above:
+
+- The layout stages after placement are make targets without files, so
+  `make signoff` runs the ECO, the final stage and the GDS again even when
+  nothing they read has changed (about 1 h 15 min).
+- The flow's own constraints time scan shift at the functional 7.5 ns, so
+  the ECO's setup repair spends passes on 13 shift paths into the output
+  registers that the sign-off command times at 40 ns.
+- The BIST port registers still drive all twelve banks from one set
+  (`mbist_ctrl` has a `COPIES` parameter that `cat_core` does not use).
+
 ## Checks of our own
 
 The sign-off command judges the design. These scripts give figures that it
