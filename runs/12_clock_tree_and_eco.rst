@@ -242,3 +242,18 @@ the workload as a whole and shows 1.670% of drop in our script, against
 1.14% that sign-off reads at the MBIST run's 147.9 mW with its own grid
 model. Our script's figure is the more pessimistic of the two, and the
 specification's 1.6% is judged at the MBIST run, as configured.
+
+Metal2 fill
+-----------
+
+The fill in ``flow/gds_finish.py`` now gives Metal2 squares of 3.36 um at
+0.84 um, kept 0.42 um from its shapes, and then fills what is left between
+the routes with pieces cut to the kit's fill width (1.0 um), space (0.42
+um) and size (5.0 um). The old patterns needed 2.0 um of gap where the
+rules allow 1.84 um, and their bars went only into shapes that no square
+had touched. On run 11's layout the kit's density deck then read Metal2 at
+38.43% with no 800 um window under 25%, against 27.86% and 10 windows; every
+other layer read as before. The step takes 187 s instead of 142 s.
+
+With this fill on run 12's layout, ``signoff run --only drc,lvs`` found no
+DRC item but the stale pending row (removed since), and LVS passed.

@@ -71,7 +71,7 @@ Figures name the run record in `runs/` and the commit they were made on.
 | power and IR drop | 1.6% at the heavier load (the MBIST run) | 147.9 mW, drop 1.14% | run 12 | closed |
 | MBIST power against the workload | the power check reads the heavier | MBIST 136.3 mW against 99.0 mW in the core; drop at the workload 1.46% | run 12, `make figures-power` | closed |
 | LVS | clean | passes (banks and pads as the kit's black boxes) | run 12 | closed |
-| DRC and density | clean | Metal2 under 35% (M2.j) and 10 windows under M2Fil.h; nothing else | run 12 | open |
+| DRC and density | clean | clean: the kit's main deck and density rules find nothing beyond the 988 noted Pad.fR markers at the kit's bond pads; the extra rules are not run | run 12 layout with the new fill (`--only drc,lvs`) | closed |
 | GDS with seal ring and fill | present | `cat_chip.gds`, check passes | run 12, `make chip` | closed |
 
 Open in the flow, besides the misses above:
