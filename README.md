@@ -23,14 +23,16 @@ The design has had its full pass, and one `make signoff` from a clean
 checkout (run 11, commit a98473e) rebuilt it from the RTL to the sealed
 GDS in 1 h 51 min and ran the sign-off command and our own checks, 2 h 59
 min in all. Run 12 then rebuilt the tree step and the ECO on the same
-placement. It is not signed off: its verdict is SIGNOFF OPEN, every miss
-standing in `signoff/pending` with its figure and cause. Closure is the
-next milestone.
+placement, and run 13 took run 12's routed database through the ECO's
+BIST data tree and the new Metal2 fill. It is not signed off: with the
+committed pending list run 13 reads SIGNOFF OPEN, every miss standing in
+`signoff/pending` with its figure and cause. Closure is the next
+milestone.
 
 The sign-off runs leave out the kit's extra DRC rules (`[decks]
 extra_rules = false`), as the command's release does for a design of over
 10,000 cells; the main deck, the density rules and LVS run in full.
-`runs/signoff.csv` holds run 12's main figures, against which the
+`runs/signoff.csv` holds run 13's main figures, against which the
 command's `record` check holds later runs.
 
 **RTL freeze** is declared. The frozen RTL is that of commit eef17bb, the
@@ -43,7 +45,7 @@ Figures name the run record in `runs/` and the commit they were made on.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 23 checks pass | run 12 | open |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN with the committed pending list, 24 checks pass (the run itself read a stale drc row) | run 13 | open |
 | bench on the RTL | every run passes | 12 of 12 runs pass | run 12 | closed |
 | bench on the synthesized and final netlists | every run passes from three random starts and from all ones | passes | run 12 | closed |
 | search cycles, marker to result | 2,880 locked (six lanes); 4,160 at four lanes | 4,142 | run 12 | open: the locked bound holds only at six lanes (`signoff/pending`) |
@@ -52,26 +54,26 @@ Figures name the run record in `runs/` and the commit they were made on.
 | mutants caught | 26 of 30, 14 of 20 in control logic | 90% and 95% | run 12 | closed; survivors listed below |
 | final netlist against the synthesized one and the RTL | proved equal | passes (scan_en and test_mode at 0) | run 12 | closed |
 | crossings, structure | every crossing listed, no unlisted latch | pass | run 12 | closed |
-| setup, slow corner | no negative slack | -2.958 ns in func, bist and jtag, all on the BIST data net (465 bank pins) | run 12 | open: a buffer chain, replaced by a tree in the ECO of the committed flow |
-| hold, every mode and corner | no negative slack | -0.031 ns at fast in the scan modes, one boundary cell | run 12 | open |
-| `clk_core` insertion, slow | 3.5 ns | 4.004 ns (3.719 ns with placement parasitics) | run 12, `make figures-clocks` | open |
-| `clk_core` register skew, slow | 0.6 ns | 1.084 ns (0.626 ns with placement parasitics) | run 12 | open |
-| clock-pin slew, typical | 150 ps | 415.9 ps on 55 pins below the MBIST March gate | run 12 | open |
-| slew, capacitance, fanout | Liberty and SDC limits | 314, 77 and 1 pins over at slow | run 12 | open |
+| setup, slow corner | no negative slack | -1.929 ns in func, bist and jtag, 91 endpoints, on a lane 2 net that the router took about ten times its length | run 13 | open |
+| hold, every mode and corner | no negative slack | -0.030 ns at fast in the scan modes, one boundary cell | run 13 | open |
+| `clk_core` insertion, slow | 3.5 ns | 4.017 ns (3.719 ns with placement parasitics) | run 13, `make figures-clocks` | open |
+| `clk_core` register skew, slow | 0.6 ns | 1.093 ns (0.626 ns with placement parasitics) | run 13 | open |
+| clock-pin slew, typical | 150 ps | 438.8 ps on 59 pins below the MBIST March gate | run 13 | open |
+| slew, capacitance, fanout | Liberty and SDC limits | 326, 87 and 1 pins over at slow | run 13 | open |
 | scan chains | eight, within 1%, lockups at branch changes | within 0.09%, 126 lockup latches | run 12, `make figures-layout` | closed |
 | scan shift on the final netlist | every chain flushes and shifts a pattern | 8 chains, 18,262 bits, 0 mismatches | run 12, `make scan-sim` | closed |
 | no unknown output after reset | four-state | 400 cycles, 0 unknown | run 12, `make reset-sim` | closed |
-| core utilization | 53% at RTL freeze | 60.1% (routed) | run 12 | outline for 53% in the specification |
+| core utilization | 53% at RTL freeze | 60.2% (routed) | run 13 | outline for 53% in the specification |
 | hold-buffer area | under 10% of cell area | 0.81% | run 12 | closed |
 | TopMetal2 spacing (TM2.bR) | clean | clean | run 12 | closed |
 | global route | no overflow | 26 overflows of at most 3 tracks, passed to the detailed router | run 12 | open |
 | detailed route | no violation | 0 violations | run 12 | closed |
 | antenna | ratio 200 | passes | run 12 | closed |
 | signal layers | Metal1 to Metal5 | no signal wire above Metal5 | run 12, `make signal-layers` | sign-off's item is a `tool:` row |
-| power and IR drop | 1.6% at the heavier load (the MBIST run) | 147.9 mW, drop 1.14% | run 12 | closed |
+| power and IR drop | 1.6% at the heavier load (the MBIST run) | 149.2 mW, drop 1.15% | run 13 | closed |
 | MBIST power against the workload | the power check reads the heavier | MBIST 136.3 mW against 99.0 mW in the core; drop at the workload 1.46% | run 12, `make figures-power` | closed |
 | LVS | clean | passes (banks and pads as the kit's black boxes) | run 12 | closed |
-| DRC and density | clean | clean: the kit's main deck and density rules find nothing beyond the 988 noted Pad.fR markers at the kit's bond pads; the extra rules are not run | run 12 layout with the new fill (`--only drc,lvs`) | closed |
+| DRC and density | clean | clean: the kit's main deck and density rules find nothing beyond the 988 noted Pad.fR markers at the kit's bond pads; the extra rules are not run | run 13 | closed |
 | GDS with seal ring and fill | present | `cat_chip.gds`, check passes | run 12, `make chip` | closed |
 
 Open in the flow, besides the misses above:
