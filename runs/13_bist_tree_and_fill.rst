@@ -89,3 +89,31 @@ The data register's output carries 791.5 fF against 300 fF, and the banks'
 ``A_BIST_EN`` reach 3.99 ns of slew at slow, against 1 ns. The tree needs
 a strong buffer next to the register and large buffers on its upper
 levels. Repair after the tree did not add them.
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make figures-clocks`` (sign-off's SPEF)
+     - FAIL: insertion 4.017 ns, skew 1.093 ns at slow
+   * - ``make figures-layout``
+     - PASS: chains within 0.09%, hold buffers 0.81%, TM2.bR clean,
+       utilization 60.20%
+   * - ``make figures-power``
+     - PASS: MBIST 137.62 mW against the workload's 99.00 mW in the core;
+       drop at the workload 1.450% on VDD and 1.000% on VSS
+   * - ``make scan-sim``
+     - PASS: 8 chains, 18,262 bits, 0 mismatches
+   * - ``make reset-sim``
+     - PASS: 400 cycles, 1,216 samples, 0 unknown
+   * - ``make gate-bad``
+     - PASS: each of the three damaged cases fails
+   * - ``make signal-layers``
+     - PASS
+
+The step ended with "signoff: 2 of 8 steps failed": the sign-off command
+(the stale drc row) and ``figures-clocks``.

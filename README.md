@@ -60,9 +60,9 @@ Figures name the run record in `runs/` and the commit they were made on.
 | `clk_core` register skew, slow | 0.6 ns | 1.093 ns (0.626 ns with placement parasitics) | run 13 | open |
 | clock-pin slew, typical | 150 ps | 438.8 ps on 59 pins below the MBIST March gate | run 13 | open |
 | slew, capacitance, fanout | Liberty and SDC limits | 326, 87 and 1 pins over at slow | run 13 | open |
-| scan chains | eight, within 1%, lockups at branch changes | within 0.09%, 126 lockup latches | run 12, `make figures-layout` | closed |
-| scan shift on the final netlist | every chain flushes and shifts a pattern | 8 chains, 18,262 bits, 0 mismatches | run 12, `make scan-sim` | closed |
-| no unknown output after reset | four-state | 400 cycles, 0 unknown | run 12, `make reset-sim` | closed |
+| scan chains | eight, within 1%, lockups at branch changes | within 0.09%, 126 lockup latches | run 13, `make figures-layout` | closed |
+| scan shift on the final netlist | every chain flushes and shifts a pattern | 8 chains, 18,262 bits, 0 mismatches | run 13, `make scan-sim` | closed |
+| no unknown output after reset | four-state | 400 cycles, 0 unknown | run 13, `make reset-sim` | closed |
 | core utilization | 53% at RTL freeze | 60.2% (routed) | run 13 | outline for 53% in the specification |
 | hold-buffer area | under 10% of cell area | 0.81% | run 12 | closed |
 | TopMetal2 spacing (TM2.bR) | clean | clean | run 12 | closed |
@@ -71,7 +71,7 @@ Figures name the run record in `runs/` and the commit they were made on.
 | antenna | ratio 200 | passes | run 12 | closed |
 | signal layers | Metal1 to Metal5 | no signal wire above Metal5 | run 12, `make signal-layers` | sign-off's item is a `tool:` row |
 | power and IR drop | 1.6% at the heavier load (the MBIST run) | 149.2 mW, drop 1.15% | run 13 | closed |
-| MBIST power against the workload | the power check reads the heavier | MBIST 136.3 mW against 99.0 mW in the core; drop at the workload 1.46% | run 12, `make figures-power` | closed |
+| MBIST power against the workload | the power check reads the heavier | MBIST 137.6 mW against 99.0 mW in the core; drop at the workload 1.45% | run 13, `make figures-power` | closed |
 | LVS | clean | passes (banks and pads as the kit's black boxes) | run 12 | closed |
 | DRC and density | clean | clean: the kit's main deck and density rules find nothing beyond the 988 noted Pad.fR markers at the kit's bond pads; the extra rules are not run | run 13 | closed |
 | GDS with seal ring and fill | present | `cat_chip.gds`, check passes | run 12, `make chip` | closed |
