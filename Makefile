@@ -246,3 +246,6 @@ scan:
 	rm -f $(RESULTS)/3_9_scan.odb $(RESULTS)/scan_chains.csv
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scan_stitch.tcl \
 	  CHECK_ODB=3_place.odb RUN_LOG_NAME_STEM=3_9_scan
+
+# Test, hand-off and release targets, one file for each group
+include $(sort $(wildcard mk/*.mk))

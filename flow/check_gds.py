@@ -7,7 +7,7 @@ import sys
 import klayout.db as db
 
 TOP = "cat_chip"
-DIE_UM = 2600.0
+DIE_UM = 2725.0
 PAD_CELLS = ("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad_")
 MACRO_CELLS = ("RM_IHPSG13_",)
 RING_LAYERS = {"Activ": (1, 0), "pSD": (14, 0), "Metal1": (8, 0), "Metal2": (10, 0), "Metal3": (30, 0), "Metal4": (50, 0),

@@ -46,13 +46,14 @@ export REMOVE_ABC_BUFFERS = 1
 export DONT_USE_CELLS = sg13g2_IOPad*
 
 # Floorplan
-# The west and east edges take 23 pads of 80 um between corners of 180 um,
-# and the bond pads and seal ring take 140 um outside the pads, so the die
-# must be at least 2,480 um. At 2,600 um the pads leave 5 um between each
-# other, and the core of about 1,900 um keeps 30 um inside the pads for the
-# core ring. The core corners sit on the site and row grid.
-export DIE_AREA = 0 0 2600 2600
-export CORE_AREA = 350.4 351.54 2249.76 2249.1
+# The outline follows from 53% core utilization at RTL freeze: cells and
+# banks take 2,167,390 um2, so the core is 4,212 sites by 535 rows
+# (2,021.76 x 2,022.30 um, 53.0%). The bond pads and seal ring take 140 um
+# outside the pad cells and the core ring needs about 30 um inside them, so
+# the die is 2,725 um square. The pad ring alone would allow 2,480 um. The
+# core corners sit on the site and row grid.
+export DIE_AREA = 0 0 2725 2725
+export CORE_AREA = 350.4 351.54 2372.16 2373.84
 export FOOTPRINT_TCL = $(FLOW_DIR)/pad_ring.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/make_tracks.tcl
 export DONT_BUFFER_PORTS = 1

@@ -14,7 +14,7 @@ import time
 import pya
 
 TOP = "cat_chip"
-DIE_UM = 2600.0
+DIE_UM = 2725.0
 PAD_CELLS = ("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad_")
 MACRO_CELLS = ("RM_IHPSG13_",)
 TILE_UM = 200.0

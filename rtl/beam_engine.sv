@@ -30,12 +30,12 @@ module beam_engine
   output logic             clear_busy,
 
   input  logic             mbist_active,
-  input  logic             mbist_bist_en,
-  input  logic             mbist_men,
-  input  logic             mbist_wen,
-  input  logic             mbist_ren,
-  input  logic [7:0]       mbist_addr,
-  input  logic [63:0]      mbist_din,
+  input  logic [5:0]       mbist_bist_en,
+  input  logic [5:0]       mbist_men,
+  input  logic [5:0]       mbist_wen,
+  input  logic [5:0]       mbist_ren,
+  input  logic [6*8-1:0]   mbist_addr,
+  input  logic [5:0]       mbist_din,
   input  logic             mbist_clear_request,
   output logic [12*64-1:0] bank_dout
 );
@@ -102,7 +102,7 @@ module beam_engine
         bist_enable_q <= 1'b0;
       end else begin
         flush_q       <= mbist_active;
-        bist_enable_q <= mbist_bist_en;
+        bist_enable_q <= mbist_bist_en[b];
       end
     end
 
@@ -158,12 +158,12 @@ module beam_engine
         .address      (bank_address[8*h +: 8]),
         .write_data   (bank_write_data[64*h +: 64]),
         .write_mask   (bank_write_mask[64*h +: 64]),
-        .bist_enable  (mbist_bist_en),
-        .bist_men     (mbist_men),
-        .bist_wen     (mbist_wen),
-        .bist_ren     (mbist_ren),
-        .bist_address (mbist_addr),
-        .bist_data    (mbist_din),
+        .bist_enable  (mbist_bist_en[b]),
+        .bist_men     (mbist_men[b]),
+        .bist_wen     (mbist_wen[b]),
+        .bist_ren     (mbist_ren[b]),
+        .bist_address (mbist_addr[8*b +: 8]),
+        .bist_data    ({64{mbist_din[b]}}),
         .read_data    (bank_read_data[64*h +: 64])
       );
     end

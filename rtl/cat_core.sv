@@ -232,12 +232,12 @@ module cat_core (
   // Beam engine
   logic              result_valid;
   logic [10*16-1:0]  result_words;
-  logic              mbist_bist_en;
-  logic              mbist_men;
-  logic              mbist_wen;
-  logic              mbist_ren;
-  logic [7:0]        mbist_addr;
-  logic              mbist_din;
+  logic [5:0]        mbist_bist_en;
+  logic [5:0]        mbist_men;
+  logic [5:0]        mbist_wen;
+  logic [5:0]        mbist_ren;
+  logic [6*8-1:0]    mbist_addr;
+  logic [5:0]        mbist_din;
   logic              mbist_clear_request;
   logic [12*64-1:0]  bank_dout;
 
@@ -269,7 +269,7 @@ module cat_core (
     .mbist_wen           (mbist_wen),
     .mbist_ren           (mbist_ren),
     .mbist_addr          (mbist_addr),
-    .mbist_din           ({64{mbist_din}}),
+    .mbist_din           (mbist_din),
     .mbist_clear_request (mbist_clear_request),
     .bank_dout           (bank_dout)
   );
@@ -300,7 +300,11 @@ module cat_core (
   logic        test_logic_reset;
   logic [12:0] mbist_status;
 
-  mbist_ctrl u_mbist_ctrl (
+  // One set of BIST port registers for each beam's two banks, so that no
+  // BIST net spans the bank array
+  mbist_ctrl #(
+    .COPIES (6)
+  ) u_mbist_ctrl (
     .clk                 (clk_core),
     .rst_n               (mbist_rst_n),
     .scan_en             (scan_enable),
