@@ -138,6 +138,7 @@ check-bad:
 	  CHECK_ODB=$(DAMAGED) MAX_ROUTING_LAYER=TopMetal1 \
 	  RUN_LOG_NAME_STEM=3_9_check_damaged > $(WORK_HOME)/check_damaged.log 2>&1
 	grep -q "FLW-0808" $(WORK_HOME)/check_damaged.log
+	grep -q "outside the outline" $(WORK_HOME)/check_damaged.log
 
 # Whole sign-off
 # The chip from its sources to the sealed GDS, the sign-off command with

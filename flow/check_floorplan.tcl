@@ -15,10 +15,38 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 
-# Utilization
-# Cells and banks over the core. The outline is fixed for 53% at RTL freeze;
-# until then we only hold the placed design below 65%, above which routing
-# on Metal1 to Metal5 is at risk.
+# Outline and utilization
+# The specification fixes the outline at RTL freeze: the frozen design's
+# cells (1,049,224 um2 after tree, repair and ECO) and banks (1,118,166 um2)
+# fill 53% of a core of about 2,022 um square, and the die is 2,721 to
+# 2,725 um square. The core must hold that 53% within half a point and stay
+# square within 1%. The placed design has not yet had its tree and repair,
+# which added 10 to 15 points of cell area on earlier passes, so it must sit
+# between 45% and 54% here.
+set frozen_cells 1049224.0
+set frozen_banks 1118166.0
+set target_utilization 53.0
+set die_width [expr { [$die dx] / double($dbu) }]
+set die_height [expr { [$die dy] / double($dbu) }]
+set core_width [expr { [$core dx] / double($dbu) }]
+set core_height [expr { [$core dy] / double($dbu) }]
+set core_area [expr { $core_width * $core_height }]
+set outline_utilization [expr { 100.0 * ($frozen_cells + $frozen_banks) / $core_area }]
+utl::info FLW 811 [format "Outline: die %.2f x %.2f um, core %.2f x %.2f um, frozen design at %.2f%%." \
+  $die_width $die_height $core_width $core_height $outline_utilization]
+foreach side [list $die_width $die_height] {
+  if { $side < 2721.0 || $side > 2725.0 } {
+    report_failure [format "The die side of %.2f um is outside the outline's 2,721 to 2,725 um." $side]
+  }
+}
+if { abs($core_width - $core_height) > 0.01 * $core_width } {
+  report_failure [format "The core of %.2f x %.2f um is not square within 1%%." $core_width $core_height]
+}
+if { abs($outline_utilization - $target_utilization) > 0.5 } {
+  report_failure [format "The frozen design fills %.2f%% of this core, not 53%% within half a point." \
+    $outline_utilization]
+}
+
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -30,12 +58,11 @@ foreach inst [$block getInsts] {
     set cell_area [expr { $cell_area + $area }]
   }
 }
-set core_area [expr { double([$core dx]) * [$core dy] / $dbu / $dbu }]
 set utilization [expr { 100.0 * ($cell_area + $macro_area) / $core_area }]
 utl::info FLW 802 [format "Utilization %.1f%%: cells %.0f um2, banks %.0f um2, core %.0f um2." \
   $utilization $cell_area $macro_area $core_area]
-if { $utilization > 65.0 } {
-  report_failure [format "Utilization %.1f%% is above 65%%." $utilization]
+if { $utilization < 45.0 || $utilization > 54.0 } {
+  report_failure [format "The placed design fills %.1f%% of the core, outside 45%% to 54%%." $utilization]
 }
 
 # Keep-outs

@@ -33,4 +33,8 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Die of the first pass, 2,600 um, around the same core
+$block setDieArea [odb::Rect 0 0 [expr { 2600 * [$block getDbUnitsPerMicron] }] \
+  [expr { 2600 * [$block getDbUnitsPerMicron] }]]
+
 write_db $::env(DAMAGED_ODB)
