@@ -64,6 +64,7 @@
   "bench": {
     "top": "cat_tb",
     "files": [
+      "tb/bank_fault_pkg.sv",
       "tb/cat_tb.sv"
     ],
     "inc": [

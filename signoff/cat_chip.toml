@@ -80,8 +80,11 @@ input_ns = [1.0, 3.0]
 extra_rules = false
 
 # Banks
+# Our own model of the bank, from the datasheet, takes the faults that the
+# testbench sets in the bank_fault package; the kit's model has no such hook.
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/sram_256x64.sv"]
 
 # Output pads
 # The board's 8 pF lies above the output pads' Liberty limits (2.6 pF, and

@@ -227,14 +227,18 @@
     failed = shifted[11:0];
   endtask
 
-  task automatic expect_mbist_status(input logic done, input string label);
+  task automatic expect_mbist_result(input logic done, input logic [11:0] failed, input string label);
     logic done_read;
-    logic [11:0] failed;
-    mbist_status(done_read, failed);
-    if (done_read !== done || failed !== 12'h000) begin
-      fail($sformatf("%s: MBIST status done %b fail %03h, expected done %b fail 000",
-                     label, done_read, failed, done));
+    logic [11:0] failed_read;
+    mbist_status(done_read, failed_read);
+    if (done_read !== done || failed_read !== failed) begin
+      fail($sformatf("%s: MBIST status done %b fail %03h, expected done %b fail %03h",
+                     label, done_read, failed_read, done, failed));
     end
+  endtask
+
+  task automatic expect_mbist_status(input logic done, input string label);
+    expect_mbist_result(done, 12'h000, label);
   endtask
 
   // Loads MBIST_RUN, passes Run-Test/Idle once and moves on to MBIST_STATUS.
@@ -266,7 +270,8 @@
   // An MBIST_STATUS scan from Run-Test/Idle whose capture falls on the given
   // tck edge after the start. The scan passes Select-DR and Capture-DR on the
   // two edges before it.
-  task automatic expect_mbist_status_on_edge(input int capture_edge, input logic done, input string label);
+  task automatic expect_mbist_result_on_edge(input int capture_edge, input logic done, input logic [11:0] failed,
+                                             input string label);
     int edges;
     @(posedge tck);
     edges = int'(($realtime - mbist_start_ns) / TCK_PERIOD_NS + 0.5);
@@ -275,7 +280,11 @@
     end else begin
       jtag_idle(capture_edge - 3 - edges);
     end
-    expect_mbist_status(done, $sformatf("%s (tck edge %0d after the start)", label, capture_edge));
+    expect_mbist_result(done, failed, $sformatf("%s (tck edge %0d after the start)", label, capture_edge));
+  endtask
+
+  task automatic expect_mbist_status_on_edge(input int capture_edge, input logic done, input string label);
+    expect_mbist_result_on_edge(capture_edge, done, 12'h000, label);
   endtask
 
   task automatic pulse_trst(input real low_ns);

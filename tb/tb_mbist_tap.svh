@@ -8,7 +8,7 @@
 
   task automatic run_mbist();
     int value;
-    watchdog_ns = 600000.0;
+    watchdog_ns = 900000.0;
     power_on_reset(RESET_LONG_NS, RESET_LONG_NS, RESET_LONG_NS);
     checked_frame(870, 2, "frame 0 before MBIST");
 
@@ -89,6 +89,113 @@
     core_cycles(CLEAR_WAIT_CYCLES);
     expect_reset_values("after a run in the bank clear after rst_n");
     checked_frame(960, 2, "frame 0 after a run in the bank clear after rst_n");
+
+    mbist_fault_runs();
+  endtask
+
+  // Failing banks
+  // The bank model takes one fault at a time from the bank_fault package:
+  // even banks get an A_DOUT bit stuck at 0 or 1, odd banks one cell flipped
+  // halfway through the March. Each run must fail that bank alone, and the
+  // next start must clear the status.
+  localparam int FLIP_CYCLES = 1300;
+
+  task automatic set_bank_fault(input int bank);
+    bank_fault::target = bank;
+    bank_fault::bit_index = (bank * 23 + 5) % 64;
+    bank_fault::faulty_reads = 0;
+    bank_fault::flips_done = 0;
+    bank_fault::flip_pending = 1'b0;
+    if (bank % 2 == 0) begin
+      bank_fault::kind = bank_fault::FAULT_OUTPUT_STUCK;
+      bank_fault::stuck_value = bit'((bank / 2) % 2);
+    end else begin
+      bank_fault::kind = bank_fault::FAULT_CELL_FLIP;
+      bank_fault::flip_address = (bank * 41 + 7) % 256;
+    end
+  endtask
+
+  function automatic string fault_text(input int bank);
+    if (bank_fault::kind == bank_fault::FAULT_OUTPUT_STUCK) begin
+      return $sformatf("bank %0d with A_DOUT[%0d] stuck at %0d", bank, bank_fault::bit_index, bank_fault::stuck_value);
+    end
+    return $sformatf("bank %0d with cell %0d of word %0d flipped", bank, bank_fault::bit_index, bank_fault::flip_address);
+  endfunction
+
+  // MBIST_RUN selects the bypass register. Its DR scan ends in
+  // Run-Test/Idle again, which a run that is going on ignores.
+  task automatic mbist_start_through_bypass();
+    logic [63:0] shifted;
+    jtag_instruction(IR_MBIST_RUN);
+    mbist_start_ns = $realtime;
+    jtag_dr(8, 64'h0000_0000_0000_0093, shifted);
+    if (shifted[7:0] !== 8'h26) begin
+      fail($sformatf("MBIST_RUN shifted %02h out of 93, not a one-bit bypass", shifted[7:0]));
+    end
+    jtag_instruction(IR_MBIST_STATUS);
+  endtask
+
+  task automatic mbist_fault_runs();
+    string label;
+    for (int bank = 0; bank < 12; bank++) begin
+      set_bank_fault(bank);
+      label = fault_text(bank);
+      if (bank == 0) begin
+        mbist_start_through_bypass();
+      end else begin
+        mbist_start();
+      end
+      reference_mbist_start();
+      expect_mbist_status(1'b0, $sformatf("%s: status while the run goes on", label));
+      if (bank_fault::kind == bank_fault::FAULT_CELL_FLIP) begin
+        wait_until(mbist_start_ns + real'(FLIP_CYCLES) * core_period_ns);
+        bank_fault::flip_pending = 1'b1;
+      end
+      expect_mbist_result_on_edge(mbist_done_edge(), 1'b1, 12'(1) << bank, label);
+      if (bank_fault::kind == bank_fault::FAULT_OUTPUT_STUCK && bank_fault::faulty_reads == 0) begin
+        fail($sformatf("bench: %s, but its model took no read with the fault", label));
+      end
+      if (bank_fault::kind == bank_fault::FAULT_CELL_FLIP && bank_fault::flips_done != 1) begin
+        fail($sformatf("bench: %s, but its model flipped %0d cells", label, bank_fault::flips_done));
+      end
+      bank_fault::kind = bank_fault::FAULT_NONE;
+      bank_fault::target = -1;
+
+      // Each reset clears a fail
+      case (bank)
+        3: begin
+          link_align();
+          rst_n = 1'b0;
+          reference_reset();
+          #(RESET_LONG_NS);
+          rst_n = 1'b1;
+          core_release_ns = $realtime;
+          expect_mbist_status(1'b0, $sformatf("after rst_n, %s failed", label));
+        end
+        7: begin
+          tms = 1'b0;
+          pulse_trst(100.0);
+          jtag_idle(3);
+          jtag_instruction(IR_MBIST_STATUS);
+          expect_mbist_status(1'b0, $sformatf("after trst_n, %s failed", label));
+        end
+        9: begin
+          jtag_reset();
+          jtag_idle(2);
+          jtag_instruction(IR_MBIST_STATUS);
+          expect_mbist_status(1'b0, $sformatf("after Test-Logic-Reset, %s failed", label));
+        end
+        default: ;
+      endcase
+    end
+
+    // The fault gone, a run passes again
+    mbist_start();
+    reference_mbist_start();
+    expect_mbist_status(1'b0, "run after bank 11 failed, while it goes on");
+    expect_mbist_status_on_edge(mbist_done_edge(), 1'b1, "run after bank 11 failed, with the fault removed");
+    core_cycles(CLEAR_WAIT_CYCLES);
+    checked_frame(880, 2, "frame after the runs with failing banks");
   endtask
 
   // Boundary register
