@@ -571,7 +571,9 @@ def main():
     if errors or unexercised:
         print(f"BSDL_CHECK FAIL: {len(errors)} mismatches, {len(unexercised)} cells unexercised; {figures}")
         return 1
-    print(f"BSDL_CHECK PASS: {len(bsdl['cells'])} cells, {len(bsdl['opcodes'])} instructions; {figures}")
+    opcodes = sum(len(codes) for codes in bsdl["opcodes"].values())
+    print(f"BSDL_CHECK PASS: {len(bsdl['cells'])} cells, {len(bsdl['opcodes'])} instructions with {opcodes} "
+          f"opcodes; {figures}")
     return 0
 
 
