@@ -146,7 +146,8 @@ check-bad:
 # the final layout and netlist, with the sign-off run's extracted wires
 # where it left them. Every step runs and is counted.
 SIGNOFF_FULL := $(SIGNOFF_OUT)/cat_chip
-OWN_STEPS := figures-clocks figures-layout figures-power scan-sim reset-sim gate-bad signal-layers
+OWN_STEPS := figures-clocks figures-layout figures-power scan-sim reset-sim gate-bad signal-layers \
+  bsdl-check bsdl-bad padlist padlist-bad
 
 .PHONY: signoff signoff-checks
 
