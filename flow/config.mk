@@ -106,19 +106,14 @@ export SETUP_SLACK_MARGIN = 0.05
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_grt.tcl
-# A trial route left 29 overflows of one track, all in the rows just below
-# the lowest banks between the bank columns, where every bank-to-lane bus
-# turns down. Thirty rip-up rounds did not clear them, and a lower reserve
-# for that region alone (set_global_routing_region_adjustment) reported
-# more Metal2 resources than the grid has and 16,531 overflows in the pad
-# ring. The detailed router takes the few overflows as they are.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
-# Repair at global route reroutes its changes incrementally without that
-# allowance, and stopped with GRT-0232 after 36 minutes. Repair of the
-# routed design is left to the ECO stage (flow/eco.tcl).
+# The placed design of the 53% outline routes globally with no overflow,
+# so the route may leave none.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose
+# Repair at global route on the first pass's placement ran 36 minutes and
+# stopped with GRT-0232. Repair of the routed design is left to the ECO
+# stage (flow/eco.tcl).
 export SKIP_INCREMENTAL_REPAIR = 1
-# Antenna repair at global route rerouted with the two overflows left at
-# the right corner of the gap mouth and lost the global routes (EST-0005,
-# twice). Antennas are repaired after detailed routing instead.
+# Antenna repair at global route lost the global routes twice on the first
+# pass (EST-0005), so antennas are repaired after detailed routing.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,14 +1,13 @@
 # Routing capacity and bank antennas, ahead of global routing
 
 # Layer adjustments
-# Reserving a share of Metal2 and Metal3 for the detailed router speeds it
-# up. The placer does not see these, since they are set here. With 0.5 and
-# 0.35 the route kept 29 to 76 single-track overflows below the lowest
-# banks, and every incremental reroute of the stock stage then iterated on
-# them for over half an hour. At 0.4 and 0.25 two were left, and the
-# antenna repair's reroute then lost the global routes (EST-0005).
-set_global_routing_layer_adjustment Metal2 0.35
-set_global_routing_layer_adjustment Metal3 0.2
+# Reserving a share of Metal2 and Metal3 speeds up the detailed router. On
+# the 53% outline the placed design routed globally with no overflow at
+# 0.35 and 0.2 (Metal2 at 26% of its tracks) and at 0.65 and 0.5 (34%), for
+# 1.3% more wire, so the larger reserve is taken. The placer does not see
+# these, since they are set here.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -62,18 +61,3 @@ set_placement_padding -global \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 check_placement -verbose
-
-# Congestion allowance for the incremental reroutes
-# The stock stage reroutes incrementally after its own global route (for
-# power recovery and antenna repair) without -allow_congestion, and so
-# stops on the few overflows that the first route was allowed to leave.
-# Those calls get the allowance as well.
-if { [info commands stock_global_route] eq "" } {
-  rename global_route stock_global_route
-  proc global_route { args } {
-    if { [lsearch -exact $args -end_incremental] >= 0 && [lsearch -exact $args -allow_congestion] < 0 } {
-      lappend args -allow_congestion
-    }
-    stock_global_route {*}$args
-  }
-}
