@@ -34,7 +34,9 @@ foreach inst [$block getInsts] {
 }
 
 # Die of the first pass, 2,600 um, around the same core
-$block setDieArea [odb::Rect 0 0 [expr { 2600 * [$block getDbUnitsPerMicron] }] \
-  [expr { 2600 * [$block getDbUnitsPerMicron] }]]
+set old_side [expr { 2600 * [$block getDbUnitsPerMicron] }]
+set old_die [odb::Rect]
+$old_die init 0 0 $old_side $old_side
+$block setDieArea $old_die
 
 write_db $::env(DAMAGED_ODB)
