@@ -82,10 +82,14 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
 # Scan flops and their clock branches
 # A branch is the pad, mux or clock gate behind a flop's clock pin, with
 # the TAP's inverted tck as a branch of its own. Gated branches go after
-# the free clk_core flops, and the falling-edge run sits between tck and
-# the link so that it gets a lockup latch at both ends.
+# the free clk_core flops. The falling-edge run follows the TAP's
+# rising-edge flops and leaves through a lockup latch into the link.
 set enable_gate [$block findInst u_core/u_scan_enable_gate/u_cell]
 set group_order {clk_core gated clk_half tck tck_inverted link_clk}
+if { [info exists ::env(SCAN_GROUP_ORDER)] && $::env(SCAN_GROUP_ORDER) ne "" } {
+  set group_order $::env(SCAN_GROUP_ORDER)
+  utl::warn FLW 937 "Branch groups ordered by SCAN_GROUP_ORDER: $group_order."
+}
 set domains [dict create clk_core clk_core gated clk_core clk_half clk_half \
   tck tck tck_inverted tck link_clk link_clk]
 set roots [dict create \
@@ -182,7 +186,8 @@ foreach group $group_order {
 }
 
 # Split into chains
-# SCAN_CHAIN_LENGTHS replaces the even split, to try the checks below.
+# SCAN_CHAIN_LENGTHS replaces the even split and SCAN_GROUP_ORDER the order
+# of the branch groups above, to try the checks below.
 set base [expr { $flop_total / $chain_count }]
 set lengths {}
 for { set chain 0 } { $chain < $chain_count } { incr chain } {
@@ -274,10 +279,47 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   }
 }
 
+# Lockup latches and shift cycles
+# A lockup latch goes wherever the branch changes, except where a
+# rising-edge flop feeds a falling-edge one, since that hop already has half
+# a cycle of hold margin. Its half-cycle hop makes up for the cycle and a
+# half through the latch at the far end of the run, so a chain shifts in
+# exactly its length. The tester applies a bit before the falling edge and
+# strobes the chain output before the next rising edge, so a chain needs
+# one shift cycle for every two half cycles from its pad to its last flop.
+set shift_counts {}
+for { set chain 0 } { $chain < $chain_count } { incr chain } {
+  set previous_flop NULL
+  foreach inst $chain_flops($chain) {
+    set falling [string match *_inverted $flop_branch($inst)]
+    set lockup($inst) 0
+    if { $previous_flop == "NULL" } {
+      set half_cycles [expr { $falling ? 1 : 2 }]
+    } else {
+      set edge_change [expr { $falling != [string match *_inverted $flop_branch($previous_flop)] }]
+      if { $flop_branch($inst) ne $flop_branch($previous_flop) && !($falling && $edge_change) } {
+        set lockup($inst) 1
+        incr half_cycles [expr { $edge_change ? 3 : 2 }]
+      } else {
+        incr half_cycles [expr { $edge_change ? 1 : 2 }]
+      }
+    }
+    set previous_flop $inst
+  }
+  lappend shift_counts [expr { $half_cycles / 2 }]
+}
+utl::info FLW 935 "Shift cycles [join $shift_counts {, }]."
+for { set chain 0 } { $chain < $chain_count } { incr chain } {
+  set length [llength $chain_flops($chain)]
+  if { [lindex $shift_counts $chain] != $length } {
+    utl::error FLW 936 "Chain $chain needs [lindex $shift_counts $chain] shift cycles for its $length flops."
+  }
+}
+
 # Stitch
-# A lockup latch is placed on the launching flop wherever the branch
-# changes. Its gate is the launching clock, so the data is held for half a
-# cycle against skew between the branches.
+# A lockup latch is placed on the launching flop. Its gate is the launching
+# clock, so the data is held for half a cycle against skew between the
+# branches.
 set latch_master [[ord::get_db] findMaster sg13g2_dllrq_1]
 set tie_master [[ord::get_db] findMaster sg13g2_tiehi]
 set power [$block findNet VDD]
@@ -295,7 +337,7 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
       lassign [$previous_flop getLocation] x y
       lassign [$inst getLocation] next_x next_y
       incr wire_length [expr { abs($next_x - $x) + abs($next_y - $y) }]
-      if { $branch ne $flop_branch($previous_flop) } {
+      if { $lockup($inst) } {
         set name scan_lockup_${chain}_$position
         set latch [odb::dbInst_create $block $latch_master $name]
         set tie [odb::dbInst_create $block $tie_master ${name}_tie]

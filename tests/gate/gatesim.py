@@ -39,7 +39,8 @@ def settings(arguments, required):
     for key in required:
         if not values.get(key):
             fail("GATESIM", f"{key}= is required")
-        if key in ("NETLIST", "CHAIN_MAP") and not os.path.isfile(values[key]):
+    for key in ("NETLIST", "CHAIN_MAP"):
+        if values.get(key) and not os.path.isfile(values[key]):
             fail("GATESIM", f"{key} {values[key]} does not exist")
     return values
 
@@ -140,23 +141,43 @@ def read_chain_map(path):
     return chains
 
 
-def shift_latency(rows):
-    """Shift cycles from a chain's input pad to its output pad.
+def falling_edge(branch):
+    return branch.endswith("_inverted")
 
-    Time is counted in half cycles. The stitch puts a lockup latch, open
-    while its launching clock is low, wherever the clock branch changes. A
-    flop that captures on the edge where that latch opens takes the latch's
-    old value (the hold check of that path), so a hop into or out of a
-    falling-edge run through a latch takes one and a half cycles.
+
+def stitched_latches(rows):
+    """Lockup latches as the stitch places them: at every change of clock
+    branch, except where a rising-edge flop feeds a falling-edge one."""
+    return [index > 0 and rows[index][2] != rows[index - 1][2]
+            and not (falling_edge(rows[index][2]) and not falling_edge(rows[index - 1][2]))
+            for index in range(len(rows))]
+
+
+def hop_times(rows, latched):
+    """Half cycles from a bit's arrival at the input pad to its capture in each flop.
+
+    A lockup latch is open while its launching clock is low. A flop that
+    captures on the edge where that latch opens takes the latch's old value
+    (the hold check of that path), so a hop between edges through a latch
+    takes one and a half cycles, and without a latch half a cycle.
     """
-    falling = [branch.endswith("_inverted") for _, _, branch in rows]
-    time_now = 1 if falling[0] else 2
-    for index in range(1, len(rows)):
-        if rows[index][2] == rows[index - 1][2]:
-            time_now += 2
+    times = []
+    for index, (_, _, branch) in enumerate(rows):
+        if index == 0:
+            times.append(1 if falling_edge(branch) else 2)
+            continue
+        edge_change = falling_edge(branch) != falling_edge(rows[index - 1][2])
+        if latched[index]:
+            times.append(times[-1] + (3 if edge_change else 2))
         else:
-            time_now += 3 if falling[index] != falling[index - 1] else 2
-    return time_now // 2
+            times.append(times[-1] + (1 if edge_change else 2))
+    return times
+
+
+def shift_latency(rows, latched):
+    """Shift cycles from a chain's input pad to its output pad. The tester
+    applies a bit before the falling edge and strobes before the rising one."""
+    return hop_times(rows, latched)[-1] // 2
 
 
 def domain(branch):
@@ -208,7 +229,7 @@ def trace_chains(instances):
             problems.append(f"chain {chain}: scan output multiplexer {mux} not found")
             continue
         net = instances[mux][1]["A1"]
-        flops, latches, inversions = [], 0, 0
+        flops, latched, inversions = [], set(), 0
         while True:
             name = drivers.get(net)
             if name is None:
@@ -219,7 +240,10 @@ def trace_chains(instances):
                 flops.append(name)
                 net = pins.get("SCD")
             elif cell.startswith("sg13g2_dl") and not cell.startswith("sg13g2_dlygate"):
-                latches += 1
+                if not flops or flops[-1] in latched:
+                    problems.append(f"chain {chain}: latch {name} is not between two scan flops")
+                    break
+                latched.add(flops[-1])
                 net = pins.get("D")
             elif cell.startswith(("sg13g2_buf", "sg13g2_dlygate")):
                 net = pins.get("A")
@@ -236,8 +260,50 @@ def trace_chains(instances):
                 break
         if inversions % 2:
             problems.append(f"chain {chain}: an odd number of inverters on the scan path")
-        traced[chain] = (list(reversed(flops)), latches)
+        traced[chain] = (list(reversed(flops)), latched)
     return traced, problems
+
+
+def check_chains(chains, instances):
+    """The chain map against the netlist's own scan connections.
+
+    Returns each chain's lockup latch flags (from the netlist where it
+    agrees with the map) and the disagreements. The shift at the pads sees
+    only each chain's length, so the order of the flops is compared here.
+    A latch must stand at every change of branch between flops of one edge,
+    and may stand where the edge changes.
+    """
+    scan_flops = {name for name, (cell, _) in instances.items() if cell.startswith("sg13g2_sdf")}
+    traced, errors = trace_chains(instances)
+    mapped = [name for chain in range(CHAINS) for _, name, _ in chains[chain]]
+    missing = scan_flops - set(mapped)
+    if missing:
+        errors.append(f"{len(missing)} scan flops of the netlist missing from the map, e.g. {sorted(missing)[0]}")
+    latches = {}
+    for chain in range(CHAINS):
+        rows = chains[chain]
+        listed = [name for _, name, _ in rows]
+        flops, latched = traced.get(chain, ([], set()))
+        if flops != listed:
+            position = next((index for index, (left, right) in enumerate(zip(flops, listed)) if left != right),
+                            min(len(flops), len(listed)))
+            netlist_name = flops[position] if position < len(flops) else "the chain end"
+            map_name = listed[position] if position < len(listed) else "the chain end"
+            errors.append(f"chain {chain}: {len(flops)} flops in the netlist, {len(listed)} in the map; "
+                          f"first difference at position {position}: netlist {netlist_name}, map {map_name}")
+            latches[chain] = stitched_latches(rows)
+            continue
+        latches[chain] = [name in latched for name in listed]
+        for index in range(1, len(rows)):
+            branch, previous = rows[index][2], rows[index - 1][2]
+            if latches[chain][index] and branch == previous:
+                errors.append(f"chain {chain}: lockup latch inside branch {branch} at position {index}")
+            elif not latches[chain][index] and branch != previous and falling_edge(branch) == falling_edge(previous):
+                errors.append(f"chain {chain}: no lockup latch from {previous} to {branch} at position {index}")
+    print(f"netlist: {len(scan_flops)} scan flops, "
+          f"{sum(sum(flags) for flags in latches.values())} lockup latches on the chains; "
+          f"map: {len(mapped)} flops")
+    return latches, errors
 
 
 def scan_shift(arguments):
@@ -245,41 +311,17 @@ def scan_shift(arguments):
     values = settings(arguments, ["NETLIST", "CHAIN_MAP"])
     sim = values.get("SIM", "verilator")
     chains = read_chain_map(values["CHAIN_MAP"])
+    instances = read_netlist(values["NETLIST"])
+    latches, map_errors = check_chains(chains, instances)
     lengths = [len(chains[chain]) for chain in range(CHAINS)]
-    latencies = [shift_latency(chains[chain]) for chain in range(CHAINS)]
+    latencies = [shift_latency(chains[chain], latches[chain]) for chain in range(CHAINS)]
     for chain in range(CHAINS):
         domains = collections.Counter(domain(branch) for _, _, branch in chains[chain])
         extra = latencies[chain] - lengths[chain]
         note = f" ({lengths[chain]} flops {'+' if extra >= 0 else '-'} {abs(extra)} at falling-edge runs)" if extra else ""
-        print(f"chain {chain}: {lengths[chain]} flops, expected latency {latencies[chain]}{note}; "
+        print(f"chain {chain}: {lengths[chain]} flops, {sum(latches[chain])} lockup latches, "
+              f"expected latency {latencies[chain]}{note}; "
               + ", ".join(f"{name} {count}" for name, count in sorted(domains.items())))
-
-    # Chain map against the netlist
-    # The shift at the pads sees only each chain's length, so the order of
-    # the flops is compared with the netlist's own scan connections.
-    instances = read_netlist(values["NETLIST"])
-    scan_flops = {name for name, (cell, _) in instances.items() if cell.startswith("sg13g2_sdf")}
-    traced, map_errors = trace_chains(instances)
-    mapped = [name for chain in range(CHAINS) for _, name, _ in chains[chain]]
-    missing = scan_flops - set(mapped)
-    if missing:
-        map_errors.append(f"{len(missing)} scan flops of the netlist missing from the map, e.g. {sorted(missing)[0]}")
-    for chain, (flops, latches) in sorted(traced.items()):
-        listed = [name for _, name, _ in chains[chain]]
-        changes = sum(1 for index in range(1, len(listed)) if chains[chain][index][2] != chains[chain][index - 1][2])
-        if flops != listed:
-            position = next((index for index, (left, right) in enumerate(zip(flops, listed)) if left != right),
-                            min(len(flops), len(listed)))
-            netlist_name = flops[position] if position < len(flops) else "the chain end"
-            map_name = listed[position] if position < len(listed) else "the chain end"
-            map_errors.append(f"chain {chain}: {len(flops)} flops in the netlist, {len(listed)} in the map; "
-                              f"first difference at position {position}: netlist {netlist_name}, map {map_name}")
-        if latches != changes:
-            map_errors.append(f"chain {chain}: {latches} lockup latches in the netlist, "
-                              f"{changes} clock-branch changes in the map")
-    print(f"netlist: {len(scan_flops)} scan flops, "
-          f"{sum(latches for _, latches in traced.values())} lockup latches on the chains; "
-          f"map: {len(mapped)} flops")
     for error in map_errors:
         print(f"chain map: {error}")
 
@@ -343,12 +385,11 @@ def reset_x(arguments):
 
 
 def main():
-    if len(sys.argv) < 2 or sys.argv[1] not in ("scan_shift", "reset_x"):
+    modes = {"scan_shift": scan_shift, "reset_x": reset_x}
+    if len(sys.argv) < 2 or sys.argv[1] not in modes:
         print(__doc__.strip())
         return 2
-    if sys.argv[1] == "scan_shift":
-        return scan_shift(sys.argv[2:])
-    return reset_x(sys.argv[2:])
+    return modes[sys.argv[1]](sys.argv[2:])
 
 
 if __name__ == "__main__":
