@@ -60,29 +60,90 @@ picture: timing
 picture-final:
 	$(PYTHON_EXE) flow/picture.py $(RESULTS)/6_final.def runs/cat_chip_final.png
 
+# Layout stages after placement
+# A stage runs again only when the content of its inputs changes, not their
+# dates. STAGES/NAME.hash holds a hash of the stage's inputs and of the
+# settings given on make's command line, and is rewritten only when that
+# changes. STAGES/NAME.done is the stage's own output: it holds a hash of the
+# results that the stage wrote and is an input of the next stage. The ORFS
+# steps are called by their do- targets, which ignore the results' dates.
+STAGES := $(RESULTS)/stages
+export STAGE_SETTINGS = $(sort $(filter-out FLOW_VARIANT=% NUM_CORES=% SIGNOFF_JOBS=% SIGNOFF_FLAGS=% GDS_JOBS=%,$(MAKEOVERRIDES)))
+STAGE_HASH = +@sh flow/stage_hash.sh $@
+LAYOUT_SETTINGS := flow/config.mk $(sort $(wildcard constraints/*.sdc))
+
+.PHONY: stage-inputs
+
 # Scan chains, clk_core trunk and clock trees, then timing repair
-cts: timing
-	$(ORFS) cts
+CTS_INPUTS := $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(LAYOUT_SETTINGS) \
+  flow/pre_cts.tcl flow/scan_stitch.tcl $(sort $(wildcard flow/clock_*.tcl)) flow/post_cts.tcl \
+  flow/fanout_tree.tcl flow/repair_modes.tcl
+
+$(STAGES)/cts.hash: stage-inputs | timing
+	$(STAGE_HASH) $(CTS_INPUTS)
+
+$(STAGES)/cts.done: $(STAGES)/cts.hash
+	rm -f $@
+	$(ORFS) do-cts
+	sha256sum $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc > $@
+
+cts: $(STAGES)/cts.done
 
 # Global and detailed routing, antenna repair and fill cells
-route: cts
-	$(ORFS) route
+ROUTE_INPUTS := $(STAGES)/cts.done flow/config.mk flow/pre_grt.tcl
+
+$(STAGES)/route.hash: stage-inputs | $(STAGES)/cts.done
+	$(STAGE_HASH) $(ROUTE_INPUTS)
+
+$(STAGES)/route.done: $(STAGES)/route.hash
+	rm -f $@
+	$(ORFS) do-route
+	sha256sum $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.sdc > $@
+
+route: $(STAGES)/route.done
 
 # ECO on the routed database; it reads the router's own result and
 # writes the database that the final stage reads
-eco: route
+ECO_INPUTS := $(STAGES)/route.done $(LAYOUT_SETTINGS) flow/eco_extract.tcl flow/eco.tcl \
+  flow/fanout_tree.tcl flow/repair_modes.tcl
+
+$(STAGES)/eco.hash: stage-inputs | $(STAGES)/route.done
+	$(STAGE_HASH) $(ECO_INPUTS)
+
+$(STAGES)/eco.done: $(STAGES)/eco.hash
+	rm -f $@
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_extract
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	sha256sum $(RESULTS)/5_route.odb > $@
+
+eco: $(STAGES)/eco.done
 
 # Final database, netlist and the flow's GDS
-final: eco
+FINAL_INPUTS := $(STAGES)/eco.done flow/config.mk
+
+$(STAGES)/final.hash: stage-inputs | $(STAGES)/eco.done
+	$(STAGE_HASH) $(FINAL_INPUTS)
+
+$(STAGES)/final.done: $(STAGES)/final.hash
+	rm -f $@
 	$(ORFS) do-finish do-gds
+	sha256sum $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds > $@
+
+final: $(STAGES)/final.done
 
 # Sign-off GDS: the flow's GDS with the seal ring and fill
 CHIP_GDS := $(RESULTS)/cat_chip.gds
+CHIP_INPUTS := $(STAGES)/final.done flow/gds_finish.sh flow/gds_finish.py flow/check_gds.py
 
-chip: final
+$(STAGES)/chip.hash: stage-inputs | $(STAGES)/final.done
+	$(STAGE_HASH) $(CHIP_INPUTS)
+
+$(STAGES)/chip.done: $(STAGES)/chip.hash
+	rm -f $@
 	sh flow/gds_finish.sh $(RESULTS)/6_final.gds $(CHIP_GDS)
+	sha256sum $(CHIP_GDS) > $@
+
+chip: $(STAGES)/chip.done
 
 # Signal and clock wires stay on Metal1 to Metal5; stands in for the
 # sign-off command's top-layer item, which counts the die's ports on the
