@@ -166,14 +166,13 @@ def simulate(odb, out, netlist, mbist_cycles, search_markers):
          f" write_verilog -noattr {cells}"], out / "cells.log")
 
     # Testbench on the netlist
-    sram = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2" / "libs.ref" / "sg13g2_sram" / "verilog"
     simulator = out / "obj" / "power_sim"
     run(["verilator", "--binary", "--timing", "--trace-saif", "--timescale", "1ns/1ps",
          "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MULTIDRIVEN", "-DFUNCTIONAL",
          "--Mdir", str(out / "obj"), "--top-module", "power_trace", "-o", "power_sim", "-j", THREADS,
          "--output-split", "20000", "-O1", f"-I{PROJECT / 'tb'}",
          str(cells), str(stubs), str(FLOW / "power" / "cells.v"),
-         str(sram / "RM_IHPSG13_1P_256x64_c2_bm_bist.v"), str(sram / "RM_IHPSG13_1P_core_behavioral_bm_bist.v"),
+         str(PROJECT / "tb" / "bank_fault_pkg.sv"), str(PROJECT / "tb" / "sram_256x64.sv"),
          str(netlist), str(PROJECT / "tb" / "cat_tb.sv"), str(FLOW / "power" / "trace.sv")],
         out / "verilator.log")
 
