@@ -42,6 +42,22 @@ proc serpentine { flops band } {
   return $ordered
 }
 
+proc branch_walk { points row_height } {
+  # Serpentine in bands of about one and a half times the mean spacing of
+  # the flops
+  set x_values {}
+  set y_values {}
+  foreach { inst x y } $points {
+    lappend x_values $x
+    lappend y_values $y
+  }
+  set width [expr { [tcl::mathfunc::max {*}$x_values] - [tcl::mathfunc::min {*}$x_values] }]
+  set height [expr { [tcl::mathfunc::max {*}$y_values] - [tcl::mathfunc::min {*}$y_values] }]
+  set count [expr { [llength $points] / 3 }]
+  set band [expr { max($row_height, sqrt(2.0 * max($width, 1) * max($height, 1) / $count)) }]
+  return [serpentine $points $band]
+}
+
 proc distance { first second } {
   set first_box [$first getBBox]
   set second_box [$second getBBox]
@@ -82,8 +98,8 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
 # Scan flops and their clock branches
 # A branch is the pad, mux or clock gate behind a flop's clock pin, with
 # the TAP's inverted tck as a branch of its own. Gated branches go after
-# the free clk_core flops. The falling-edge run follows the TAP's
-# rising-edge flops and leaves through a lockup latch into the link.
+# the free clk_core flops, and the falling-edge run goes into the walk
+# through the TAP's rising-edge flops.
 set enable_gate [$block findInst u_core/u_scan_enable_gate/u_cell]
 set group_order {clk_core gated clk_half tck tck_inverted link_clk}
 if { [info exists ::env(SCAN_GROUP_ORDER)] && $::env(SCAN_GROUP_ORDER) ne "" } {
@@ -138,18 +154,49 @@ set flop_total [llength $flops]
 utl::info FLW 926 "$flop_total scan flops on [dict size $members] clock branches."
 
 # Order by placement
-# Each branch is a serpentine of its own, in bands of about one and a half
-# times the mean spacing of its flops. Branches follow each other by the
+# Each branch is a serpentine of its own. Branches follow each other by the
 # serpentine of their centres over the core, and each is walked from the
 # end nearer the last flop.
 set core [$block getCoreArea]
 set coarse_band [expr { [$core dy] / 8 }]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set order {}
+set previous_group {}
 foreach group $group_order {
   if { ![dict exists $branches $group] } {
+    set previous_group $group
     continue
   }
+
+  # The falling-edge run is entered from a rising-edge TAP flop without a
+  # lockup latch, on a half-cycle path, so it goes in where the TAP's walk
+  # passes nearest to it, between two of its flops or after the last.
+  if { $group eq "tck_inverted" && $previous_group eq "tck" && [dict exists $branches tck] } {
+    set run [branch_walk [dict get $members tck_inverted] $row_height]
+    set tap_first [expr { [llength $order] - [llength [dict get $members tck]] / 3 }]
+    set best {}
+    for { set index $tap_first } { $index < [llength $order] } { incr index } {
+      set before [lindex $order $index]
+      set after [lindex $order [expr { $index + 1 }]]
+      foreach walk [list $run [lreverse $run]] {
+        set cost [distance $before [lindex $walk 0]]
+        if { $after ne "" } {
+          set cost [expr { $cost + [distance [lindex $walk end] $after] - [distance $before $after] }]
+        }
+        if { $best eq "" || $cost < [lindex $best 0] } {
+          set best [list $cost $index $walk]
+        }
+      }
+    }
+    lassign $best cost index walk
+    set entry [lindex $order $index]
+    utl::info FLW 938 [format "Falling-edge run of %d flops entered from %s, %.1f um away." \
+      [llength $walk] [$entry getName] [expr { double([distance $entry [lindex $walk 0]]) / $dbu }]]
+    set order [concat [lrange $order 0 $index] $walk [lrange $order [expr { $index + 1 }] end]]
+    set previous_group $group
+    continue
+  }
+
   set centres {}
   foreach branch [lsort -unique [dict get $branches $group]] {
     set sum_x 0.0
@@ -163,18 +210,7 @@ foreach group $group_order {
     lappend centres $branch [expr { $sum_x / $count }] [expr { $sum_y / $count }]
   }
   foreach branch [serpentine $centres $coarse_band] {
-    set points [dict get $members $branch]
-    set x_values {}
-    set y_values {}
-    foreach { inst x y } $points {
-      lappend x_values $x
-      lappend y_values $y
-    }
-    set width [expr { [tcl::mathfunc::max {*}$x_values] - [tcl::mathfunc::min {*}$x_values] }]
-    set height [expr { [tcl::mathfunc::max {*}$y_values] - [tcl::mathfunc::min {*}$y_values] }]
-    set count [expr { [llength $points] / 3 }]
-    set band [expr { max($row_height, sqrt(2.0 * max($width, 1) * max($height, 1) / $count)) }]
-    set walk [serpentine $points $band]
+    set walk [branch_walk [dict get $members $branch] $row_height]
     if { [llength $order] > 0 } {
       set last [lindex $order end]
       if { [distance [lindex $walk end] $last] < [distance [lindex $walk 0] $last] } {
@@ -183,6 +219,7 @@ foreach group $group_order {
     }
     lappend order {*}$walk
   }
+  set previous_group $group
 }
 
 # Split into chains
