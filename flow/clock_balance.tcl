@@ -1,10 +1,10 @@
 # Clock balancing after the tree
 #
-# The tree builder balances the clk_core registers below each tap, but the
-# taps, the clock gates and the trees below them leave whole branches late
-# or early. Three steps move them towards the mean of the registers:
-# the earlier of the register and gate taps gets buffers at its input, each
-# clock gate whose registers are off by more than CLOCK_BALANCE_NS is moved
+# The spine gives every leaf tap the same arrival, but the trees below the
+# taps and the clock gates still leave whole branches late or early. Three
+# steps move them towards the mean of the registers: each leaf tap whose
+# registers are early by more than CLOCK_BALANCE_NS gets buffers at its
+# input, each clock gate whose registers are off by more than that is moved
 # (a late gate is fed from an earlier point of the tree through a buffer of
 # its own, an early one gets buffers in front of its clock pin), and the
 # clock divider is set CLOCK_DIVIDER_LEAD_NS ahead of the mean, so that
@@ -38,7 +38,7 @@ proc clock_source_of { inst } {
     }
     set source [$driver getInst]
     set master [[$source getMaster] getName]
-    if { [string match clk_core_tap_* [$source getName]] } {
+    if { [string match clk_core_tap_* [$source getName]] || [string match clk_core_spine_buf_* [$source getName]] } {
       return [list $gate $source]
     }
     if { [string match sg13g2_slgcp* $master] } {
@@ -84,7 +84,7 @@ proc delay_pin { iterm master_name stages prefix } {
   }
 }
 
-# Register arrivals below the register and gate taps, by tap and by gate
+# Register arrivals below the leaf taps and the spine, by tap and by gate
 proc register_arrivals {} {
   set block [ord::get_db_block]
   set taps [dict create]
@@ -99,7 +99,7 @@ proc register_arrivals {} {
       continue
     }
     lassign [clock_source_of $inst] gate root
-    if { $root == "NULL" || [lsearch -exact {clk_core_tap_regs clk_core_tap_gates} [$root getName]] < 0 } {
+    if { $root == "NULL" || [lsearch -exact {clk_core_tap_banks clk_core_tap_early} [$root getName]] >= 0 } {
       continue
     }
     dict lappend taps [$root getName] $arrival
@@ -112,43 +112,61 @@ proc register_arrivals {} {
   list $taps $gates $ungated
 }
 
-# Taps
-# The earlier of the two taps gets large buffers at its input. One is put
-# in first to measure a stage, then the rest at once.
-proc tap_error {} {
-  lassign [register_arrivals] taps gates
-  set means {}
-  dict for { tap arrivals } $taps {
-    lappend means $tap [mean $arrivals]
-  }
-  if { [llength $means] < 4 } {
-    return {}
-  }
-  set early [lindex [lsort -real -stride 2 -index 1 $means] 0]
-  set late_mean [tcl::mathfunc::max {*}[dict values $means]]
-  list $early [expr { $late_mean - [dict get $means $early] }]
-}
-
-lassign [tap_error] early error
-if { $early ne "" && $error > $tolerance } {
-  utl::info FLW 510 [format "Tap %s is %.3f ns ahead of the later tap." $early $error]
-  set tap_input [[$block findInst $early] findITerm A]
-  delay_pin $tap_input sg13g2_buf_16 1 ${early}_delay_0
-  estimate_parasitics -placement
-  lassign [tap_error] early_after error_after
-  set stage_delay [expr { $error - $error_after }]
-  if { $early_after eq $early && $stage_delay > 0.02 } {
-    set stages [expr { int(round($error_after / $stage_delay)) }]
-    if { $stages > 0 } {
-      delay_pin $tap_input sg13g2_buf_16 $stages ${early}_delay_1
-      estimate_parasitics -placement
+# Leaf taps
+# A tap is judged by the mean of its ungated registers against the latest
+# tap. One large buffer is put in front of every early tap first to measure
+# a stage, then the rest at once.
+proc tap_means {} {
+  set block [ord::get_db_block]
+  set means [dict create]
+  foreach inst [$block getInsts] {
+    if { ![string match sg13g2_sdfrbpq* [[$inst getMaster] getName]] } {
+      continue
     }
-    utl::info FLW 514 [format "Tap %s: %.3f ns a stage, %d more stages." $early $stage_delay $stages]
+    lassign [clock_source_of $inst] gate root
+    if { $gate != "NULL" || $root == "NULL" || ![string match clk_core_tap_leaf_* [$root getName]] } {
+      continue
+    }
+    set arrival [pin_arrival [$inst findITerm CLK]]
+    if { $arrival ne "" } {
+      dict lappend means [$root getName] $arrival
+    }
+  }
+  dict map { tap arrivals } $means {
+    mean $arrivals
   }
 }
 
-# Buffers of the ungated tree below the register and gate taps, with the
-# arrival at their outputs, as feeder sources for late gates
+set means [tap_means]
+set latest [tcl::mathfunc::max {*}[dict values $means]]
+set early_taps {}
+dict for { tap tap_mean } $means {
+  if { $latest - $tap_mean > $tolerance } {
+    lappend early_taps $tap
+    delay_pin [[$block findInst $tap] findITerm A] sg13g2_buf_16 1 ${tap}_delay_0
+  }
+}
+if { [llength $early_taps] > 0 } {
+  estimate_parasitics -placement
+  set after [tap_means]
+  foreach tap $early_taps {
+    set stage_delay [expr { [dict get $after $tap] - [dict get $means $tap] }]
+    set error [expr { $latest - [dict get $after $tap] }]
+    set stages 0
+    if { $stage_delay > 0.02 } {
+      set stages [expr { int(round($error / $stage_delay)) }]
+    }
+    if { $stages > 0 } {
+      delay_pin [[$block findInst $tap] findITerm A] sg13g2_buf_16 $stages ${tap}_delay_1
+    }
+    utl::info FLW 510 [format "Tap %s: %.3f ns behind the latest tap, %.3f ns a stage, %d more stages." \
+      $tap [expr { $latest - [dict get $means $tap] }] $stage_delay $stages]
+  }
+  estimate_parasitics -placement
+}
+
+# Feeder sources for late gates: the spine buffers of the ungated branch
+# and the buffers of its trees below the leaf taps, with their arrivals
 proc ungated_buffers {} {
   set block [ord::get_db_block]
   set found {}
@@ -162,13 +180,17 @@ proc ungated_buffers {} {
     }
     set net [[$inst findITerm A] getNet]
     set root NULL
+    if { [regexp {^clk_core_spine_buf_core_[0-9]} [$inst getName]] } {
+      set root $inst
+      set net NULL
+    }
     while { $net != "NULL" } {
       set driver [net_driver $net]
       if { $driver == "NULL" } {
         break
       }
       set source [$driver getInst]
-      if { [lsearch -exact {clk_core_tap_regs clk_core_tap_gates} [$source getName]] >= 0 } {
+      if { [string match clk_core_tap_leaf_core_* [$source getName]] } {
         set root $source
         break
       }

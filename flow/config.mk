@@ -80,22 +80,28 @@ export GPL_ROUTABILITY_DRIVEN ?= 1
 export SKIP_REPORT_METRICS ?= 1
 
 # Clock tree
-# The pre-tree step stitches the scan chains and builds the clk_core trunk
-# and taps; the tree builder then builds only the nets that it lists. Timing
-# repair after the tree runs in the post-tree step, with the constraints
-# read again on propagated clocks.
+# The pre-tree step stitches the scan chains and builds the clk_core trunk,
+# spine and taps (flow/clock_trunk.tcl); the tree builder then builds only
+# the nets that it lists. Timing repair after the tree runs in the post-tree
+# step, with the constraints read again on propagated clocks.
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# At 100 um between buffers the tree below a tap took 17 levels and 2 ns
-# at the slow corner, most of the 3.5 ns insertion budget, and 400 um took
-# 0.4 ns less than 200 um. The trunk's two stages of about 900 um reached
-# the registers 0.27 ns sooner than three of 600 um on the same placement.
+# Below a leaf tap the tree builder spans a patch of about 500 um
 export CTS_BUF_DISTANCE ?= 400
 export CTS_CLUSTER_SIZE = 8
-export CLOCK_TRUNK_STAGE_UM ?= 900
-# Clock gates with more than this many registers get a tap of their own
-export CLOCK_GATE_TAP_FANOUT ?= 500
+# On Metal4 and Metal5 a large buffer drives 1,000 um of trunk with little
+# loss, so the 2,000 um from the pad to the centre take two stages.
+export CLOCK_TRUNK_STAGE_UM ?= 1000
+# Patches of the spine grid, and the fewest sinks a leaf tap takes
+export CLOCK_GRID ?= 4
+export CLOCK_LEAF_MIN ?= 16
+# Clock gates with more than this many registers get a branch of their own
+export CLOCK_GATE_TAP_FANOUT ?= 100
+# Trunk and spine on twice the width and spacing; clock nets above the
+# registers on Metal4 and Metal5
+export CLOCK_WIDE_RULE ?= 1
+export CLOCK_ROUTING_LAYERS ?= Metal4-Metal5
 # Balancing after the tree (flow/clock_balance.tcl)
 export CLOCK_BALANCE_NS ?= 0.12
 export CLOCK_BALANCE_PASSES ?= 3
