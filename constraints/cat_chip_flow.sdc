@@ -28,6 +28,20 @@ set_false_path -hold -from [get_ports test_mode]
 # selects, which sign-off times in each mode with test_mode set.
 set_false_path -from [get_ports test_mode] -to [all_outputs]
 
+# Scan shift
+# A scan flop takes SCD, and a lockup latch passes data, only while the
+# core's scan enable is high, and that enable is scan_en AND test_mode
+# (scan_enable_gate), which is scan shift, where the tester runs clk_core at
+# 40 ns. Paths into them are held to five core periods (37.5 ns) instead of
+# one, and keep their hold check, so that shift paths still get hold repair.
+# A multicycle would count the periods of clk_half at the output registers,
+# which run on it while test_mode is free. The pins appear once scan is
+# inserted after the floorplan.
+set shift_data [concat [get_pins -quiet -hierarchical */SCD] [get_pins -quiet scan_lockup_*/D]]
+if { [llength $shift_data] > 0 } {
+  set_max_delay 37.5 -to $shift_data
+}
+
 # The output pads are left to the core. Their boundary paths have 24 ns and
 # are judged in the jtag mode of sign-off.
 set_case_analysis 0 [get_pins u_core/u_jtag_tap/extest*/Q]

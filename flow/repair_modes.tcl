@@ -1,0 +1,99 @@
+# Timing repair in each mode's own constraints
+#
+# This OpenROAD reads several modes in one session (read_sdc -mode,
+# define_scene), but on run 13's layout set_mode left the command mode
+# unchanged and the scan_shift scenes reported no path at all. We therefore
+# repair one mode at a time. sta::clear_sta drops the previous mode's
+# constraints and parasitics and keeps the design and the libraries, so the
+# caller sets ::repair_parasitics to the command that brings the wires back
+# (estimates after the tree, the extracted SPEF in the ECO).
+
+set ::repair_modes {func bist scan_shift scan_capture jtag}
+set ::repair_setup_modes {func bist}
+
+proc read_mode { mode } {
+  sta::clear_sta
+  read_sdc [file join $::env(CAT_PROJECT_DIR) constraints $mode.sdc]
+  set_propagated_clock [all_clocks]
+
+  # With both corners loaded, out_clk's latency mixes them, as in the flow
+  # constraints, so the output link against it is left to sign-off.
+  if { [llength [get_clocks -quiet out_clk]] > 0 } {
+    set_false_path -to [get_ports {out_valid out_data[*] out_err}]
+  }
+  uplevel #0 $::repair_parasitics
+}
+
+proc corner_slack { delay corner } {
+  set worst 1e30
+  foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1] {
+    set worst [expr { min($worst, [get_property $path slack]) }]
+  }
+  return $worst
+}
+
+# Worst setup and hold of the loaded mode at each corner, as a dict
+# keyed by setup/CORNER and hold/CORNER
+proc mode_slacks { mode label } {
+  set slacks [dict create]
+  foreach corner $::env(CORNERS) {
+    dict set slacks setup/$corner [corner_slack max $corner]
+    dict set slacks hold/$corner [corner_slack min $corner]
+  }
+  set line [list]
+  dict for {key slack} $slacks {
+    lappend line [format "%s %.3f" $key $slack]
+  }
+  utl::info FLW 801 "$mode $label: [join $line {, }]"
+  return $slacks
+}
+
+proc report_modes { label } {
+  foreach mode $::repair_modes {
+    read_mode $mode
+    mode_slacks $mode $label
+  }
+}
+
+# Setup in the at-speed modes, then hold in every mode, then every mode
+# again against what it had right after its own repair
+proc repair_modes { } {
+  set repaired [dict create]
+
+  foreach mode $::repair_setup_modes {
+    read_mode $mode
+    mode_slacks $mode "before setup repair"
+    repair_timing_helper -setup
+    dict set repaired $mode [mode_slacks $mode "after setup repair"]
+  }
+
+  foreach mode $::repair_modes {
+    read_mode $mode
+    mode_slacks $mode "before hold repair"
+    repair_timing_helper -hold
+    dict set repaired $mode [mode_slacks $mode "after hold repair"]
+  }
+
+  # Hold buffers for one mode can lengthen paths that another mode times,
+  # so a slack that fell by more than 10 ps below zero is reported.
+  set worse 0
+  foreach mode $::repair_modes {
+    read_mode $mode
+    set slacks [mode_slacks $mode "after all modes"]
+    dict for {key slack} $slacks {
+      set own [dict get $repaired $mode $key]
+      if { $slack < 0 && $slack < $own - 0.01 } {
+        utl::warn FLW 802 [format "%s %s fell from %.3f to %.3f ns after the later modes' repair." \
+          $mode $key $own $slack]
+        incr worse
+      }
+    }
+  }
+  utl::info FLW 803 "Mode repair done, $worse slacks fell in a later mode."
+
+  # The flow constraints again, for the rest of the stage and its SDC
+  sta::clear_sta
+  read_sdc $::env(CAT_SDC_FILE)
+  set_propagated_clock [all_clocks]
+  uplevel #0 $::repair_parasitics
+}
