@@ -1,13 +1,15 @@
 # Routing capacity and bank antennas, ahead of global routing
 
 # Layer adjustments
-# Reserving a share of Metal2 and Metal3 speeds up the detailed router. On
-# the 53% outline the placed design routed globally with no overflow at
-# 0.35 and 0.2 (Metal2 at 26% of its tracks) and at 0.65 and 0.5 (34%), for
-# 1.3% more wire, so the larger reserve is taken. The placer does not see
-# these, since they are set here.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+# Reserving a share of Metal2 and Metal3 speeds up the detailed router. The
+# placed design of the 53% outline routed with no overflow at 0.65 and 0.5,
+# but after the tree, the delay cells and the bank antenna diodes the same
+# reserve left 20 overflows at the inner lower corners of the lowest banks,
+# where the bus and the aligner nets turn into the gap mouth. At 0.5 and
+# 0.35 that database routed with none (Metal2 at 33%), as it did at 0.35 and
+# 0.2 (29%). The placer does not see these, since they are set here.
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
