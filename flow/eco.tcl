@@ -76,61 +76,91 @@ foreach pad [$block getInsts] {
 }
 utl::info FLW 701 "ECO: $delays output-link delay cells added."
 
-# BIST data tree
-# One March register drives the data pins of all twelve banks (768 pins),
-# and placement's repair left it a chain of about 30 small buffers across
-# the die (9.4 ns at slow). Its buffers are taken out and the pins are
-# driven by a tree of eight-way groups by place instead.
+# BIST data trees
+# Each beam's copy of the March data register drives the data pins of its
+# banks, and placement's repair can leave such a net a chain of small
+# buffers across the die (9.4 ns at slow on run 12's single register of 768
+# pins). Each chain is taken out and the pins are driven by a tree of
+# eight-way groups by place instead.
 source [file join $::env(FLOW_DIR) fanout_tree.tcl]
-set data_register [$block findInst {u_core/u_mbist_ctrl/mbist_din$_DFF_PN0_}]
-if { $data_register == "NULL" } {
-  utl::error FLW 703 "The BIST data register is not in the design."
+set data_registers {}
+foreach inst [$block getInsts] {
+  if { [string match {u_core/u_mbist_ctrl/*din*_DFF*} [$inst getName]] } {
+    lappend data_registers $inst
+  }
 }
-set data_net [[$data_register findITerm Q] getNet]
-set sinks {}
-set chain {}
-set nets [list $data_net]
-while { [llength $nets] > 0 } {
-  set net [lindex $nets 0]
-  set nets [lrange $nets 1 end]
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      continue
+if { [llength $data_registers] == 0 } {
+  utl::error FLW 703 "No BIST data register in the design."
+}
+set copy 0
+foreach data_register $data_registers {
+  set data_net [[$data_register findITerm Q] getNet]
+  set sinks {}
+  set chain {}
+  set nets [list $data_net]
+  while { [llength $nets] > 0 } {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { [string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+        lappend chain $inst
+        lappend nets [[$inst findITerm X] getNet]
+      } else {
+        lappend sinks $iterm
+      }
     }
-    set inst [$iterm getInst]
-    if { [string match sg13g2_buf_* [[$inst getMaster] getName]] } {
-      lappend chain $inst
-      lappend nets [[$inst findITerm X] getNet]
-    } else {
-      lappend sinks $iterm
+  }
+  foreach inst $chain {
+    set output [[$inst findITerm X] getNet]
+    odb::dbInst_destroy $inst
+    foreach iterm [$output getITerms] {
+      $iterm disconnect
     }
+    odb::dbNet_destroy $output
   }
-}
-foreach inst $chain {
-  set output [[$inst findITerm X] getNet]
-  odb::dbInst_destroy $inst
-  foreach iterm [$output getITerms] {
-    $iterm disconnect
+  foreach iterm $sinks {
+    if { [$iterm getNet] != "NULL" } {
+      $iterm disconnect
+    }
+    $iterm connect $data_net
   }
-  odb::dbNet_destroy $output
+  set tree_buffers [build_fanout_tree $data_net sg13g2_buf_8 8 bist_data_tree_$copy SIGNAL]
+  utl::info FLW 704 "ECO: [$data_register getName], [llength $chain] buffers taken out, [llength $sinks] pins on a tree of $tree_buffers buffers."
+  incr copy
 }
-foreach iterm $sinks {
-  if { [$iterm getNet] != "NULL" } {
-    $iterm disconnect
-  }
-  $iterm connect $data_net
-}
-set tree_buffers [build_fanout_tree $data_net sg13g2_buf_8 8 bist_data_tree SIGNAL]
-utl::info FLW 704 "ECO: BIST data net, [llength $chain] buffers taken out, [llength $sinks] pins on a tree of $tree_buffers buffers."
 
 # Parasitics of the routed wires, from flow/eco_extract.tcl
-# Repair works on the extracted routing, as sign-off will; nets that repair
-# changes fall back to estimates until they are routed again.
-read_spef $::env(RESULTS_DIR)/5_3_fillcell.spef
+# Repair works on the extracted routing, as sign-off will. A net whose pins
+# the edits or repair have changed takes a placement estimate instead, here
+# and at each change of mode, until it is routed again. Its extracted value
+# would still hold the old wire: on run 13's routed database, func setup
+# read 1.28 ns worse after a reload than repair had left it.
+proc extracted_parasitics { } {
+  estimate_parasitics -placement
+  read_spef $::env(RESULTS_DIR)/5_3_fillcell.spef
+  set changed 0
+  foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if { [$net isSpecial] || ([dict exists $::before $name] && [dict get $::before $name] eq [net_pins $net]) } {
+      continue
+    }
+    est::estimate_parasitic_net [sta::find_net $name]
+    incr changed
+  }
+  utl::info FLW 705 "ECO: $changed changed nets estimated, the rest extracted."
+}
+set ::repair_parasitics extracted_parasitics
+extracted_parasitics
 
-# Slew, load and fanout, then setup and hold
+# Slew, load and fanout in the flow constraints, then setup and hold in
+# each mode's own
 repair_design_helper
-repair_timing_helper -setup -hold
+source [file join $::env(FLOW_DIR) repair_modes.tcl]
+repair_modes
 report_worst_slack -max
 report_worst_slack -min
 
