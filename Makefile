@@ -208,7 +208,7 @@ check-bad:
 # where it left them. Every step runs and is counted.
 SIGNOFF_FULL := $(SIGNOFF_OUT)/cat_chip
 OWN_STEPS := figures-clocks figures-layout figures-power scan-sim reset-sim gate-bad signal-layers \
-  bsdl-check bsdl-bad padlist padlist-bad
+  bsdl-check bsdl-bad padlist padlist-bad mbist-sim mbist-bad scan-capture scan-bad chain-summary
 
 .PHONY: signoff signoff-checks
 
