@@ -169,3 +169,185 @@ The early tap for the macro clock pins was also found to be close to the
 0.6 ns skew limit, depending on the logic in front of each pin. It is not
 counted as a fault. It is measured at placement and after the clock tree, and
 hold buffers are added inside the 10% cap where the tap is not enough.
+
+Review of the changes after RTL freeze
+--------------------------------------
+
+Three changes to the architecture came after RTL freeze: the outline of 53%
+core utilization, a new ``clk_core`` distribution and a set of BIST port
+registers for each beam. They got the same review. The rows below come from
+reading the specification and the run records against the requirements and
+working concrete cases through each change. Rows C1 to C3 give the failing
+case in run 13 that led to each change, and rows D1 to D3 the faults found in
+the changes themselves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 8 26 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1 53% outline
+     - Run 13 kept the 2,600 um die. Its core of 1,899.36 x 1,897.56 um
+       holds the frozen design at 60.1% (56.1% as placed) against the 53%
+       that fixes the outline at RTL freeze, and the floorplan check stops
+       on that placement with FLW-0808. Runs 10 to 13 also passed 2 to 30
+       global-route overflows at the mouth of the central gap on to the
+       detailed router.
+     - high
+     - A 2,725 um die with a core of 2,021.76 x 2,022.30 um (53.0%). The
+       banks keep their columns and the central gap grows to 372 um. The
+       placement stays free, because hard regions stop the placer
+       (GPL-0301) and the free placement routes globally with no overflow.
+       Metal2 and Metal3 keep a reserve of 0.5 and 0.35, and no overflow
+       may reach the detailed router.
+     - floorplan check in CI with its bad case on the 2,600 um die, goal
+       ``die_area_um2``, ``make figures-layout`` (utilization) and the
+       closing run's global route, which stops on any overflow. Run 14
+       placed the design at 49.6% with setup met and no global-route
+       overflow.
+   * - C2 ``clk_core`` distribution
+     - Run 13 read a ``clk_core`` insertion of 4.017 ns and a register skew
+       of 1.093 ns at the slow corner with sign-off's extraction, against
+       3.5 ns and 0.6 ns. The 59 clock pins below the March clock gate
+       reached up to 438.8 ps of slew at typical, against 150 ps.
+     - high
+     - Two large buffers carry the clock from the pad to the core centre.
+       Each clock root (the ungated registers, the small gates, each lane
+       gate and the March gate) then gets a branch with a root buffer at
+       the centre, a spine buffer in each quarter and a leaf tap in each
+       patch of a 4 x 4 grid, below which the tree builder works. The lane
+       and March gates stand at the trunk end. Trunk and spines use twice
+       the width and spacing on Metal4 and Metal5, and the banks and the
+       early tap hang on the trunk end. A trial on run 14's placement read
+       3.269 ns and 0.594 ns with placement parasitics.
+     - ``make figures-clocks`` at the slow corner on the closing run's
+       extraction (insertion, skew), sign-off's clocks item (clock-pin slew
+       at typical, port registers), ``make clock-budget`` for the time in
+       each part of the tree, and hold at the fast corner on the bank
+       inputs. The bank offset that ``make figures-clocks`` prints is held
+       to no limit.
+   * - C3 BIST port registers for each beam
+     - In run 13 one set of BIST port registers drove all twelve banks.
+       ``A_BIST_EN`` reached 3.99 ns of slew at the slow corner against the
+       macro's 1 ns, and the data register drove 791.5 fF of its tree's top
+       level against 300 fF. Run 12 had missed setup by 2.958 ns on 465 BIST
+       data endpoints.
+     - high
+     - ``mbist_ctrl`` builds six sets (``COPIES`` = 6), and each drives only
+       its beam's two banks, so one data register drives 128 data pins
+       instead of 768. Run 14's synthesized netlist keeps all six sets, the
+       mode constraints find the six enable registers by their ``bist_en``
+       name, and the ECO builds a tree for each data register.
+     - sign-off's electrical item (slew, capacitance and fanout at the slow
+       corner) and ``bist`` slack at the slow and fast corners on the
+       closing run, bench run ``mbist``, and ``make mbist-sim`` with its bad
+       case ``make mbist-bad`` on the final netlist
+   * - D1 skew spent by the balancing
+     - The divider counts among the ``clk_core`` flops of the skew figure
+       and is set ``CLOCK_DIVIDER_LEAD_NS`` (0.25 ns) before the balancing
+       target, give or take half a ``sg13g2_buf_2`` stage of about 0.1 ns.
+       After the first pass a gate branch is fed again only when its middle
+       is more than 0.24 ns late (twice ``CLOCK_BALANCE_NS``). These
+       settings alone allow 0.54 ns between the divider and the middle of a
+       late branch, before any spread inside the branch. The target is also
+       pulled early, because the walk back from a flop stops at a clock mux
+       and counts the flops behind the link, TCK and half-rate muxes as
+       ungated. The link and TAP flops among them arrive through the early
+       tap or their own pads, well before the registers below the spines
+       (``link_rx`` and ``jtag_tap`` hold 334 of the 8,930 flops of run 14's
+       synthesized netlist). The trial read 0.594 ns, and from run 12 to
+       run 13 the skew moved by 9 ps without any change to the tree.
+     - high
+     - Feed late gates beyond ``CLOCK_BALANCE_NS`` in every pass. Cut the
+       divider lead to about 0.1 ns and repair the hold that transfers from
+       ``clk_core`` to ``clk_half`` then lose, inside the 10% cap. Count only
+       flops that the walk traces to a ``clk_core`` tap in the target.
+     - ``make clock-trial`` and ``make clock-route`` on the closing
+       placement before the closing run, then ``make figures-clocks`` at the
+       slow corner on its extraction
+   * - D2 insertion margin of the tree trial
+     - The trial read an insertion of 3.269 ns with placement parasitics.
+       Run 13 read 3.719 ns with placement parasitics and 4.017 ns with
+       sign-off's extraction, 0.298 ns more. The same growth takes the new
+       tree to 3.567 ns, over the 3.5 ns limit. Every early leaf tap is
+       delayed to the latest one, so the latest tap sets the insertion of
+       all registers.
+     - high
+     - Read the trial through global route (``make clock-route``) before
+       the closing run and keep at least 0.3 ns of margin there. ``make
+       clock-budget`` shows where the latest tap spends its time.
+     - ``make clock-route`` on the closing placement, then ``make
+       figures-clocks`` at the slow corner on the closing run's extraction
+   * - D3 sizes derived from the old core
+     - Sizes and margins still derives a core of about 1,900 um. Cells and
+       area takes a core of 3.61 mm2 and says that the placed design fills
+       57% of the present core. Beam channel leaves about 330 um for the
+       central gap and the edge corridors, where the outline leaves
+       452.8 um (372.8 um of gap). Pad span puts the link data pads about
+       1,500 um apart, where the 2,725 um die puts ``link_data[0]`` and
+       ``link_data[15]`` 1,710 um apart. The RTL freeze section still places
+       each beam's queue in its channel and the lanes side by side, while
+       run 14 placed beam 1's queue 870 um below its channel.
+     - low
+     - Restate those sections from the 53% outline and the free placement.
+     - no test, since the floorplan check holds the layout itself to the
+       outline
+
+The other budgets were worked through the three changes without a fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Budget
+     - Case and result
+   * - link input, 1.0 ns minimum at the fast corner
+     - ``link_clk`` still reaches the capture cluster from its own pad
+       through the functional input of its mux. The early tap feeds only
+       the test-mode input. The larger die lengthens the data wires (up to
+       900 um from the ``link_clk`` pad), which adds to the hold margin.
+   * - output, 6.0 ns into 8 pF
+     - The output flops and the ``out_clk`` pad both still hang on the
+       ``clk_half`` net, so the 4.55 ns left for the flop, the wire and
+       their clock difference is unchanged.
+   * - bank input hold, 0.85 to 1.05 ns at slow and 0.34 to 0.41 ns at fast
+     - The registers that drive the macro inputs are clocked below the root
+       and spine buffers and their taps, while the banks hang on the trunk
+       end, so the offset adds to the hold margin. It comes off the setup
+       of those paths, where the macro's own setup is negative (-0.20 to
+       -1.27 ns in its slow Liberty). The macro's clock to ``A_DOUT`` of at
+       least 1.85 ns at fast keeps hold at the DOUT registers.
+   * - scan shift across the moved gates
+     - The scan stitch treats every clock gate as a branch of its own, puts
+       a lockup latch wherever a chain changes branch and hangs the latch
+       on the launching branch. Moving the lane and March gates therefore
+       leaves no hop between branches without a latch.
+   * - BIST at 7.5 ns from six sets
+     - An enable register drives two ``A_BIST_EN`` pins and one register,
+       about 60 fF with 300 um of wire, which gives 0.39 ns of slew at the
+       slow corner from ``sg13g2_sdfrbpq_1`` against the macro's 1 ns. A data
+       register still sees 128 pins (0.29 pF of pins alone, about twice
+       that with the wire along two macro edges) against the flop's 300 fF,
+       so the ECO's tree stays needed. The sets launch from the March
+       branch, after the bank clock, so setup at the BIST pins loses the
+       offset and hold gains it.
+   * - clock fanout, 8 on IHP
+     - The trunk end drives exactly eight loads (the core root, four lane
+       gates, the March gate and the bank and early taps). The search and
+       collect gates of ``search_ctrl`` hold 96 registers each, under the
+       100 of ``CLOCK_GATE_TAP_FANOUT``. A ninth large gate would break the
+       limit.
+   * - static IR drop, 1.6% at the heavier load
+     - Run 13 read 1.15% at the MBIST load in sign-off and 1.450% at the
+       workload in the project's own check. The larger core carries the
+       same power. The wide clock wires (about 60 mm and 9 pF at most) take
+       under 2 mW at 133 MHz by estimate, about 1% of the 149.2 mW of
+       sign-off's load.
+   * - utilization and routing
+     - The five extra BIST sets add 60 flops, under 0.1 point of the 53%
+       outline. The tree step's database of the new outline routed globally
+       with no overflow at the reserve of 0.5 and 0.35.
