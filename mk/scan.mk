@@ -21,9 +21,10 @@ scan-capture:
 	python3 tests/gate/gatesim.py scan_capture NETLIST=$(NETLIST) CHAIN_MAP=$(CHAIN_MAP) \
 	  REFERENCE=$(CAPTURE_REFERENCE) BUILD=$(SCAN_BUILD)/netsim THREADS=$(SCAN_THREADS)
 
-# The stitch must stop when the falling-edge run ends a chain, and the
-# capture must fail on a netlist with one gate inverted, played against the
-# design's own netlist as a tester plays a faulty part against its patterns
+# The stitch must stop when the falling-edge run ends a chain, the shift
+# check must find a bypassed lockup latch, and the capture must fail on a
+# netlist with one gate inverted, played against the design's own netlist
+# as a tester plays a faulty part against its patterns
 scan-bad:
 	rm -rf $(SCAN_BUILD)/stitch_bad
 	mkdir -p $(SCAN_BUILD)/stitch_bad
@@ -33,6 +34,10 @@ scan-bad:
 	  > $(SCAN_BUILD)/stitch_bad.log 2>&1
 	grep "FLW-0936" $(SCAN_BUILD)/stitch_bad.log
 	test ! -e $(SCAN_BUILD)/stitch_bad/scan_chains.csv
+	python3 tests/cases/lockup_bypass.py $(NETLIST) $(CHAIN_MAP) $(SCAN_BUILD)/case_lockup_bypass.v
+	! python3 tests/gate/gatesim.py scan_shift NETLIST=$(SCAN_BUILD)/case_lockup_bypass.v CHAIN_MAP=$(CHAIN_MAP) \
+	  BUILD=$(SCAN_BUILD)/case_lockup_bypass THREADS=$(SCAN_THREADS) > $(SCAN_BUILD)/case_lockup_bypass.log 2>&1
+	grep "no lockup latch" $(SCAN_BUILD)/case_lockup_bypass.log
 	python3 tests/cases/capture_gate_change.py $(NETLIST) $(CHAIN_MAP) $(SCAN_BUILD)/case_gate_change.v \
 	  > $(SCAN_BUILD)/case_gate_change.txt
 	cat $(SCAN_BUILD)/case_gate_change.txt
