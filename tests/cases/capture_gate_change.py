@@ -5,9 +5,10 @@
 
 The gate becomes its inverted twin (a NAND an AND, an inverter a buffer),
 so the flop behind it captures the opposite of the design's value for
-every pattern. By default the first flop of chain 3 from position 500 on
-is taken that runs on clk_core without a clock gate, is not excluded from
-the capture check, and has such a logic gate in front of it.
+every pattern. By default the first flop from position 500 of chain 3 on
+is taken (then the other chains from their start) that runs on clk_core
+without a clock gate, is not excluded from the capture check, and has such
+a logic gate in front of it.
 """
 
 import os
@@ -57,21 +58,23 @@ def main():
                 drivers[pins[pin]] = name
 
     # The flop and its gate
+    candidates = [(int(chain), row) for row in chains[int(chain)] if row[0] >= position]
+    if not explicit:
+        candidates += [(other, row) for other in sorted(chains) for row in chains[other]
+                       if other != int(chain) or row[0] < position]
     chosen = None
-    for order, flop, branch in chains[int(chain)]:
-        if order < position:
-            continue
+    for chain_number, (order, flop, branch) in candidates:
         gate = drivers.get(cells[flop][1].get("D")) if flop in cells else None
         cell = cells[gate][0] if gate else None
         if branch == "clk_core" and flop not in excluded and cell in TWINS and not cell.startswith("sg13g2_buf"):
-            chosen = (order, flop, gate, cell)
+            chosen = (chain_number, order, flop, gate, cell)
             break
         if explicit:
             break
     if chosen is None:
-        print(f"capture_gate_change: no flop of chain {chain} from position {position} on has a gate to change")
+        print(f"capture_gate_change: no flop from position {position} of chain {chain} on has a gate to change")
         return 1
-    order, flop, gate, cell = chosen
+    chain, order, flop, gate, cell = chosen
 
     # Its twin, with the output pin renamed
     twin = TWINS[cell]
