@@ -1,14 +1,4 @@
-# Clock balancing after the tree
-#
-# The spine gives every leaf tap the same arrival, but the trees below the
-# taps and the clock gates still leave whole branches late or early. Three
-# steps move them towards the mean of the registers: each leaf tap whose
-# registers are early by more than CLOCK_BALANCE_NS gets buffers at its
-# input, each clock gate whose registers are off by more than that is moved
-# (a late gate is fed from an earlier point of the tree through a buffer of
-# its own, an early one gets buffers in front of its clock pin), and the
-# clock divider is set CLOCK_DIVIDER_LEAD_NS ahead of the mean, so that
-# clk_half, one divider and one mux later, arrives close to it.
+# clk_core balancing after the tree: leaf taps, clock gates and the divider
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -113,9 +103,10 @@ proc register_arrivals {} {
 }
 
 # Leaf taps
-# A tap is judged by the mean of its ungated registers against the latest
-# tap. One large buffer is put in front of every early tap first to measure
-# a stage, then the rest at once.
+# The spine gives every leaf tap the same arrival, but the trees below the
+# taps differ. A tap is judged by the mean of its registers against the
+# latest tap, and one that is early by more than CLOCK_BALANCE_NS gets large
+# buffers at its input: one first to measure a stage, then the rest at once.
 proc tap_means {} {
   set block [ord::get_db_block]
   set means [dict create]
@@ -212,9 +203,10 @@ proc ungated_buffers {} {
 }
 
 # Gates
-# A branch is judged by the middle of its registers' arrivals against the
-# mean of the ungated registers. A late gate gets its own buffer, fed from
-# the ungated tree at a point early enough and within CLOCK_FEED_UM of it.
+# A small gate is judged by the middle of its registers' arrivals against
+# the mean of the registers below the leaf taps. A late gate gets its own
+# buffer, fed from the ungated spine or tree at a point early enough and
+# within CLOCK_FEED_UM of it, and an early one gets small buffers in front.
 # Later passes mend what the feeders' loads moved, and feed again only
 # gates that are late by twice the tolerance.
 set feed_reach [expr { $::env(CLOCK_FEED_UM) * [$block getDbUnitsPerMicron] }]
@@ -222,7 +214,7 @@ set feeder_delay 0.12
 for { set pass 1 } { $pass <= $::env(CLOCK_BALANCE_PASSES) } { incr pass } {
   lassign [register_arrivals] taps gates ungated
   set target [mean $ungated]
-  utl::info FLW 511 [format "Pass %d: ungated clk_core registers arrive at %.3f ns on average." $pass $target]
+  utl::info FLW 511 [format "Pass %d: clk_core registers below the leaf taps arrive at %.3f ns on average." $pass $target]
   set sources [ungated_buffers]
 
   set fed 0
@@ -271,7 +263,10 @@ for { set pass 1 } { $pass <= $::env(CLOCK_BALANCE_PASSES) } { incr pass } {
 }
 
 # Divider
-# One small buffer is put in first to measure a stage, then the rest at once.
+# The divider is held CLOCK_DIVIDER_LEAD_NS ahead of the register mean, so
+# that clk_half comes out early while the divider itself stays inside the
+# spread of the clk_core registers. One small buffer is put in first to
+# measure a stage, then the rest at once.
 lassign [register_arrivals] taps gates ungated
 set target [mean $ungated]
 foreach inst [$block getInsts] {

@@ -5,7 +5,7 @@
 #
 # The trial copies the placed design, runs only the tree step and reads the
 # clock figures with placement parasitics; the route step adds one global
-# route and reads them again with its parasitics.
+# route with the flow's settings and reads them again with its parasitics.
 
 CLOCK_PLACEMENT ?= $(WORK_HOME)/results/ihp-sg13g2/cat_chip/main
 CLOCK_FIGURES = $(CURDIR)/build/clock/$(FLOW_VARIANT)
@@ -21,10 +21,15 @@ clock-trial:
 	$(MAKE) --no-print-directory clock-budget figures-clocks \
 	  FIGURES_ODB=$(RESULTS)/4_cts.odb FIGURES_DIR=$(CLOCK_FIGURES)/cts
 
+# The global routes live only in the routing session, so that session
+# writes their parasitics, and the figures read them as SPEF.
 clock-route:
 	test "$(FLOW_VARIANT)" != main -a "$(FLOW_VARIANT)" != run13
-	$(ORFS) do-grt
-	$(MAKE) --no-print-directory clock-budget figures-clocks FIGURES_ESTIMATE=global_routing \
+	$(ORFS) do-grt POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/clock_grt_parasitics.tcl
+	mkdir -p $(CLOCK_FIGURES)/grt_spef
+	ln -sf $(RESULTS)/5_1_grt_slow.spef $(CLOCK_FIGURES)/grt_spef/slow_1p08V_125C.spef
+	ln -sf $(RESULTS)/5_1_grt_fast.spef $(CLOCK_FIGURES)/grt_spef/fast_1p32V_m40C.spef
+	$(MAKE) --no-print-directory clock-budget figures-clocks FIGURES_SPEF_DIR=$(CLOCK_FIGURES)/grt_spef \
 	  FIGURES_ODB=$(RESULTS)/5_1_grt.odb FIGURES_DIR=$(CLOCK_FIGURES)/grt
 
 # Insertion by part of the tree (pad, trunk, spine, tap, gate, local tree)
