@@ -88,8 +88,10 @@ proc register_arrivals {} {
     if { $arrival eq "" } {
       continue
     }
+    # Flops behind the link, TCK and half-rate muxes end their walk at the
+    # mux and stay out of the target
     lassign [clock_source_of $inst] gate root
-    if { $root == "NULL" || [lsearch -exact {clk_core_tap_banks clk_core_tap_early} [$root getName]] >= 0 } {
+    if { $root == "NULL" || ![regexp {^clk_core_(tap_leaf|tap_gates|spine_buf)_} [$root getName]] } {
       continue
     }
     dict lappend taps [$root getName] $arrival
@@ -207,8 +209,7 @@ proc ungated_buffers {} {
 # the mean of the registers below the leaf taps. A late gate gets its own
 # buffer, fed from the ungated spine or tree at a point early enough and
 # within CLOCK_FEED_UM of it, and an early one gets small buffers in front.
-# Later passes mend what the feeders' loads moved, and feed again only
-# gates that are late by twice the tolerance.
+# Later passes mend what the feeders' loads moved.
 set feed_reach [expr { $::env(CLOCK_FEED_UM) * [$block getDbUnitsPerMicron] }]
 set feeder_delay 0.12
 for { set pass 1 } { $pass <= $::env(CLOCK_BALANCE_PASSES) } { incr pass } {
@@ -224,7 +225,7 @@ for { set pass 1 } { $pass <= $::env(CLOCK_BALANCE_PASSES) } { incr pass } {
     set gate [$block findInst $name]
     set gate_clock [$gate findITerm CLK]
     set error [expr { $middle - $target }]
-    if { $error > $tolerance * ($pass == 1 ? 1 : 2) } {
+    if { $error > $tolerance } {
       # Late: the latest source that is early enough, within reach
       set wanted [expr { [pin_arrival $gate_clock] - $error - $feeder_delay }]
       lassign [$gate getLocation] gate_x gate_y
