@@ -8,8 +8,10 @@ HANDOFF_DIR ?= $(CURDIR)/build/handoff/cat_chip
 HANDOFF_WORK ?= $(CURDIR)/build/handoff/work
 HANDOFF_THREADS ?= 3
 
+# Sign-off's corners, and its modes as its configuration lists them
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-HANDOFF_MODES := func scan_shift scan_capture bist jtag
+HANDOFF_MODES := $(shell awk '/^\[\[mode\]\]/ { mode = 1; next } \
+  mode && /^name *=/ { gsub(/^name *= *"|"$$/, ""); print; mode = 0 }' signoff/cat_chip.toml)
 HANDOFF_ALL := cat_chip.lef cat_chip.gds cat_chip.v \
   $(HANDOFF_CORNERS:%=cat_chip_%.spef) $(HANDOFF_MODES:%=cat_chip_%.sdc) \
   $(HANDOFF_CORNERS:%=cat_chip_%.lib)
@@ -33,6 +35,7 @@ HANDOFF_SESSION = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # that cannot be made is left out, named in the manifest with its error,
 # and fails the target.
 handoff:
+	@test -n "$(HANDOFF_MODES)" || { echo "handoff: no [[mode]] found in signoff/cat_chip.toml"; exit 1; }
 	@mkdir -p $(handoff_dir) $(handoff_work)/logs
 	@rm -f $(addprefix $(handoff_dir)/,$(HANDOFF_ALL) MANIFEST) $(handoff_work)/logs/*.log
 	@failed=0; \
