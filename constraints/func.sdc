@@ -12,17 +12,7 @@ source [file join $constraints pads.sdc]
 # The application ties test_mode and scan_en low.
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 
-# The scan enable of the core is scan_en AND test_mode (scan_enable_gate),
-# so it is low here and every scan flop takes D. Their scan data pins and
-# the lockup latches carry no path in this mode, and scan_shift times them
-# at the tester's period. Scan stitching stops if any flop's SCE comes from
-# elsewhere. Paths from clk_half stay timed, because inside clk_half (the
-# output registers) they are the only ones.
-set shift_data [get_pins -hierarchical */SCD]
-if { [llength [get_cells -quiet scan_lockup_*]] > 0 } {
-  set shift_data [concat $shift_data [get_pins scan_lockup_*/D]]
-}
-set_false_path -from [get_clocks clk_core] -to $shift_data
+source [file join $constraints scan_idle.sdc]
 
 # No memory test runs, so the BIST enable register stays low.
 set_case_analysis 0 [get_pins u_core/u_mbist_ctrl/bist_en*/Q]

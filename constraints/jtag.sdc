@@ -12,6 +12,8 @@ source [file join $constraints pads.sdc]
 # Boundary scan runs with test_mode tied low.
 set_case_analysis 0 [get_ports test_mode]
 
+source [file join $constraints scan_idle.sdc]
+
 # The TAP holds EXTEST, so the boundary register drives the output pads.
 set_case_analysis 1 [get_pins u_core/u_jtag_tap/extest*/Q]
 

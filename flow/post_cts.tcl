@@ -59,8 +59,12 @@ utl::info FLW 519 [format "%d delay cells on the clk_core boundary sample, hold 
   $sample_cells [sample_hold_slack $sample_pin]]
 
 # Slew and load first: the scan chains join flops that lie far apart.
+# Setup and hold then follow each mode's own constraints, so that scan
+# shift is repaired at its own period and never at the functional one.
 repair_design_helper
-repair_timing_helper
+set ::repair_parasitics {estimate_parasitics -placement}
+source [file join $::env(FLOW_DIR) repair_modes.tcl]
+repair_modes
 
 # Output link against the forwarded clock
 # out_clk leaves through the same kind of pad as the data, one clock mux

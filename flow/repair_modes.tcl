@@ -21,6 +21,16 @@ proc read_mode { mode } {
   if { [llength [get_clocks -quiet out_clk]] > 0 } {
     set_false_path -to [get_ports {out_valid out_data[*] out_err}]
   }
+
+  # clk_half takes one corner's latency at the other (4.05 ns at fast and
+  # 1.92 ns at slow after the tree), so hold and removal between clk_core
+  # and clk_half would be repaired against a clock edge that no corner has.
+  # Repair left six delay cells on each output word register for this.
+  # Those checks are left to sign-off, which times one corner at a time.
+  if { [llength [get_clocks -quiet clk_half]] > 0 } {
+    set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_half]
+    set_false_path -hold -from [get_clocks clk_half] -to [get_clocks clk_core]
+  }
   uplevel #0 $::repair_parasitics
 }
 
