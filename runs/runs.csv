@@ -25,3 +25,5 @@ record,variant,input,stage_reached,result,wns_ns,tns_ns,hold_ns,overflow,drc,std
 12_clock_tree_and_eco,main,tree 8d0d30f ECO 09a4fb4 sign-off b7ebfd0,cat_chip.gds and the whole sign-off,SIGNOFF OPEN (23 checks pass; open: slack clocks electrical drc routing goals),-2.958,-459.6,-0.031,26 (global route),0 (router),1077090,60.9,57709
 13_bist_tree_and_fill,run13,run 12 routed database; ECO 863dfd3; fill 4eebe4a; sign-off 87fc869,cat_chip.gds and the whole sign-off,SIGNOFF FAIL on a stale drc row (OPEN with the committed pending list; 24 checks pass),-1.929,-47.9,-0.030,26 (global route),0 (router),1080020,61.0,57625
 14_outline_placement,main,RTL 4cf2336 (BIST copies) 2725 um die,3_place and a global route,placed; 0 overflow at either reserve; hard regions stop with GPL-0301,0.000,0.000,-0.347,0 (global route),,910446,49.6,
+15_clock_spine,clk5,run 14 placement; spine 3dca227 without repair changes,5_1_grt,insertion 3.237 ns and skew 0.601 ns at slow (global route),,,,0 (global route),,,,
+15_clock_spine,int1,run 14 placement; tree step with mode-by-mode repair,4_cts,func and jtag met after the clk_half hold fix; scan hold -0.019 ns at fast,0.210,,-0.019,,,,,
