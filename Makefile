@@ -207,8 +207,16 @@ check-bad:
 # the final layout and netlist, with the sign-off run's extracted wires
 # where it left them. Every step runs and is counted.
 SIGNOFF_FULL := $(SIGNOFF_OUT)/cat_chip
-OWN_STEPS := figures-clocks figures-layout figures-power scan-sim reset-sim gate-bad signal-layers \
-  bsdl-check bsdl-bad padlist padlist-bad mbist-sim mbist-bad scan-capture scan-bad chain-summary
+# Our own checks in groups that share no build folder; the groups run side
+# by side and the steps of a group one after another
+OWN_GROUPS := figures netsim bsdl mbist scan
+OWN_STEPS_figures := figures-clocks figures-layout figures-power signal-layers
+OWN_STEPS_netsim := scan-sim reset-sim gate-bad
+OWN_STEPS_bsdl := bsdl-check bsdl-bad padlist padlist-bad
+OWN_STEPS_mbist := mbist-sim mbist-bad
+OWN_STEPS_scan := scan-capture scan-bad chain-summary
+OWN_STEPS := $(foreach group,$(OWN_GROUPS),$(OWN_STEPS_$(group)))
+OWN_LOGS := $(CURDIR)/build/own
 
 .PHONY: signoff signoff-checks
 
@@ -221,16 +229,25 @@ signoff: chip
 SIGNOFF_FLAGS ?=
 
 signoff-checks:
-	@failed=0; \
+	@rm -rf $(OWN_LOGS); mkdir -p $(OWN_LOGS); \
+	failed=0; \
 	echo "== signoff run"; \
 	$(SIGNOFF) --out $(SIGNOFF_FULL) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
 	spef=$$(test -d $(SIGNOFF_FULL)/parasitics && echo $(SIGNOFF_FULL)/parasitics); \
-	for step in $(OWN_STEPS); do \
-	  echo "== $$step"; \
-	  if ! $(MAKE) --no-print-directory $$step FIGURES_SPEF_DIR=$$spef; then \
-	    failed=$$((failed + 1)); echo "FAILED: $$step"; \
-	  fi; \
+	$(foreach group,$(OWN_GROUPS),( for step in $(OWN_STEPS_$(group)); do \
+	  if $(MAKE) --no-print-directory $$step FIGURES_SPEF_DIR=$$spef > $(OWN_LOGS)/$$step.log 2>&1; \
+	  then echo "passed: $$step"; else echo "FAILED: $$step (log $(OWN_LOGS)/$$step.log)"; fi; \
+	  done > $(OWN_LOGS)/$(group).result ) & ) \
+	wait; \
+	for group in $(OWN_GROUPS); do \
+	  echo "== $$group"; cat $(OWN_LOGS)/$$group.result; \
 	done; \
+	own_failed=$$(cat $(OWN_LOGS)/*.result | grep -c '^FAILED' || true); \
+	own_run=$$(cat $(OWN_LOGS)/*.result | wc -l); \
+	if [ $$own_run -ne $(words $(OWN_STEPS)) ]; then \
+	  echo "only $$own_run of $(words $(OWN_STEPS)) own steps reported"; own_failed=$$((own_failed + 1)); \
+	fi; \
+	failed=$$((failed + own_failed)); \
 	echo "signoff: $$failed of $$(( $(words $(OWN_STEPS)) + 1 )) steps failed"; \
 	test $$failed -eq 0
 

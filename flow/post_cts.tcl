@@ -44,26 +44,55 @@ proc sample_hold_slack { pin } {
   }
   get_property [lindex $paths 0] slack
 }
-set sample_cells 0
-while { [sample_hold_slack $sample_pin] < 0.3 && $sample_cells < 12 } {
-  set delay [insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $sample_pin] \
-    -buffer_name clk_core_sample_delay_$sample_cells -net_name clk_core_sample_$sample_cells]
+proc add_sample_delay { block pin count } {
+  set delay [insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $pin] \
+    -buffer_name clk_core_sample_delay_$count -net_name clk_core_sample_$count]
   set delay [sta::sta_to_db_inst $delay]
   [$delay findITerm VDD] connect [$block findNet VDD]
   [$delay findITerm VSS] connect [$block findNet VSS]
   $delay setDoNotTouch 1
   estimate_parasitics -placement
+}
+set sample_cells 0
+while { [sample_hold_slack $sample_pin] < 0.3 && $sample_cells < 12 } {
+  add_sample_delay $block $sample_pin $sample_cells
   incr sample_cells
 }
 utl::info FLW 519 [format "%d delay cells on the clk_core boundary sample, hold slack %.3f ns." \
   $sample_cells [sample_hold_slack $sample_pin]]
 
+# Clock samples in scan shift
+# The boundary cells of clk_core, clk_half and link_clk take a clock on their
+# D input, which the tree step marks as a clock net, so hold repair passes
+# them by. In scan_shift every one of them samples clk_core a tree later;
+# the clk_half cell read -0.019 ns at the fast corner after repair (run 15,
+# int1). Each gets delay cells at its D input until it holds by 0.15 ns.
+set ::repair_parasitics {estimate_parasitics -placement}
+source [file join $::env(FLOW_DIR) repair_modes.tcl]
+read_mode scan_shift
+foreach inst [$block getInsts] {
+  if { ![string match u_core/u_jtag_tap/boundary_q* [$inst getName]] } {
+    continue
+  }
+  if { [[[$inst findITerm D] getNet] getSigType] ne "CLOCK" } {
+    continue
+  }
+  set pin "[$inst getName]/D"
+  while { [sample_hold_slack $pin] < 0.15 && $sample_cells < 24 } {
+    add_sample_delay $block $pin $sample_cells
+    incr sample_cells
+  }
+  utl::info FLW 521 [format "Clock sample %s: hold slack %.3f ns in scan_shift." $pin [sample_hold_slack $pin]]
+}
+sta::clear_sta
+read_sdc $::env(CAT_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
 # Slew and load first: the scan chains join flops that lie far apart.
 # Setup and hold then follow each mode's own constraints, so that scan
 # shift is repaired at its own period and never at the functional one.
 repair_design_helper
-set ::repair_parasitics {estimate_parasitics -placement}
-source [file join $::env(FLOW_DIR) repair_modes.tcl]
 repair_modes
 
 # Output link against the forwarded clock
