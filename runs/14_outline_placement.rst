@@ -98,5 +98,28 @@ placer charges every region with it, whatever the region holds. Since the
 congestion map asks for nothing and placed timing is met, the placement
 stays free and the region script was not kept.
 
+Route of the old tree on the new outline
+----------------------------------------
+
+A clean clone of commit 48696ca (the run 13 tree step on the new outline)
+was taken through the tree and the route stages at 6 threads, to try the
+stages before the closing run. Global route after the tree, with the delay
+cells and the 4,128 antenna diodes at the bank pins, stopped at the 0.65
+and 0.5 reserve::
+
+    Metal2          399374        142859           35.77%             0 /  1 /  5
+    Metal3          671224        234394           34.92%             4 /  0 / 10
+    Total          3182473        661805           20.80%             5 /  3 / 20
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+The overflows sit at the inner lower corners of the lowest banks (x about
+1,170 and 1,545 um, y about 1,180 um), on bus, aligner and clock nets. On
+the same database 0.5 and 0.35 routed with none (Metal2 at 32.7%), and so
+did 0.35 and 0.2 (29.1%). The flow takes 0.5 and 0.35 (commit c34bd60).
+With it the detailed router reached 0 violations in its first pass and
+then repaired antennas in rounds of 307, 27 and 2 nets, each routed again
+to 0, about 60 minutes in all at 6 threads. The clone was stopped there,
+since the tree step had changed.
+
 What was not checked here: timing after the tree, detailed routing and
 anything later. The closing run carries this placement on.
