@@ -2,8 +2,8 @@
 
 Cells are drawn as filled boxes by kind (standard cells, SRAM macros, pads)
 over the TopMetal grid, which reads better at die scale than the cells'
-own abstracts. Routed clock nets are drawn on top, the clk_core trunk
-apart from the trees.
+own abstracts. Routed clock nets are drawn on top, the clk_core trunk,
+branch roots and spines apart from the trees.
 
 Usage: python picture.py DEF PNG
 """
@@ -68,9 +68,10 @@ for instance in top.each_inst():
     else:
         kind = "cells"
     picture_top.shapes(layers[kind]).insert(outline)
-# Clock nets by name: the trunk and its taps, the tree builder's nets, the
-# nets behind gates and muxes, and those of our own balancing steps
-trunk = re.compile(r"^clk_core_trunk_|^clk_core$")
+# Clock nets by name: the trunk, branch roots and spines, the tree
+# builder's nets, the nets behind gates and muxes, and those of our own
+# balancing steps
+trunk = re.compile(r"^clk_core_trunk_|^clk_core$|^clk_core_root_|^clk_core_spine_")
 clock = re.compile(r"^clknet_|^clk_core_|^clock_|_clk$|clk_half|_muxed$")
 for index in source.layer_indexes():
     name = source.get_info(index).name
