@@ -233,32 +233,38 @@ def report(odb, out, netlist, spef):
 
     # Verdict
     # The pads' power leaves the core grid, so the loads are compared by
-    # their core power. signoff judges the drop at the load that its [power]
-    # table names, which must be the heavier of the workload and MBIST runs;
-    # the lighter one is judged here.
+    # their core power. The two loads of the specification are full-rate
+    # accumulation during a search (the search window) and the MBIST run.
+    # signoff judges the drop at the load that its [power] table names,
+    # which must be the heavier of the two; every other load's drop is
+    # judged here, the whole workload run's too.
     with open(PROJECT / "signoff" / "cat_chip.toml", "rb") as stream:
         power = tomllib.load(stream).get("power", {})
     signoff_load = {"test=mbist": "mbist", "test=workload": "workload"}.get(power.get("workload", "test=workload"))
     if signoff_load is None:
         fail(f"signoff's power workload {power.get('workload')!r} is neither run")
-    lighter = "workload" if signoff_load == "mbist" else "mbist"
+    other = "search" if signoff_load == "mbist" else "mbist"
     failures = []
-    if figures[lighter]["core_mw"] > figures[signoff_load]["core_mw"]:
-        failures.append(f"the {lighter} run draws {figures[lighter]['core_mw']:.2f} mW in the core, above the"
+    if figures[other]["core_mw"] > figures[signoff_load]["core_mw"]:
+        failures.append(f"the {other} load draws {figures[other]['core_mw']:.2f} mW in the core, above the"
                         f" {figures[signoff_load]['core_mw']:.2f} mW of the {signoff_load} run that signoff takes")
-    for rail in ("vdd", "vss"):
-        drop = figures[lighter][f"ir_{rail}_pct"]
-        if drop > 1.6:
-            failures.append(f"IR drop on {rail.upper()} at the lighter load ({lighter}) is {drop:.3f}%, above 1.6%")
+    for name in figures:
+        if name == signoff_load:
+            continue
+        for rail in ("vdd", "vss"):
+            drop = figures[name][f"ir_{rail}_pct"]
+            if drop > 1.6:
+                failures.append(f"IR drop on {rail.upper()} at the {name} load is {drop:.3f}%, above 1.6%")
     unconnected = int(figures["workload"]["unconnected_supply_pins"])
     if unconnected:
         failures.append(f"{unconnected} supply pins of cells are unconnected in the database"
                         " (connected for these figures only)")
     if failures:
         fail("; ".join(failures))
-    print(f"PASS power: {signoff_load} {figures[signoff_load]['core_mw']:.2f} mW against {lighter}"
-          f" {figures[lighter]['core_mw']:.2f} mW in the core; IR drop at the lighter load ({lighter})"
-          f" VDD {figures[lighter]['ir_vdd_pct']:.3f}%, VSS {figures[lighter]['ir_vss_pct']:.3f}%")
+    drops = ", ".join(f"{name} VDD {figures[name]['ir_vdd_pct']:.3f}% VSS {figures[name]['ir_vss_pct']:.3f}%"
+                      for name in figures if name != signoff_load)
+    print(f"PASS power: {signoff_load} {figures[signoff_load]['core_mw']:.2f} mW against {other}"
+          f" {figures[other]['core_mw']:.2f} mW in the core; IR drop at the other loads: {drops}")
 
 
 if __name__ == "__main__":
