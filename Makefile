@@ -209,12 +209,13 @@ check-bad:
 SIGNOFF_FULL := $(SIGNOFF_OUT)/cat_chip
 # Our own checks in groups that share no build folder; the groups run side
 # by side and the steps of a group one after another
-OWN_GROUPS := figures netsim bsdl mbist scan
+OWN_GROUPS := figures netsim bsdl mbist scan handoff
 OWN_STEPS_figures := figures-clocks figures-layout figures-power signal-layers
 OWN_STEPS_netsim := scan-sim reset-sim gate-bad
 OWN_STEPS_bsdl := bsdl-check bsdl-bad padlist padlist-bad
 OWN_STEPS_mbist := mbist-sim mbist-bad
 OWN_STEPS_scan := scan-capture scan-bad chain-summary
+OWN_STEPS_handoff := handoff handoff-bad
 OWN_STEPS := $(foreach group,$(OWN_GROUPS),$(OWN_STEPS_$(group)))
 OWN_LOGS := $(CURDIR)/build/own
 
@@ -235,7 +236,8 @@ signoff-checks:
 	$(SIGNOFF) --out $(SIGNOFF_FULL) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
 	spef=$$(test -d $(SIGNOFF_FULL)/parasitics && echo $(SIGNOFF_FULL)/parasitics); \
 	$(foreach group,$(OWN_GROUPS),( for step in $(OWN_STEPS_$(group)); do \
-	  if $(MAKE) --no-print-directory $$step FIGURES_SPEF_DIR=$$spef > $(OWN_LOGS)/$$step.log 2>&1; \
+	  if $(MAKE) --no-print-directory $$step FIGURES_SPEF_DIR=$$spef HANDOFF_SPEF_DIR=$$spef \
+	    > $(OWN_LOGS)/$$step.log 2>&1; \
 	  then echo "passed: $$step"; else echo "FAILED: $$step (log $(OWN_LOGS)/$$step.log)"; fi; \
 	  done > $(OWN_LOGS)/$(group).result ) & ) \
 	wait; \
