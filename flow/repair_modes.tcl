@@ -70,22 +70,58 @@ proc report_modes { label } {
 proc repair_modes { } {
   set repaired [dict create]
 
-  foreach mode $::repair_setup_modes {
-    read_mode $mode
-    mode_slacks $mode "before setup repair"
-    repair_timing_helper -setup
-    dict set repaired $mode [mode_slacks $mode "after setup repair"]
+  # A buffer that repair puts on a path that bist holds off by case
+  # analysis costs func nothing in bist's view: in run 16's ECO func went
+  # from +0.082 to -0.527 ns after bist's repair. The at-speed modes are
+  # therefore repaired again until a round leaves every one of them met or
+  # no better.
+  set setup [dict create]
+  for { set round 1 } { $round <= 3 } { incr round } {
+    set changed 0
+    foreach mode $::repair_setup_modes {
+      read_mode $mode
+      set before [mode_slacks $mode "before setup repair, round $round"]
+      if { [dict get $before setup/slow] < 0 || $round == 1 } {
+        repair_timing_helper -setup
+        set after [mode_slacks $mode "after setup repair, round $round"]
+        if { [dict get $after setup/slow] > [dict get $before setup/slow] + 0.005 } {
+          incr changed
+        }
+      } else {
+        set after $before
+      }
+      dict set setup $mode $after
+    }
+    set met 1
+    foreach mode $::repair_setup_modes {
+      read_mode $mode
+      set slacks [mode_slacks $mode "after round $round"]
+      dict set setup $mode $slacks
+      if { [dict get $slacks setup/slow] < 0 } {
+        set met 0
+      }
+    }
+    if { $met || !$changed } {
+      break
+    }
   }
 
   foreach mode $::repair_modes {
     read_mode $mode
     mode_slacks $mode "before hold repair"
     repair_timing_helper -hold
-    dict set repaired $mode [mode_slacks $mode "after hold repair"]
+    set slacks [mode_slacks $mode "after hold repair"]
+    if { [dict exists $setup $mode] } {
+      foreach corner $::env(CORNERS) {
+        dict set slacks setup/$corner [dict get $setup $mode setup/$corner]
+      }
+    }
+    dict set repaired $mode $slacks
   }
 
   # Hold buffers for one mode can lengthen paths that another mode times,
-  # so a slack that fell by more than 10 ps below zero is reported.
+  # so a slack that fell by more than 10 ps below zero since its own repair
+  # is reported, setup against the last setup round.
   set worse 0
   foreach mode $::repair_modes {
     read_mode $mode
