@@ -27,3 +27,4 @@ record,variant,input,stage_reached,result,wns_ns,tns_ns,hold_ns,overflow,drc,std
 14_outline_placement,main,RTL 4cf2336 (BIST copies) 2725 um die,3_place and a global route,placed; 0 overflow at either reserve; hard regions stop with GPL-0301,0.000,0.000,-0.347,0 (global route),,910446,49.6,
 15_clock_spine,clk5,run 14 placement; spine 3dca227 without repair changes,5_1_grt,insertion 3.237 ns and skew 0.601 ns at slow (global route),,,,0 (global route),,,,
 15_clock_spine,int1,run 14 placement; tree step with mode-by-mode repair,4_cts,func and jtag met after the clk_half hold fix; scan hold -0.019 ns at fast,0.210,,-0.019,,,,,
+17_eco_setup_rounds,run17,run 16 routed database; ECO 05b398e,6_final and cat_chip.gds; sign-off stopped,func and bist setup +0.082 ns in the ECO (run 16: -0.527); no sign-off figure,0.082,,0.087,0 (global route),0 (router),,,
