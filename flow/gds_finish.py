@@ -146,6 +146,7 @@ activ_fill = fill_cell("activ", 4.6, 4.8, [
 # of 0.5 um and kept 0.5 um from the layer's shapes (the kit asks 0.42).
 # Metal1 carries no signal routing, and its bars of 4.0 by 2.0 um fit between
 # the rails of a row of filler cells.
+GAP_LAYERS = {"Metal2": (10, 22), "Metal3": (30, 22)}
 METALS = {"Metal1": (8, "horizontal"), "Metal2": (10, "vertical"), "Metal3": (30, "horizontal"),
           "Metal4": (50, "vertical"), "Metal5": (67, "horizontal")}
 stages = {}
@@ -153,7 +154,7 @@ for name, (number, direction) in METALS.items():
     bar = (4.0, 2.0) if name == "Metal1" else (4.0, 1.0) if direction == "horizontal" else (1.0, 4.0)
     patterns = [("large", (3.0, 3.0), 1.2, 1.0 if name != "Metal1" else 0.6),
                 ("bar", bar, 0.5, 0.5), ("small", (1.0, 1.0), 0.5, 0.5)]
-    if name == "Metal2":
+    if name in GAP_LAYERS:
         patterns = [("large", (3.36, 3.36), 0.84, 0.42)]
     stages[name] = []
     for stage, (width, height), space, clearance_um in patterns:
@@ -162,16 +163,17 @@ for name, (number, direction) in METALS.items():
                          [((number, 22), (half, half, half + width, half + height))])
         stages[name].append((cell, um(clearance_um - half), stage == "large"))
 
-# Metal2
-# The vertical Metal2 routes leave gaps of a few tracks that the patterns above
-# miss, and with them Metal2 reached only 27.9% of the die against the 35% of
-# M2.j. Metal2 therefore takes squares of 3.36 um at a space of 0.84 um (64%),
-# kept 0.42 um from its shapes (M2Fil.c), and then gap fill. The gap fill is
-# the free area itself, 0.42 um from Metal2 and from the squares, less every
-# part narrower than 1.0 um (M2Fil.a1). Cuts of 0.42 um (M2Fil.b) every 5.04 um
-# across the routes make pieces of at most 4.62 um, and cuts along the routes
-# split the pieces wider than 5.0 um (M2Fil.a2). Tile edges lie on the cut grid.
-GAP_LAYER = (10, 22)
+# Metal2 and Metal3
+# The Metal2 routes leave gaps of a few tracks that the patterns above miss,
+# and with them Metal2 reached only 27.9% of the die against the 35% of M2.j.
+# On the 2,725 um die Metal3 fell to 22.2% in four windows of the lower core
+# against the 25% of M3Fil.h (run 16). Both layers therefore take squares of
+# 3.36 um at a space of 0.84 um (64%), kept 0.42 um from their shapes
+# (M2Fil.c), and then gap fill. The gap fill is the free area itself, 0.42 um
+# from the layer's shapes and from the squares, less every part narrower
+# than 1.0 um (M2Fil.a1, M3Fil.a1). Cuts of 0.42 um (M2Fil.b, M3Fil.b) every
+# 5.04 um in both directions make pieces of at most 4.62 um (M2Fil.a2). Tile
+# edges lie on the cut grid.
 GAP_CLEARANCE = um(0.42)
 GAP_SPACE = um(0.42)
 GAP_WIDTH = um(1.0)
@@ -262,7 +264,7 @@ for name, (number, _) in METALS.items():
 jobs = [("Activ", box) for box in tiles(4.6, 4.8)]
 metal_tiles = list(tiles(4.2, 4.2))
 if metal_tiles[0].width() % GAP_PITCH:
-    fail("the tiles do not end on the Metal2 cut grid")
+    fail("the tiles do not end on the gap fill's cut grid")
 jobs += [(name, box) for name in METALS for box in metal_tiles]
 gap_dropped = 0
 
@@ -278,7 +280,7 @@ def run(job, scratch):
     reach = max([room for _, room, _ in stages[name]] + [GAP_CLEARANCE])
     near = shapes_near(own, box.enlarged(reach, reach), black_boxes)
     area = (allowed & pya.Region(box)) - blocked[name]
-    if name == "Metal2":
+    if name in GAP_LAYERS:
         # The gap fill starts from every part that the squares leave, so the
         # fill takes the remaining parts here, not the remaining polygons.
         (index, footprint), room, _ = stages[name][0]
@@ -286,7 +288,7 @@ def run(job, scratch):
         rest = pya.Region()
         scratch.fill_region(free, index, footprint, pya.Point(0, 0), rest)
         pieces, dropped = gap_fill(area - (free - rest) - near.sized(GAP_CLEARANCE), box)
-        scratch.shapes(layer(*GAP_LAYER)).insert(pieces)
+        scratch.shapes(layer(*GAP_LAYERS[name])).insert(pieces)
         gap_dropped += dropped
         return
     for (index, footprint), room, on_grid in stages[name]:
@@ -298,18 +300,20 @@ def run(job, scratch):
 
 
 def placements(scratch):
-    """Fill instances and Metal2 gap pieces as flat numbers."""
+    """Fill instances and gap pieces as flat numbers."""
     numbers = array.array("q")
     for instance in scratch.each_inst():
         cell_array = instance.cell_inst
         numbers.extend((cell_array.cell_index, cell_array.trans.disp.x, cell_array.trans.disp.y,
                         cell_array.a.x, cell_array.a.y, cell_array.b.x, cell_array.b.y, cell_array.na, cell_array.nb))
-    shapes = array.array("q")
-    for shape in scratch.shapes(layer(*GAP_LAYER)).each():
-        points = list(shape.polygon.resolved_holes().each_point_hull())
-        shapes.append(len(points))
-        for point in points:
-            shapes.extend((point.x, point.y))
+    shapes = {}
+    for name, gap_layer in GAP_LAYERS.items():
+        shapes[name] = array.array("q")
+        for shape in scratch.shapes(layer(*gap_layer)).each():
+            points = list(shape.polygon.resolved_holes().each_point_hull())
+            shapes[name].append(len(points))
+            for point in points:
+                shapes[name].extend((point.x, point.y))
     return numbers, shapes, gap_dropped
 
 
@@ -333,8 +337,7 @@ for worker in range(workers):
     children.append((pid, reader))
 
 counts = {}
-gap_cell = layout.create_cell(f"{TOP}_fill_metal2_gap")
-gap_shapes = gap_cell.shapes(layer(*GAP_LAYER))
+gap_cells = {name: layout.create_cell(f"{TOP}_fill_{name.lower()}_gap") for name in GAP_LAYERS}
 dropped = 0
 for pid, reader in children:
     with os.fdopen(reader, "rb") as source:
@@ -346,15 +349,19 @@ for pid, reader in children:
         index, x, y, ax, ay, bx, by, na, nb = numbers[at:at + 9]
         top.insert(pya.CellInstArray(index, pya.Trans(pya.Vector(x, y)), pya.Vector(ax, ay), pya.Vector(bx, by), max(na, 1), max(nb, 1)))
         counts[index] = counts.get(index, 0) + max(na, 1) * max(nb, 1)
-    at = 0
-    while at < len(shapes):
-        size = shapes[at]
-        points = [pya.Point(shapes[at + 1 + 2 * k], shapes[at + 2 + 2 * k]) for k in range(size)]
-        gap_shapes.insert(pya.Polygon(points, True) if size > 4 else pya.Polygon(points).bbox())
-        at += 1 + 2 * size
+    for name, flat in shapes.items():
+        gap_shapes = gap_cells[name].shapes(layer(*GAP_LAYERS[name]))
+        at = 0
+        while at < len(flat):
+            size = flat[at]
+            points = [pya.Point(flat[at + 1 + 2 * k], flat[at + 2 + 2 * k]) for k in range(size)]
+            gap_shapes.insert(pya.Polygon(points, True) if size > 4 else pya.Polygon(points).bbox())
+            at += 1 + 2 * size
     dropped += worker_dropped
-top.insert(pya.CellInstArray(gap_cell.cell_index(), pya.Trans()))
-log(f"{gap_cell.name}: {gap_shapes.size()} pieces, {dropped} dropped for width or space")
+for name, gap_cell in gap_cells.items():
+    top.insert(pya.CellInstArray(gap_cell.cell_index(), pya.Trans()))
+    log(f"{gap_cell.name}: {gap_cell.shapes(layer(*GAP_LAYERS[name])).size()} pieces")
+log(f"gap fill: {dropped} pieces dropped for width or space")
 
 for index in sorted(counts):
     log(f"{layout.cell(index).name}: {counts[index]} placed")
