@@ -1,6 +1,12 @@
 include = "signoff/cat_chip.limits.toml"
 design = "design.json"
 
+# On the 2,725 um die a timing session of func, bist or jtag took 45 to 60
+# minutes beside a second run on the machine, and run 16 lost its func
+# session at the slow corner to the 60-minute time-out, so every tool gets
+# three times its time.
+patience = 3
+
 # The flow variant whose results are judged (make passes FLOW_VARIANT)
 [vars]
 variant = "main"
