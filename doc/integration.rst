@@ -11,11 +11,14 @@ binding as given in the CAT chip interface. These notes collect what the
 board and the instrument computer need from it, with the figures measured on
 the layout so far.
 
-The figures come from run 13, the last routed layout, recorded in the run
-record "BIST data tree and Metal2 fill". That layout has a 2,600 um die with
-the current pinout. The closing run moves to the 2,725 um die of the CAT chip
-specification (section RTL freeze) with the same pads in the same order, so
-every run 13 figure below is to be renewed by it.
+Most figures below come from run 13, the last layout before the 53% outline,
+recorded in the run record "BIST data tree and Metal2 fill". That layout has
+a 2,600 um die. The closing run (run 16, run record "Closing run on the 53%
+outline") has the 2,725 um die of the CAT chip specification (section RTL
+freeze) with the same pads in the same order. Its sign-off reads 145.9 mW at
+the MBIST load with a static drop of 1.00% on VDD and 0.86% on VSS, and its
+timing reports give setup met in every functional mode. Where a figure below
+still names run 13, it has not been renewed on run 16.
 
 Pads and supplies
 -----------------

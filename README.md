@@ -9,121 +9,161 @@ every beam's range window to it, and sends the result on a 16-bit output link
 at 66.67 MHz. It is one flat level on IHP SG13G2 with its pad ring (71 pads),
 running at 133.33 MHz, with full scan, MBIST on every bank and a JTAG TAP.
 
+**The design is not signed off.** The closing run of the 53% outline (run 16,
+`make signoff` from a clean clone of commit 0beaf12) reaches the sealed and
+filled GDS with setup met in every mode and corner, but the sign-off command
+still finds hold misses of up to 0.114 ns between `clk_core` and
+`clk_half`, a recovery miss in the scan modes, slew and capacitance misses,
+a Metal3 density shortfall and one LVS item, so the design is not signed off.
+
 ![Routed chip](runs/cat_chip_final.png)
 
-The picture is the final database of run 12, recorded in
-`runs/12_clock_tree_and_eco.rst`: pads and bond pads in gold, the banks in
+The picture is the final database of run 16, recorded in
+`runs/16_closing_make_signoff.rst`: pads and bond pads in gold, the banks in
 teal, standard and filler cells in grey, TopMetal1 and TopMetal2 straps in
-red and blue, routed clock nets in light blue and the `clk_core` trunk in
-magenta. The placed design of run 06 is in `runs/cat_chip_placed.png`.
+red and blue, routed clock nets in light blue, and the `clk_core` trunk,
+branch roots and spines in magenta. The placed design of the same run is in
+`runs/cat_chip_placed.png`.
 
 ## Status
 
-The design has had its full pass, and one `make signoff` from a clean
-checkout (run 11, commit a98473e) rebuilt it from the RTL to the sealed
-GDS in 1 h 51 min and ran the sign-off command and our own checks, 2 h 59
-min in all. Run 12 then rebuilt the tree step and the ECO on the same
-placement, and run 13 took run 12's routed database through the ECO's
-BIST data tree and the new Metal2 fill. It is not signed off: with the
-committed pending list run 13 reads SIGNOFF OPEN, every miss standing in
-`signoff/pending` with its figure and cause. Closure is the next
-milestone.
+The design moved to the outline that the specification fixes at RTL freeze
+(a 2,725 um die, 53% of the core with the frozen design's cells and banks),
+the `clk_core` distribution was rebuilt as a spine over a grid, the BIST
+port registers were copied for each beam, and timing repair now follows
+each mode's own constraints. The closing run is run 16
+(`runs/16_closing_make_signoff.rst`): one `make signoff
+SIGNOFF_FLAGS=--record` from a clean clone of commit 0beaf12, 3 h 58 min to
+the sealed GDS and 6 h 10 min with the sign-off command and our own checks.
+`runs/signoff.csv` holds its figures. Run 17 repeated the ECO on the same
+routed database with setup repaired in rounds (commit 05b398e), and its
+sign-off was stopped so that run 16's could end.
 
-The sign-off runs leave out the kit's extra DRC rules (`[decks]
-extra_rules = false`), as the command's release does for a design of over
-10,000 cells; the main deck, the density rules and LVS run in full.
-`runs/signoff.csv` holds run 13's main figures, against which the
-command's `record` check holds later runs.
+Fixes made after run 16 and not yet through a full run: Metal3 fill
+(558936d; the kit's density deck passes on run 16's GDS with it), setup
+repair in rounds (05b398e, run 17's ECO), three times every sign-off
+time-out (04b0ee8), the search window in the power figures (6ffd60f), and
+the hand-off views among our own steps. A `make signoff` at the closing
+commit therefore differs from run 16 in those steps.
 
-**RTL freeze** is declared. The frozen RTL is that of commit eef17bb, the
-last to change `rtl/`. From here on an RTL change needs a reason from a
-report, a review or a failing test. The outline that 53% core utilization
-gives (core about 2,022 um, die about 2,725 um) is in the specification,
-section RTL freeze.
+Figures name the run and commit that made them.
 
-Figures name the run record in `runs/` and the commit they were made on.
+## Targets
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN with the committed pending list, 24 checks pass (the run itself read a stale drc row) | run 13 | open |
-| bench on the RTL | every run passes | 12 of 12 runs pass | run 12 | closed |
-| bench on the synthesized and final netlists | every run passes from three random starts and from all ones | passes | run 12 | closed |
-| search cycles, marker to result | 2,880 locked (six lanes); 4,160 at four lanes | 4,142 | run 12 | open: the locked bound holds only at six lanes (`signoff/pending`) |
-| dropped events, sustained workload | 0 | 0 | run 12 | closed |
-| coverage of lines and branches | 90% each | 99.1% and 98.6% | run 12 | closed |
-| mutants caught | 26 of 30, 14 of 20 in control logic | 90% and 95% | run 12 | closed; survivors listed below |
-| final netlist against the synthesized one and the RTL | proved equal | passes (scan_en and test_mode at 0) | run 12 | closed |
-| crossings, structure | every crossing listed, no unlisted latch | pass | run 12 | closed |
-| setup, slow corner | no negative slack | -1.929 ns in func, bist and jtag, 91 endpoints, on a lane 2 net that the router took about ten times its length | run 13 | open |
-| hold, every mode and corner | no negative slack | -0.030 ns at fast in the scan modes, one boundary cell | run 13 | open |
-| `clk_core` insertion, slow | 3.5 ns | 4.017 ns (3.719 ns with placement parasitics) | run 13, `make figures-clocks` | open |
-| `clk_core` register skew, slow | 0.6 ns | 1.093 ns (0.626 ns with placement parasitics) | run 13 | open |
-| clock-pin slew, typical | 150 ps | 438.8 ps on 59 pins below the MBIST March gate | run 13 | open |
-| slew, capacitance, fanout | Liberty and SDC limits | 326, 87 and 1 pins over at slow | run 13 | open |
-| scan chains | eight, within 1%, lockups at branch changes | within 0.09%, 126 lockup latches | run 13, `make figures-layout` | closed |
-| scan shift on the final netlist | every chain flushes and shifts a pattern | 8 chains, 18,262 bits, 0 mismatches | run 13, `make scan-sim` | closed |
-| no unknown output after reset | four-state | 400 cycles, 0 unknown | run 13, `make reset-sim` | closed |
-| core utilization | 53% at RTL freeze | 60.2% (routed) | run 13 | outline for 53% in the specification |
-| hold-buffer area | under 10% of cell area | 0.81% | run 12 | closed |
-| TopMetal2 spacing (TM2.bR) | clean | clean | run 12 | closed |
-| global route | no overflow | 26 overflows of at most 3 tracks, passed to the detailed router | run 12 | open |
-| detailed route | no violation | 0 violations | run 12 | closed |
-| antenna | ratio 200 | passes | run 12 | closed |
-| signal layers | Metal1 to Metal5 | no signal wire above Metal5 | run 12, `make signal-layers` | sign-off's item is a `tool:` row |
-| power and IR drop | 1.6% at the heavier load (the MBIST run) | 149.2 mW, drop 1.15% | run 13 | closed |
-| MBIST power against the workload | the power check reads the heavier | MBIST 137.6 mW against 99.0 mW in the core; drop at the workload 1.45% | run 13, `make figures-power` | closed |
-| LVS | clean | passes (banks and pads as the kit's black boxes) | run 12 | closed |
-| DRC and density | clean | clean: the kit's main deck and density rules find nothing beyond the 988 noted Pad.fR markers at the kit's bond pads; the extra rules are not run | run 13 | closed |
-| GDS with seal ring and fill | present | `cat_chip.gds`, check passes | run 12, `make chip` | closed |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 17 checks pass; drc, lvs and the timing items fail; routing, slack, clocks and electrical open | run 16 | open |
+| die and core | 53% outline, die 7.40 to 7.43 mm2 | die 2,725 um square (7,425,625 um2), core 2,021.76 x 2,022.30 um, 52.98% used by cells and banks (fillers aside) | run 16, `make figures-layout` | closed |
+| bench on the RTL | every run passes | 12 of 12 runs pass (17 of 17 items) | run 16 | closed |
+| bench on the synthesized and final netlists | every run passes from three random starts and from all ones | 24 of 24 | run 16 | closed |
+| search cycles, marker to result | at most 4,160 | 4,142 | run 16 | closed |
+| dropped events, sustained workload | 0 | 0 | run 16 | closed |
+| coverage of lines and branches | 90% each | 99.1% and 98.6% | run 16 | closed |
+| mutants caught | 26 of 30, 14 of 20 in control logic | 28 of 30 and 19 of 20 | run 16 | closed; survivors listed below |
+| MBIST reports a failing bank | each bank shown failing alone, on the RTL and the final netlist | 12 of 12 banks, and a passing run after the fault is removed | run 16 (`bench`, `gatesim`, `make mbist-sim`) | closed |
+| final netlist against the synthesized one and the RTL | proved equal | passes | run 16 | closed |
+| crossings, structure | every crossing listed, no unlisted latch | pass | run 16 | closed |
+| setup, every mode and corner | no negative slack | func, bist and jtag +1.183 ns at slow; scan modes -0.588 ns at slow on the test-mode reset bound | run 16 reports | open |
+| hold, every mode and corner | no negative slack | -0.114 ns at fast on clk_core to clk_half removal; scan modes +0.003 ns | run 16 reports | open |
+| `clk_core` insertion, slow | 3.5 ns | 3.038 ns with sign-off's extraction (run 13: 4.017 ns) | run 16, `make figures-clocks` | closed |
+| `clk_core` register skew, slow | 0.6 ns | 0.886 ns, from the search controller's result register to beam 5's BIST data register (run 13: 1.093 ns); the open spine nets below make it uncertain | run 16, `make figures-clocks` | open |
+| clock-pin slew, typical | 150 ps | not judged (the timing items timed out) | run 16 | open |
+| slew, capacitance, fanout | Liberty and SDC limits | 191, 82 and 11 pins over at slow | run 16 reports | open |
+| scan chains | eight, within 1%, lockups at branch changes | 1,117 and 1,116 flops (0.09%), shift cycles equal to lengths, 125 lockup latches | run 16 | closed |
+| scan shift and capture on the final netlist | every chain shifts and captures | 8 chains shift 18,390 bits with 0 mismatches; capture 8,106 bits compared, 0 mismatches, 824 excluded (768 read a bank) | run 16, `make scan-sim`, `make scan-capture` | closed |
+| BSDL and TAP on the final netlist | every boundary cell at its pad, every instruction | 41 of 41 cells, 0 mismatches; every TAP instruction passes | run 16, `make bsdl-check`, `make mbist-sim` | closed |
+| no unknown output after reset | four-state | passes | run 16, `make reset-sim` | closed |
+| hold-buffer area | under 10% of cell area | 79 cells, 0.12% of the standard-cell area | run 16, `make figures-layout` | closed |
+| power and IR drop | 1.6% at the heavier load | 145.9 mW at the MBIST load, drop 1.00% (VDD) and 0.86% (VSS) | run 16 | closed |
+| drop at the other loads | 1.6% | not read when this table was written | run 16, `make figures-power` | open |
+| global route | no overflow | 0 overflows | run 16 | closed |
+| detailed route | no violation, no open | 0 router violations, but sign-off finds 19 open clock nets and 47 Min_Area markers on the wide-rule clock nets | run 16 | open |
+| antenna | ratio 200 | passes | run 16 | closed |
+| signal layers | Metal1 to Metal5 | not read when this table was written | run 16, `make signal-layers` | sign-off's item is a `tool:` row |
+| LVS | clean | 19 opens on the same clock nets; everything else passes | run 16 | open |
+| DRC and density | clean | M3Fil.h in four windows (Metal3 22.2% to 23.1%); with the new Metal3 fill the kit's density deck finds nothing on run 16's GDS | run 16; fill 558936d | open |
+| GDS with seal ring and fill | present | `cat_chip.gds`, check passes | run 16 | closed |
+| hand-off views | GDS, netlist, LEF, SPEF, SDC, Liberty | all but the Liberty models (run 13's database) | `make handoff` | open for the Liberty models |
 
-Open in the flow, besides the misses above:
+## Open items
 
-- The layout stages after placement are make targets without files, so
-  `make signoff` runs the ECO, the final stage and the GDS again even when
-  nothing they read has changed (about 1 h 15 min).
-- The flow's own constraints time scan shift at the functional 7.5 ns, so
-  the ECO's setup repair spends passes on 13 shift paths into the output
-  registers that the sign-off command times at 40 ns.
-- The BIST port registers still drive all twelve banks from one set
-  (`mbist_ctrl` has a `COPIES` parameter that `cat_core` does not use).
+Every miss stands in `signoff/pending` with its figure and cause:
+
+| row | what is open |
+|---|---|
+| `cat_chip:slack` | hold -0.114 ns at fast on clk_core to clk_half removal; scan modes -0.588 ns at slow on the test-mode reset bound |
+| `cat_chip:clocks` | not judged in run 16 (time-out); clock-pin slew at typical still to be read |
+| `cat_chip:electrical` | 191 slew, 82 capacitance and 11 fanout pins over at slow |
+| `cat_chip:corners`, `parasitics`, `sdc`, `constrained`, `exceptions` | run 16's func session at slow ran past the 60-minute time-out; `patience = 3` is set since |
+| `cat_chip:routing:opens`, `cat_chip:lvs:opens` | 19 open `clk_core` trunk, root and spine nets on the wide rule |
+| `cat_chip:routing:rules/Min_Area/*` | 47 Min_Area markers on the same nets |
+| `cat_chip:routing:top_layer` | `tool:` the item counts the die's ports on the TopMetal2 bond pads; `make signal-layers` stands in |
+| `cat_chip:drc:rule/M3Fil.h` | Metal3 density in four windows; the new fill passes the density deck on run 16's GDS |
+| `clock_skew` | 0.886 ns at slow against 0.6 ns, on a tree with open spine nets |
 
 ## Checks of our own
 
 The sign-off command judges the design. These scripts give figures that it
-does not give, and each has been seen to fail on a bad input:
+does not give, and each has been seen to fail on a bad input. `make signoff`
+runs them after the sign-off command, in six groups side by side.
 
 | command | what it checks |
 |---|---|
-| `make figures-clocks` | `clk_core` insertion from the pad and register skew at the slow corner (limits 3.5 and 0.6 ns), the same at the fast corner, other clocks' latencies, bank clock pins against the registers, and clock-network slew (the SDC sets no clock-path slew limit, so slew is reported only); one corner per OpenROAD session |
+| `make figures-clocks` | `clk_core` insertion from the pad and register skew at the slow corner (limits 3.5 and 0.6 ns), the same at the fast corner, other clocks' latencies, bank clock pins against the registers, and clock-network slew; one corner per OpenROAD session, with sign-off's extracted wires |
 | `make figures-layout` | chain lengths within 1%, core utilization with the banks counted, hold-buffer area under 10% of the standard-cell area, TopMetal2 spacing (TM2.bR) in straps and rings |
-| `make figures-power` | power of the sustained workload, a search window and the MBIST run from the testbench's activity on the netlist; the load that the sign-off configuration names (the MBIST run) must be the heavier of the workload and MBIST runs, and the static drop at the other, lighter one must stay within 1.6% |
-| `make scan-sim` | shifts a flush and a random load through all eight chains at the pads (Verilator), after tracing every chain in the netlist against the chain map; `SIM=icarus` repeats it in four states |
-| `make reset-sim` | four-state simulation (Icarus): after the reset sequence, no output of the chip is unknown for 400 `clk_core` cycles, and the ID register and IDCODE read back |
+| `make figures-power` | power of the sustained workload, the search window and the MBIST run from the testbench's activity on the netlist; the load that the sign-off configuration names (the MBIST run) must draw more than the search window, and the drop at every other load must stay within 1.6% |
+| `make signal-layers` | no signal or clock wire above Metal5; stands in for the sign-off routing check's top-layer item |
+| `make scan-sim` | shifts a flush and a random load through all eight chains at the pads (Verilator), after tracing every chain and its lockup latches in the netlist against the chain map |
+| `make reset-sim` | four-state simulation (Icarus): after the reset sequence no output of the chip is unknown for 400 `clk_core` cycles, and the ID register and IDCODE read back |
 | `make gate-bad` | the two simulations fail on a chain map with a flop missing, a netlist with two scan flops swapped, and a netlist with one flop's reset tied off |
-| `make signal-layers` | no signal or clock wire above Metal5; stands in for the sign-off routing check's top-layer item (below) |
-| `make density` | the kit's density deck on the sign-off GDS |
+| `make scan-capture` | one random load through all eight chains, one capture with `scan_en` low and the unload, against a second simulation of the same netlist that puts the loaded state into the flops and takes one functional clock; flops that read a bank, follow `clk_core` or cross from another domain are excluded and counted |
+| `make scan-bad` | the stitch stops when a chain's shift count would differ from its length, the scan shift check fails on a bypassed lockup latch, and the capture fails on a netlist with one gate changed |
+| `make chain-summary` | the tester's chain table (`doc/scan_chains.rst`): pads, length, shift count, domains and lockup latches of each chain |
+| `make mbist-sim` | the bench's `mbist` and `tap` runs on the final netlist with our bank model: March C- on all twelve banks through the TAP, a fault in each bank in turn shown failing that bank alone, and every TAP instruction |
+| `make mbist-bad` | the MBIST run fails on a netlist with bank 1's fail-status flop tied off |
+| `make bsdl-check` | reads the BSDL with UrJTAG's BSDL reader, then on the final netlist drives and observes every boundary cell at the pad that the BSDL names through SAMPLE/PRELOAD and EXTEST, and checks IDCODE, Capture-IR, each opcode's register length, the safe values and the `tdo` enable |
+| `make bsdl-bad` | the BSDL check fails on two swapped output cells, two swapped input cells and a file that UrJTAG rejects |
+| `make padlist`, `make padlist-bad` | the pad list (`doc/pads.rst` and a CSV) from the final DEF, checked against the BSDL's pins; it refuses a layout with two pads swapped |
+| `make handoff`, `make handoff-bad` | the hand-off views (below); the target stops on a truncated or missing netlist, a truncated GDS and a parasitics folder without its sign-off report |
+| `make check`, `make check-bad` | the placed design against the outline (die 2,721 to 2,725 um, the frozen design at 53% of the core within half a point, the placed design at 45% to 54%), keep-outs, pad order, bank orientation, routing layers and scan flops; fails on a damaged copy with the first pass's 2,600 um die |
 | `flow/check_gds.py` | seal ring and fill layers of the sign-off GDS (run by `make chip`) |
 
 One item of the sign-off command cannot serve this chip, and stands in
 `signoff/pending` as a `tool:` row: the routing check's top-layer item
 counts the die's 47 ports as signal routing above Metal5, because they sit
 on the bond pads, which the kit draws on TopMetal2. `make signal-layers`
-stands in for it; it reads the routed DEF and passes on runs 10 to 12.
+stands in for it.
 
-The simulations have no delays, so they show connectivity, chain order and
-reset, not timing. Scan capture is not simulated, and bank contents stay
-unknown until written, as in the kit's model.
+The simulations have no delays, so they show connectivity, chain order,
+reset and function, not timing, which the sign-off command judges in every
+mode. Bank contents stay unknown until written, as in the kit's model, which
+our own bank model (`tb/sram_256x64.sv`) follows; it also takes one fault at
+a time from the testbench.
 
-The design is one flat level, so flat timing is the sign-off command's own
-timing check; there is no separate flat analysis.
+## Hand-off
+
+`make handoff` writes the views of a final database into
+`build/handoff/cat_chip/`: the sealed and filled GDS, the final netlist, a
+LEF abstract of the die, SPEF at the slow, typical and fast corners, a flat
+SDC for each of the five modes, and a manifest with each file's checksum and
+the commit. The board test team also gets the pad list (`doc/pads.rst`,
+`make padlist`), the chain map (`doc/scan_chains.rst`, `make
+chain-summary`) and the BSDL file (`doc/cat_chip.bsd`, `make bsdl`), and
+the board and instrument computer the integration notes
+(`doc/integration.rst`).
+
+The Liberty timing models of the chip cannot be made with the installed
+tools: `write_timing_model` gives `out_valid`, `out_data` and `out_err` no
+arc at all, since they are launched by `clk_half`, a clock generated inside
+the core. `make handoff` therefore fails for those three views and says so
+in the manifest.
 
 ## Known weaknesses of the tests
 
-These mutants of the RTL survive the bench, and we found no test at the pads
-that shows them:
+These mutants of the RTL survive the bench (`make mutants`, 28 of 30 and
+19 of 20 caught at commit b75c456), and we found no test at the pads that
+shows them:
 
-- The MBIST status synchronizer's fail bit of bank 1 stuck at 0. It shows only
-  when a bank fails, and the bench has no way to make a kit SRAM fail.
 - The beam's registered copy of the BIST enable without its reset. Clocks run
   during every reset, so the flop loads 0 within one cycle, while the unit it
   feeds is still in reset.
@@ -131,35 +171,38 @@ that shows them:
   mode with scan shifting, which the RTL bench cannot exercise because the
   chains exist only in the netlist. The scan shift simulation of the final
   netlist shifts with `test_mode` high, but the mutant draw runs on the RTL.
-- In the control draw, MBIST's abort synchronizer stuck at 1 (the abort still
-  ends the March within the cycle, and the bank clear erases the one extra
-  access).
+- In the control draw, the March issue enable's `!abort_sync` term stuck at 1
+  (the abort still ends the March within the cycle, and the bank clear erases
+  the one extra access).
 
-Chain 2 needs 1,109 shift cycles for its 1,108 flops. It holds the TAP's 24
-falling-edge flops between two lockup latches, and the hop into and out of
-them through a latch takes one and a half cycles each. The scan shift
-simulation computes the latency from the map and passes; a tester that
-reads chain lengths from the map alone must add that cycle.
+The scan capture check compares a netlist with itself, so it shows the
+chains, the map and the capture procedure, not the netlist's logic (which
+the sign-off command's equivalence check covers). Our bank model does not
+flag an access in the cycle before or after `A_BIST_EN` changes, which the
+datasheet forbids, and ignores `A_DLY`. The BSDL check is two-state and sees
+`tdo`'s enable at the pad cell, not the floating pad. The placement figures
+of `make figures-clocks` estimate the trunk and spines with the platform's
+clock wire values, about four times the resistance of the Metal4 and Metal5
+wires that carry them, so they read about 0.7 ns high before routing.
 
-Scan-shift and capture timing of the chains is judged by the sign-off
-command in the scan modes; the simulations above are zero-delay.
-
-The bench's twelve runs take 25 to 60 s together, depending on the load of
-the machine; the sign-off command notes anything above 40 s.
+The bench's twelve runs take about 36 s together (36.2 to 36.7 s at a load
+of about 9, commit b75c456); the sign-off command notes anything above 40 s.
 
 ## Tools
 
-The project needs these installed tools; `.ci/run` checks for them.
+The project needs these installed tools; `.ci/run` checks for them and
+installs UrJTAG.
 
 | tool | use |
 |---|---|
 | `signoff` | the project's sign-off command: every check of function, logic, timing, layout and the kit's decks; only its SIGNOFF PASS is signed off |
 | OpenROAD-flow-scripts (`$FLOW_HOME`) with Yosys and OpenROAD | synthesis and the layout stages |
 | the IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`) | cells, pads, SRAM macros, seal ring, density deck |
-| KLayout (`klayout`, and its Python module in `$PYTHON_EXE`) | seal ring, fill and their check, density, layout pictures |
-| Verilator | the testbench (through `signoff`), power activity and the scan shift simulation |
-| Icarus Verilog | four-state reset and scan simulations |
-| Python 3 | the reference model, the case generators and the simulation drivers |
+| KLayout (`klayout`, and its Python module in `$PYTHON_EXE`) | seal ring, fill and their check, density, layout pictures, hand-off GDS check |
+| Verilator | the testbench (through `signoff`), power activity, scan shift, MBIST and TAP, BSDL check on the netlist |
+| Icarus Verilog | four-state reset, scan shift and capture simulations |
+| UrJTAG (`jtag`, Debian package `urjtag`) | BSDL syntax check in `make bsdl-check` |
+| Python 3 | the reference model, the case generators, the BSDL and pad list generators and the simulation drivers |
 
 ## Running
 
@@ -169,22 +212,25 @@ The project needs these installed tools; `.ci/run` checks for them.
 | `make signoff` | the whole chip from the sources to the sign-off GDS, `signoff run signoff/cat_chip.toml` in every mode and corner, then every check of our own; ends with the number of failed steps |
 | `make signoff-checks` | the sign-off command and our own checks on a chip already built; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `FLOW_VARIANT=NAME` judges another variant's results |
 | `make model` | reference model self-test (`tests/test_model.py`) |
-| `make bench` | `signoff run ... --only lock,design,bench` |
-| `make coverage` | `signoff run ... --only coverage` |
-| `make mutants` | `signoff run ... --only mutants` |
+| `make bench`, `make coverage`, `make mutants` | `signoff run ... --only lock,design,bench`, `--only coverage`, `--only mutants` |
 | `make flow` | synthesis, pad ring, floorplan, banks, grid, scan flops, placement and timing in func and bist |
 | `make early` | `signoff run ... --early` on the placed database |
-| `make check` | floorplan and scan targets of the placed design |
-| `make cts` | scan chains and chain map, the `clk_core` trunk and taps, clock trees, branch balancing and timing repair |
+| `make cts` | scan chains and chain map, the `clk_core` trunk, spines and taps, clock trees, balancing, and timing repair in each mode's own constraints |
 | `make route` | global and detailed routing, antenna repair, filler cells |
-| `make eco` | extraction of the routed database, then repair of slew, load, setup and hold on it and a buffer tree for the BIST data net, rerouting only the nets it touches |
+| `make eco` | extraction of the routed database, then repair of slew, load, setup and hold on it in each mode's own constraints and a buffer tree for each BIST data register, rerouting only the nets it touches |
 | `make final` | final database, netlist and the flow's GDS |
 | `make chip` | the sign-off GDS (`cat_chip.gds`) with seal ring and fill, and its check |
+| `make handoff` | the hand-off views and their manifest |
+| `make bsdl`, `make padlist`, `make chain-summary` | the board test views |
+| `make clock-trial`, `make clock-route`, `make clock-budget` | a tree-step trial on the placed design in a variant of its own, its global route, and the insertion by part of the tree |
 | `make picture-final` | `runs/cat_chip_final.png` from the final database |
 | `make scan` | stitches the chains on the placed database alone, as the tree step does |
 | `make units` | cells per unit of the synthesized netlist |
 | `python3 tests/cases/gen_cases.py` | regenerates the bench's case files from the model |
 
+The layout stages cts, route, eco, final and chip each keep a hash of their
+inputs (scripts, constraints, settings and the previous stage's results)
+under `RESULTS/stages/`, and run again only when that content changes.
 Build output goes to `build/`, which is not part of the repository.
 
 ## Layout of the repository
@@ -192,11 +238,12 @@ Build output goes to `build/`, which is not part of the repository.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; top `cat_chip`, core `cat_core` |
-| `tb/` | chip-level testbench, twelve runs |
+| `tb/` | chip-level testbench (twelve runs) and our own bank model with its fault hooks |
 | `model/` | Python reference model |
-| `tests/` | model self-test, generated cases (`tests/cases/`) with their generator |
+| `tests/` | model self-test, generated cases and bad cases (`tests/cases/`), gate-level simulation drivers (`tests/gate/`) |
 | `constraints/` | SDC by clock and interface, one top file per mode |
-| `flow/` | ORFS configuration and the project's own Tcl stages and checks |
+| `flow/` | ORFS configuration and the project's own Tcl stages, checks and generators |
+| `mk/` | make targets of the test, board-view, clock-trial and hand-off groups |
 | `signoff/` | sign-off configuration, the specification's limits, open items (`pending`) |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, integration notes, and the generated pad list, chain table and BSDL file |
 | `runs/` | run records and the run table |
