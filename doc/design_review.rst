@@ -351,3 +351,17 @@ The other budgets were worked through the three changes without a fault.
      - The five extra BIST sets add 60 flops, under 0.1 point of the 53%
        outline. The tree step's database of the new outline routed globally
        with no overflow at the reserve of 0.5 and 0.35.
+
+The closing run (run 16) shows where the changes stand. C1 holds: the die
+is 7,425,625 um2, cells and banks fill 52.98% of the core, and global route
+left no overflow. For C2, insertion came to 3.038 ns on sign-off's
+extraction, inside 3.5 ns, while skew came to 0.886 ns, with 19 of the
+wide-rule trunk, root and spine nets open at Metal1 pins and 47 Min_Area
+markers on them. The wide rule is therefore a new fault of the change (D4,
+high): its nets need a check for opens after every route, and either the
+default rule or widths that meet minimum area. For C3, bist setup was met
+at every corner, and the remaining electrical misses are on accumulator
+drivers of the bank address pins and on fanout buffers of the ECO, not on
+the BIST port registers. D1 and D3 were fixed before run 16 (the balancing
+target, the feed in every pass, the 0.1 ns divider lead, and the size
+derivations), and D2's margin was met by 0.46 ns.
