@@ -6,7 +6,7 @@ commit 0beaf12, with an empty HOME, at 8 threads (``NUM_CORES=8
 SIGNOFF_JOBS=8``). It rebuilt the chip from the RTL on the 2,725 um die with
 the ``clk_core`` spine, mode-by-mode repair after the tree and in the ECO,
 and the per-beam BIST port registers, ran the sign-off command in every mode
-and corner, and then our own checks in six groups side by side. A first
+and corner, and then our own checks in groups side by side. A first
 start at 43f1e94 (called run15 in the build folders) was stopped in its tree
 step, since the clk_half sample fix and the record flag were still to come.
 
@@ -117,8 +117,9 @@ minutes. The configuration now sets ``patience = 3``.
 Own checks
 ----------
 
-Our own checks ran in six groups after the sign-off command. At the time of
-this record:
+Our own checks ran in five groups after the sign-off command, in 37 minutes.
+The run took 4 h 44 min (2 h 9 min to the sealed GDS, 1 h 59 min of
+sign-off) and ended with ``signoff: 2 of 17 steps failed``.
 
 .. list-table::
    :header-rows: 1
@@ -142,8 +143,12 @@ this record:
        instruction on the final netlist
    * - bsdl-check, bsdl-bad, padlist, padlist-bad
      - pass: 41 of 41 boundary cells at their pads
-   * - figures-power, signal-layers
-     - still running when this record was written
+   * - figures-power
+     - pass: MBIST 134.34 mW in the core (drop 1.140% VDD), search window
+       126.54 mW (1.22%), workload 96.96 mW (0.98%); run 13's search window
+       had read 1.67%
+   * - signal-layers
+     - pass: no signal or clock wire above Metal5 in 51,986 nets
 
 The hand-off views were not yet among the steps of commit 0beaf12.
 

@@ -11,10 +11,12 @@ running at 133.33 MHz, with full scan, MBIST on every bank and a JTAG TAP.
 
 **The design is not signed off.** The closing run of the 53% outline (run 16,
 `make signoff` from a clean clone of commit 0beaf12) reaches the sealed and
-filled GDS with setup met in every mode and corner, but the sign-off command
-still finds hold misses of up to 0.114 ns between `clk_core` and
-`clk_half`, a recovery miss in the scan modes, slew and capacitance misses,
-a Metal3 density shortfall and one LVS item, so the design is not signed off.
+filled GDS with setup met in every functional mode and corner and
+`clk_core` insertion inside its limit, but the sign-off command reads
+SIGNOFF FAIL: 19 of the wide-rule clock nets are open, hold misses by up to
+0.114 ns between `clk_core` and `clk_half`, the scan modes miss a reset
+bound, slew, capacitance, fanout and Metal3 density miss, register skew is
+0.886 ns, and the timing items themselves ran into a time-out.
 
 ![Routed chip](runs/cat_chip_final.png)
 
@@ -33,8 +35,10 @@ the `clk_core` distribution was rebuilt as a spine over a grid, the BIST
 port registers were copied for each beam, and timing repair now follows
 each mode's own constraints. The closing run is run 16
 (`runs/16_closing_make_signoff.rst`): one `make signoff
-SIGNOFF_FLAGS=--record` from a clean clone of commit 0beaf12, 3 h 58 min to
-the sealed GDS and 6 h 10 min with the sign-off command and our own checks.
+SIGNOFF_FLAGS=--record` from a clean clone of commit 0beaf12: 2 h 9 min to
+the sealed GDS, 1 h 59 min of the sign-off command and 37 min of our own
+checks, 4 h 44 min in all, ending with "signoff: 2 of 17 steps failed" (the
+sign-off command and `make figures-clocks`).
 `runs/signoff.csv` holds its figures. Run 17 repeated the ECO on the same
 routed database with setup repaired in rounds (commit 05b398e), and its
 sign-off was stopped so that run 16's could end.
@@ -75,11 +79,11 @@ Figures name the run and commit that made them.
 | no unknown output after reset | four-state | passes | run 16, `make reset-sim` | closed |
 | hold-buffer area | under 10% of cell area | 79 cells, 0.12% of the standard-cell area | run 16, `make figures-layout` | closed |
 | power and IR drop | 1.6% at the heavier load | 145.9 mW at the MBIST load, drop 1.00% (VDD) and 0.86% (VSS) | run 16 | closed |
-| drop at the other loads | 1.6% | not read when this table was written | run 16, `make figures-power` | open |
+| drop at the other loads | 1.6% | MBIST 134.3 mW in the core against 126.5 mW in the search window and 97.0 mW over the workload; drop 1.22% (VDD) in the search window, 0.98% over the workload, 1.14% at MBIST | run 16, `make figures-power` | closed |
 | global route | no overflow | 0 overflows | run 16 | closed |
 | detailed route | no violation, no open | 0 router violations, but sign-off finds 19 open clock nets and 47 Min_Area markers on the wide-rule clock nets | run 16 | open |
 | antenna | ratio 200 | passes | run 16 | closed |
-| signal layers | Metal1 to Metal5 | not read when this table was written | run 16, `make signal-layers` | sign-off's item is a `tool:` row |
+| signal layers | Metal1 to Metal5 | no signal or clock wire above Metal5 (51,986 nets) | run 16, `make signal-layers` | sign-off's item is a `tool:` row |
 | LVS | clean | 19 opens on the same clock nets; everything else passes | run 16 | open |
 | DRC and density | clean | M3Fil.h in four windows (Metal3 22.2% to 23.1%); with the new Metal3 fill the kit's density deck finds nothing on run 16's GDS | run 16; fill 558936d | open |
 | GDS with seal ring and fill | present | `cat_chip.gds`, check passes | run 16 | closed |
