@@ -38,13 +38,13 @@ Build
      - 0 violations after the first pass, then antenna rounds of 341, 38,
        4 and 1 nets, each routed again to 0
    * - ECO
-     - about 45 min
+     - about 35 min
      - 303 buffers for 90 slew, 159 fanout and 27 capacitance faults, a
        tree of 42 buffers for each of the six BIST data registers, 10
        buffers and 11 resized cells for setup, 35 hold buffers; 884 nets
        routed again to 0 violations
    * - final, GDS, seal ring and fill
-     - about 20 min
+     - about 17 min
      - ``cat_chip.gds`` check passes
 
 The tree step ended with every mode met on placement parasitics::
