@@ -189,8 +189,8 @@ of `make figures-clocks` estimate the trunk and spines with the platform's
 clock wire values, about four times the resistance of the Metal4 and Metal5
 wires that carry them, so they read about 0.7 ns high before routing.
 
-The bench's twelve runs take about 36 s together (36.2 to 36.7 s at a load
-of about 9, commit b75c456); the sign-off command notes anything above 40 s.
+The bench's twelve runs take 36 to 39 s together (38.75 s in run 16); the
+sign-off command notes anything above 40 s, so the margin is small.
 
 ## Tools
 
