@@ -87,7 +87,7 @@ Figures name the run and commit that made them.
 | LVS | clean | 19 opens on the same clock nets; everything else passes | run 16 | open |
 | DRC and density | clean | M3Fil.h in four windows (Metal3 22.2% to 23.1%); with the new Metal3 fill the kit's density deck finds nothing on run 16's GDS | run 16; fill 558936d | open |
 | GDS with seal ring and fill | present | `cat_chip.gds`, check passes | run 16 | closed |
-| hand-off views | GDS, netlist, LEF, SPEF, SDC, Liberty | all but the Liberty models (run 13's database) | `make handoff` | open for the Liberty models |
+| hand-off views | GDS, netlist, LEF, SPEF, SDC, Liberty | 11 of 14 views of run 16's database with a manifest; the three Liberty models cannot be made (below) | `make handoff` on run 16 | open for the Liberty models |
 
 ## Open items
 
@@ -104,6 +104,12 @@ Every miss stands in `signoff/pending` with its figure and cause:
 | `cat_chip:routing:top_layer` | `tool:` the item counts the die's ports on the TopMetal2 bond pads; `make signal-layers` stands in |
 | `cat_chip:drc:rule/M3Fil.h` | Metal3 density in four windows; the new fill passes the density deck on run 16's GDS |
 | `clock_skew` | 0.886 ns at slow against 0.6 ns, on a tree with open spine nets |
+
+The open clock nets come first: the wide rule's trunk, root and spine nets
+must be routed without opens (the default rule, or widths that meet the
+minimum area on Metal4 and Metal5) and every route checked for opens. The
+hand-off lacks the Liberty timing models, and release 1.0 waits for a
+signed-off design, so no release run has been made.
 
 ## Checks of our own
 
