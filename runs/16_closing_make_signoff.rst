@@ -185,4 +185,8 @@ the ECO's ``repair_design`` did not reach.
 
 Metal3 density. The fill gave Metal2 its own squares and gap fill after
 run 12, and Metal3 now fell short on the larger die. The fill script gives
-Metal3 the same treatment (commit 558936d).
+Metal3 the same treatment (commit 558936d). On run 16's final GDS with that
+fill, the kit's density deck found no marker (Metal3 52.27%), and ``signoff
+run --only drc`` on it (variant fill16) passed 3 of 3 items in 46 minutes,
+with the 988 bond-pad markers inside the kit's black boxes not counted, as
+before.

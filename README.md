@@ -44,7 +44,7 @@ routed database with setup repaired in rounds (commit 05b398e), and its
 sign-off was stopped so that run 16's could end.
 
 Fixes made after run 16 and not yet through a full run: Metal3 fill
-(558936d; the kit's density deck passes on run 16's GDS with it), setup
+(558936d; sign-off's drc check passes on run 16's layout with it), setup
 repair in rounds (05b398e, run 17's ECO), three times every sign-off
 time-out (04b0ee8), the search window in the power figures (6ffd60f), and
 the hand-off views among our own steps. A `make signoff` at the closing
@@ -85,7 +85,7 @@ Figures name the run and commit that made them.
 | antenna | ratio 200 | passes | run 16 | closed |
 | signal layers | Metal1 to Metal5 | no signal or clock wire above Metal5 (51,986 nets) | run 16, `make signal-layers` | sign-off's item is a `tool:` row |
 | LVS | clean | 19 opens on the same clock nets; everything else passes | run 16 | open |
-| DRC and density | clean | M3Fil.h in four windows (Metal3 22.2% to 23.1%); with the new Metal3 fill the kit's density deck finds nothing on run 16's GDS | run 16; fill 558936d | open |
+| DRC and density | clean | run 16: M3Fil.h in four windows (Metal3 22.2% to 23.1%); with the new Metal3 fill on run 16's layout the sign-off command's drc check passes (main deck and density, 988 bond-pad markers inside the kit's black boxes not counted) | run 16; `signoff run --only drc` on its GDS with fill 558936d | closed |
 | GDS with seal ring and fill | present | `cat_chip.gds`, check passes | run 16 | closed |
 | hand-off views | GDS, netlist, LEF, SPEF, SDC, Liberty | 11 of 14 views of run 16's database with a manifest; the three Liberty models cannot be made (below) | `make handoff` on run 16 | open for the Liberty models |
 
@@ -102,7 +102,6 @@ Every miss stands in `signoff/pending` with its figure and cause:
 | `cat_chip:routing:opens`, `cat_chip:lvs:opens` | 19 open `clk_core` trunk, root and spine nets on the wide rule |
 | `cat_chip:routing:rules/Min_Area/*` | 47 Min_Area markers on the same nets |
 | `cat_chip:routing:top_layer` | `tool:` the item counts the die's ports on the TopMetal2 bond pads; `make signal-layers` stands in |
-| `cat_chip:drc:rule/M3Fil.h` | Metal3 density in four windows; the new fill passes the density deck on run 16's GDS |
 | `clock_skew` | 0.886 ns at slow against 0.6 ns, on a tree with open spine nets |
 
 The open clock nets come first: the wide rule's trunk, root and spine nets
