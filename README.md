@@ -15,8 +15,9 @@ filled GDS with setup met in every functional mode and corner and
 `clk_core` insertion inside its limit, but the sign-off command reads
 SIGNOFF FAIL: 19 of the wide-rule clock nets are open, hold misses by up to
 0.114 ns between `clk_core` and `clk_half`, the scan modes miss a reset
-bound, slew, capacitance, fanout and Metal3 density miss, register skew is
-0.886 ns, and the timing items themselves ran into a time-out.
+bound, slew, capacitance and fanout miss, register skew is 0.886 ns, and
+the timing items themselves ran into a time-out. Its Metal3 density miss is
+fixed since and shown on its layout.
 
 ![Routed chip](runs/cat_chip_final.png)
 
