@@ -357,9 +357,11 @@ is 7,425,625 um2, cells and banks fill 52.98% of the core, and global route
 left no overflow. For C2, insertion came to 3.038 ns on sign-off's
 extraction, inside 3.5 ns, while skew came to 0.886 ns, with 19 of the
 wide-rule trunk, root and spine nets open at Metal1 pins and 47 Min_Area
-markers on them. The wide rule is therefore a new fault of the change (D4,
-high): its nets need a check for opens after every route, and either the
-default rule or widths that meet minimum area. For C3, bist setup was met
+markers on them. The router's own result has neither, and the ECO's
+result has both, so the ECO's incremental reroute of the wide-rule nets is
+a new fault of the change (D4, high): the ECO must leave those nets alone
+or reroute them on their rule, and every stage's result needs a check for
+opens. For C3, bist setup was met
 at every corner, and the remaining electrical misses are on accumulator
 drivers of the bank address pins and on fanout buffers of the ECO, not on
 the BIST port registers. D1 and D3 were fixed before run 16 (the balancing

@@ -158,13 +158,14 @@ Causes and next fixes
 Open clock nets. The 19 open nets are all trunk, root and spine nets of
 ``clk_core`` on the wide rule, and each open sits at a Metal1 pin of a
 buffer (for example ``clk_core_trunk_2`` at ``clk_core_tap_banks/A``). The
-47 Min_Area markers are on the same nets on Metal4 and Metal5. The detailed
-router reported 0 violations on them, and neither the route stage nor the
-ECO checks connectivity, so nothing stopped the run. The next run must
-either route these nets without the wide rule (``CLOCK_WIDE_RULE = 0``) or
-give the rule widths that meet Metal4 and Metal5 minimum area, and check
-every net for opens after the route and after the ECO. Until then the
-skew figure of 0.886 ns rests on a tree that is partly in pieces.
+47 Min_Area markers are on the same nets on Metal4 and Metal5. Sign-off's
+routing check on the router's own result (``5_3_fillcell.odb``, variant
+route16) finds no open and no violation, and on the ECO's result
+(``5_route.odb``, variant eco16) all 19 opens and 47 markers, so the ECO's
+incremental reroute breaks these nets, and nothing in the flow checks for
+opens. The next run must keep the wide-rule nets out of the ECO's reroute
+(or reroute them on their rule) and check every stage's result for opens.
+The skew figure of 0.886 ns rests on a tree that is partly in pieces.
 
 Hold into clk_half. The flow's repair leaves hold and removal between
 ``clk_core`` and ``clk_half`` to sign-off, since with two corners loaded

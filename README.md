@@ -105,9 +105,12 @@ Every miss stands in `signoff/pending` with its figure and cause:
 | `cat_chip:routing:top_layer` | `tool:` the item counts the die's ports on the TopMetal2 bond pads; `make signal-layers` stands in |
 | `clock_skew` | 0.886 ns at slow against 0.6 ns, on a tree with open spine nets |
 
-The open clock nets come first: the wide rule's trunk, root and spine nets
-must be routed without opens (the default rule, or widths that meet the
-minimum area on Metal4 and Metal5) and every route checked for opens. The
+The open clock nets come first. The router's own result has none of them
+(sign-off's routing check on run 16's `5_3_fillcell.odb`: 0 opens, 0
+violations), and the ECO's result has all 19 and the 47 Min_Area markers,
+so the ECO's reroute breaks the wide-rule nets. The ECO must leave them
+alone or reroute them on their rule, and every stage's result must be
+checked for opens. The
 hand-off lacks the Liberty timing models, and release 1.0 waits for a
 signed-off design, so no release run has been made.
 
