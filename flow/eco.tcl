@@ -158,9 +158,106 @@ extracted_parasitics
 
 # Slew, load and fanout in the flow constraints, then setup and hold in
 # each mode's own
+# Sign-off extracts at the slow corner with maximum RC, and the flow's
+# extraction is typical: run 16's sign-off found 82 capacitance and 191 slew
+# misses at slow where this repair had left few. Repair therefore keeps 20%
+# under each limit.
+set ::env(CAP_MARGIN) 20
+set ::env(SLEW_MARGIN) 20
 repair_design_helper
 source [file join $::env(FLOW_DIR) repair_modes.tcl]
 repair_modes
+
+# Hold and removal into clk_half at the fast corner alone, in an openroad
+# of its own (flow/half_hold.tcl says why), then the same edits here
+proc changed_nets { } {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if { [$net isSpecial] || ([dict exists $::before $name] && [dict get $::before $name] eq [net_pins $net]) } {
+      continue
+    }
+    lappend names $name
+  }
+  return $names
+}
+set ::env(HALF_HOLD_DB) $::env(RESULTS_DIR)/5_4_eco_half.odb
+set ::env(HALF_HOLD_NETS) $::env(RESULTS_DIR)/5_4_eco_half_nets.txt
+set ::env(HALF_HOLD_JOURNAL) $::env(RESULTS_DIR)/5_4_eco_half.tcl
+set ::env(HALF_HOLD_MARGIN_NS) $::env(HOLD_SLACK_MARGIN)
+set file [open $::env(HALF_HOLD_NETS) w]
+puts $file [join [changed_nets] \n]
+close $file
+write_db $::env(HALF_HOLD_DB)
+file delete -force $::env(HALF_HOLD_JOURNAL)
+exec $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) \
+  -exit [file join $::env(FLOW_DIR) half_hold.tcl] >@ stdout 2>@ stderr
+source $::env(HALF_HOLD_JOURNAL)
+file delete -force $::env(HALF_HOLD_DB)
+
+# Slew, load and fanout again: fanout repair above left buf_1 drivers on
+# 490 fF (run 16: the test-mode reset bound in the scan modes missed by
+# 0.588 ns through one), and hold repair adds loads.
+uplevel #0 $::repair_parasitics
+repair_design_helper
+
+# Nets still over the Liberty fanout limit of 8: repair_design leaves
+# clock nets alone, and run 16 signed off 11 such pins (clock buffers with
+# up to 14 loads, a pad with 9). The loads are cut in two by place. For a
+# buffer, one half moves to a copy of it beside it, fed from the same net,
+# so that a clock keeps its delay; any other driver gets a buffer on that
+# half.
+set split 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] } {
+    continue
+  }
+  set driver NULL
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+    } elseif { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  if { $driver == "NULL" || [llength $loads] <= 8 } {
+    continue
+  }
+  set groups [group_loads $loads [expr { int(ceil([llength $loads] / 2.0)) }]]
+  set far {}
+  foreach entry [lindex $groups end] {
+    lappend far [lindex $entry 0]
+  }
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  set name [$inst getName]_split
+  if { [string match sg13g2_buf_* [$master getName]] && [$inst findITerm A] != "NULL" } {
+    set copy [odb::dbInst_create $block $master $name]
+    lassign [$inst getLocation] x y
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    [$copy findITerm A] connect [[$inst findITerm A] getNet]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType [$net getSigType]
+    [$copy findITerm X] connect $output
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$copy findITerm VDD] connect [$block findNet VDD]
+    [$copy findITerm VSS] connect [$block findNet VSS]
+  } else {
+    set pins {}
+    foreach iterm $far {
+      lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -buffer_name $name -net_name ${name}_net
+  }
+  incr split
+}
+utl::info FLW 706 "ECO: $split nets over a fanout of 8 split."
+uplevel #0 $::repair_parasitics
 report_worst_slack -max
 report_worst_slack -min
 
@@ -204,8 +301,13 @@ foreach net [$block getNets] {
     continue
   }
   set name [$net getName]
+  # Nets on a non-default rule (the clk_core trunk and spines) are routed
+  # again too: in run 16 the ECO's detailed routing rerouted parts of them
+  # around the new cells and left 19 of them open and 47 Min_Area markers
+  # on Metal4 and Metal5, while the route stage, which routed them whole,
+  # left none.
   if { [dict exists $before $name] && [dict get $before $name] eq [net_pins $net] \
-    && ![dict exists $moved $name] } {
+    && ![dict exists $moved $name] && [$net getNonDefaultRule] == "NULL" } {
     continue
   }
   set wire [$net getWire]
