@@ -368,6 +368,9 @@ set notes [list \
   "declared at this pin as clk_core divided by 2, as in cat_chip_func.sdc. The clock" \
   "tree paths of clk_core cover the registers on clk_core alone." \
   "" \
+  "The clocks must be propagated where the model is used. With an ideal clock a timer" \
+  "takes the clock tree path off every arc from that clock." \
+  "" \
   "Left out: the modes scan_shift, scan_capture, bist and jtag, paths inside the chip," \
   "test_mode and scan_en (held at 0), the supply pins and power."]
 set merged [linsert $merged 0 "/*" {*}[lmap line $notes { string trimright " $line" }] "*/"]
