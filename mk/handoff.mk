@@ -117,7 +117,8 @@ $(handoff_dir)/cat_chip_%.lib: $(handoff_dir)/cat_chip_func.sdc $(handoff_dir)/c
 # A truncated netlist and a missing one must each stop the netlist view,
 # leave no file under its name and be named in the manifest. So must a
 # truncated GDS, and a parasitics folder without the report of the sign-off
-# run that wrote it.
+# run that wrote it. A timing model in which out_valid has no arc must stop
+# at the port-arc check; it is made from the views of make handoff.
 HANDOFF_BAD := $(CURDIR)/build/handoff/bad
 
 handoff-bad:
@@ -146,4 +147,13 @@ handoff-bad:
 	  HANDOFF_WORK=$(HANDOFF_BAD)/work > $(HANDOFF_BAD)/orphan_spef.log 2>&1
 	test ! -e $(HANDOFF_BAD)/orphan_spef/cat_chip_typ_1p20V_25C.spef
 	grep -q "cat_chip_typ_1p20V_25C.spef .*FAIL spef: no sign-off report" $(HANDOFF_BAD)/orphan_spef/MANIFEST
-	@echo "handoff-bad: a truncated or missing netlist, a truncated GDS and unclaimed parasitics each stop their view"
+	mkdir -p $(HANDOFF_BAD)/no_arc
+	{ cat $(handoff_dir)/cat_chip_func.sdc; echo; cat tests/cases/model_out_valid_cut.sdc; } \
+	  > $(HANDOFF_BAD)/no_arc/cat_chip_func.sdc
+	ln -sf $(handoff_dir)/cat_chip_typ_1p20V_25C.spef $(HANDOFF_BAD)/no_arc/
+	! $(MAKE) --no-print-directory $(HANDOFF_BAD)/no_arc/cat_chip_typ_1p20V_25C.lib \
+	  -o $(HANDOFF_BAD)/no_arc/cat_chip_func.sdc -o $(HANDOFF_BAD)/no_arc/cat_chip_typ_1p20V_25C.spef \
+	  HANDOFF_DIR=$(HANDOFF_BAD)/no_arc HANDOFF_WORK=$(HANDOFF_BAD)/work > $(HANDOFF_BAD)/no_arc.log 2>&1
+	test ! -e $(HANDOFF_BAD)/no_arc/cat_chip_typ_1p20V_25C.lib
+	grep -q "FLW-1215.* for 1 ports (out_valid)" $(HANDOFF_BAD)/no_arc.log
+	@echo "handoff-bad: a truncated or missing netlist, a truncated GDS, unclaimed parasitics and a model without an out_valid arc each stop their view"
