@@ -201,6 +201,72 @@ file delete -force $::env(HALF_HOLD_DB)
 uplevel #0 $::repair_parasitics
 repair_design_helper
 
+# Pins that repair_design leaves over their slew or load limit
+# repair_design judges a routed net by its placement estimate, so a net
+# that the router took round a macro keeps its small driver. On run 16's
+# database with this ECO, sign-off still found 58 bank input pins at up to
+# 1.97 ns against their 0.595 ns (a bank wrapper buffer on the far side of
+# its macro, 0.22 pF of wire) and gates at up to 3.8 ns. Each bank input
+# over its limit gets a buffer at the pin, and the driver of every pin
+# over its limit is sized up one step. Pad bond pins drive the board and
+# are judged in sign-off's configuration.
+proc next_size { cell } {
+  set name [get_property $cell ref_name]
+  if { ![regexp {^(sg13g2_.*_)([0-9]+)$} $name -> base size] } {
+    return ""
+  }
+  foreach larger {2 4 8 16} {
+    if { $larger > $size && [llength [get_lib_cells -quiet */$base$larger]] > 0 } {
+      return $base$larger
+    }
+  }
+  return ""
+}
+
+set report $::env(REPORTS_DIR)/5_4_eco_electrical.rpt
+report_check_types -max_slew -max_capacitance -violators > $report
+set stream [open $report]
+set over {}
+while { [gets $stream line] >= 0 } {
+  if { [regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+ \(VIOLATED\)} $line -> name]
+       && ![string match u_pad_* $name] && [lsearch -exact $over $name] < 0 } {
+    lappend over $name
+  }
+}
+close $stream
+set bank_buffers 0
+set resized [dict create]
+foreach name $over {
+  set pin [sta::find_pin $name]
+  if { $pin eq "" || $pin eq "NULL" } {
+    utl::error FLW 707 "Pin $name of the electrical report is not in the design."
+  }
+  set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  set cell [get_cells -of_objects $pin]
+  if { [get_property $pin direction] eq "input" && [string match RM_IHPSG13_* [get_property $cell ref_name]] } {
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [iterm_location $iterm] x y
+    set buffer_name bank_input_$bank_buffers
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
+      -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+      -buffer_name $buffer_name -net_name ${buffer_name}_net
+    incr bank_buffers
+  }
+  foreach driver $drivers {
+    set driver_cell [get_cells -of_objects $driver]
+    set driver_name [get_full_name $driver_cell]
+    set larger [next_size $driver_cell]
+    if { $larger eq "" || [dict exists $resized $driver_name]
+         || [[sta::sta_to_db_inst $driver_cell] isDoNotTouch] } {
+      continue
+    }
+    replace_cell $driver_cell [lindex [get_lib_cells */$larger] 0]
+    dict set resized $driver_name $larger
+  }
+}
+utl::info FLW 708 "ECO: [llength $over] pins over their slew or load limit, $bank_buffers bank inputs buffered, [dict size $resized] drivers sized up."
+uplevel #0 $::repair_parasitics
+
 # Nets still over the Liberty fanout limit of 8: repair_design leaves
 # clock nets alone, and run 16 signed off 11 such pins (clock buffers with
 # up to 14 loads, a pad with 9). The loads are cut in two by place. For a
