@@ -352,8 +352,8 @@ commit:
    * - ``cat_chip_MODE.sdc``
      - the constraints of each of sign-off's five modes, flat
    * - ``cat_chip_CORNER.lib``
-     - timing models in the func mode, which the installed tools cannot
-       make complete (below)
+     - timing models in the func mode at the slow, typical and fast corners
+       (below)
 
 The SPEF files are extracted with the kit's rules, the via resistance of the
 kit's technology LEF and the capacitance scaled by 1.12 at the slow corner
@@ -361,6 +361,27 @@ and 0.88 at the fast one, as sign-off extracts them. They name the antenna
 diodes, which the netlist leaves out as physical-only cells, so a timer that
 reads them with the netlist warns about those names and leaves out the
 diodes' pin capacitance.
+
+The timing models are abstracts for board and system timing in the func
+mode, one per corner. ``write_timing_model`` writes them from the final
+database with sign-off's parasitics of that corner and the flat func
+constraints, without driving cells or on-chip variation, in a session that
+loads only that corner's Liberty. They hold the pin capacitances, the setup
+and hold of every timed input against its input clock, the clock-to-output
+delays and the insertion of each input clock. Each arc carries the delay of
+the latest path at its corner, so hold at the board is timed with the fast
+model.
+
+``clk_half`` and ``out_clk`` come from a register that toggles on
+``clk_core``, and ``write_timing_model`` links no output to a clock that is
+generated inside. For the model alone that register is read as a clock
+buffer with the kit's clock-to-output tables, so ``out_clk``,
+``out_valid``, ``out_data`` and ``out_err`` get rising-edge arcs from
+``clk_core`` with the layout's delays. ``make handoff`` holds each of them to
+the delay that the generated clocks give within 1 ps (``clk_core`` to
+``out_data`` 9.68 to 10.37 ns at slow and 3.83 to 4.42 ns at fast on run
+16's database). The board's constraints must declare ``out_clk`` at the
+model's pin as ``clk_core`` divided by two, and propagate the clocks.
 
 Estimates and open items
 ------------------------
@@ -381,11 +402,6 @@ These items are open:
   -1.929 ns in three modes, the ``clk_core`` insertion at 4.017 ns against
   3.5 ns and its skew at 1.093 ns against 0.6 ns, among the items of the
   README.
-* The Liberty timing models are not handed off. ``write_timing_model`` gives
-  ``out_clk``, ``out_valid``, ``out_data`` and ``out_err`` no arc from an
-  input clock, because they are launched by ``clk_half``, a clock generated
-  on a pin inside the core, and ``out_clk`` gets an arc from itself. The
-  input arcs are right, and the table of link timing above reads them.
 * The search window of the sustained workload shows 1.67% of drop on VDD in
   our script, above the specification's 1.6%, while sign-off judges the
   MBIST run.

@@ -82,13 +82,13 @@ Figures name the run and commit that made them.
 | power and IR drop | 1.6% at the heavier load | 145.9 mW at the MBIST load, drop 1.00% (VDD) and 0.86% (VSS) | run 16 | closed |
 | drop at the other loads | 1.6% | MBIST 134.3 mW in the core against 126.5 mW in the search window and 97.0 mW over the workload; drop 1.22% (VDD) in the search window, 0.98% over the workload, 1.14% at MBIST | run 16, `make figures-power` | closed |
 | global route | no overflow | 0 overflows | run 16 | closed |
-| detailed route | no violation, no open | 0 router violations, but sign-off finds 19 open clock nets and 47 Min_Area markers on the wide-rule clock nets | run 16 | open |
+| detailed route | no violation, no open | run 16: 19 open clock nets and 47 Min_Area markers on the wide-rule clock nets, all made by the ECO's reroute; with the ECO of fd3a6b1, which routes those nets again whole, sign-off's routing check on run 16's routed database finds no open and no marker | run 16; run 18 (ECO trial) | closed pending the closing run |
 | antenna | ratio 200 | passes | run 16 | closed |
 | signal layers | Metal1 to Metal5 | no signal or clock wire above Metal5 (51,986 nets) | run 16, `make signal-layers` | sign-off's item is a `tool:` row |
-| LVS | clean | 19 opens on the same clock nets; everything else passes | run 16 | open |
+| LVS | clean | run 16: 19 opens on the same clock nets, everything else passes | run 16 | waits for the closing run |
 | DRC and density | clean | run 16: M3Fil.h in four windows (Metal3 22.2% to 23.1%); with the new Metal3 fill on run 16's layout the sign-off command's drc check passes (main deck and density, 988 bond-pad markers inside the kit's black boxes not counted) | run 16; `signoff run --only drc` on its GDS with fill 558936d | closed |
 | GDS with seal ring and fill | present | `cat_chip.gds`, check passes | run 16 | closed |
-| hand-off views | GDS, netlist, LEF, SPEF, SDC, Liberty | 11 of 14 views of run 16's database with a manifest; the three Liberty models cannot be made (below) | `make handoff` on run 16 | open for the Liberty models |
+| hand-off views | GDS, netlist, LEF, SPEF, SDC, Liberty | 14 of 14 views of run 16's database with a manifest | `make handoff` on run 16 at 82ed064 | closed |
 
 ## Open items
 
@@ -105,14 +105,11 @@ Every miss stands in `signoff/pending` with its figure and cause:
 | `cat_chip:routing:top_layer` | `tool:` the item counts the die's ports on the TopMetal2 bond pads; `make signal-layers` stands in |
 | `clock_skew` | 0.886 ns at slow against 0.6 ns, on a tree with open spine nets |
 
-The open clock nets come first. The router's own result has none of them
-(sign-off's routing check on run 16's `5_3_fillcell.odb`: 0 opens, 0
-violations), and the ECO's result has all 19 and the 47 Min_Area markers,
-so the ECO's reroute breaks the wide-rule nets. The ECO must leave them
-alone or reroute them on their rule, and every stage's result must be
-checked for opens. The
-hand-off lacks the Liberty timing models, and release 1.0 waits for a
-signed-off design, so no release run has been made.
+The open clock nets were made by the ECO's incremental reroute, which
+rerouted parts of the wide-rule nets around the new cells. The ECO now
+routes those nets again whole, and sign-off's routing check on run 16's
+routed database with that ECO finds no open and no marker (run 18 record).
+Release 1.0 waits for a signed-off design, so no release run has been made.
 
 ## Checks of our own
 
@@ -165,11 +162,9 @@ chain-summary`) and the BSDL file (`doc/cat_chip.bsd`, `make bsdl`), and
 the board and instrument computer the integration notes
 (`doc/integration.rst`).
 
-The Liberty timing models of the chip cannot be made with the installed
-tools: `write_timing_model` gives `out_valid`, `out_data` and `out_err` no
-arc at all, since they are launched by `clk_half`, a clock generated inside
-the core. `make handoff` therefore fails for those three views and says so
-in the manifest.
+The Liberty timing models read the divider of `clk_half` as a clock buffer
+for the model alone, so that the output ports get arcs from `clk_core` with
+the layout's delays (`doc/integration.rst`, Hand-off views).
 
 ## Known weaknesses of the tests
 
