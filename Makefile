@@ -104,7 +104,8 @@ route: $(STAGES)/route.done
 
 # ECO on the routed database; it reads the router's own result and
 # writes the database that the final stage reads
-ECO_INPUTS := $(STAGES)/route.done $(LAYOUT_SETTINGS) flow/eco_extract.tcl flow/eco.tcl flow/half_hold.tcl \
+ECO_INPUTS := $(STAGES)/route.done $(LAYOUT_SETTINGS) flow/eco_extract.tcl flow/lef_via_resistance.tcl \
+  flow/eco.tcl flow/half_hold.tcl \
   flow/fanout_tree.tcl flow/repair_modes.tcl
 
 $(STAGES)/eco.hash: stage-inputs | $(STAGES)/route.done

@@ -141,7 +141,8 @@ foreach data_register $data_registers {
 # read 1.28 ns worse after a reload than repair had left it.
 proc extracted_parasitics { } {
   estimate_parasitics -placement
-  read_spef $::env(RESULTS_DIR)/5_3_fillcell.spef
+  read_spef -corner slow $::env(RESULTS_DIR)/5_3_fillcell_slow.spef
+  read_spef -corner fast $::env(RESULTS_DIR)/5_3_fillcell_fast.spef
   set changed 0
   foreach net [[ord::get_db_block] getNets] {
     set name [$net getName]
@@ -166,6 +167,10 @@ set ::env(CAP_MARGIN) 20
 set ::env(SLEW_MARGIN) 20
 repair_design_helper
 source [file join $::env(FLOW_DIR) repair_modes.tcl]
+
+# scan_shift and scan_capture bound rst_n to 7.5 ns in test mode, and only
+# there, so setup is repaired in scan_shift too (run 16: -0.588 ns).
+lappend ::repair_setup_modes scan_shift
 repair_modes
 
 # Hold and removal into clk_half at the fast corner alone, in an openroad
@@ -208,8 +213,8 @@ repair_design_helper
 # 1.97 ns against their 0.595 ns (a bank wrapper buffer on the far side of
 # its macro, 0.22 pF of wire) and gates at up to 3.8 ns. Each bank input
 # over its limit gets a buffer at the pin, and the driver of every pin
-# over its limit is sized up one step. Pad bond pins drive the board and
-# are judged in sign-off's configuration.
+# over its limit is sized up one step or, without a larger size, buffered.
+# Pad bond pins drive the board and are judged in sign-off's configuration.
 proc next_size { cell } {
   set name [get_property $cell ref_name]
   if { ![regexp {^(sg13g2_.*_)([0-9]+)$} $name -> base size] } {
@@ -256,15 +261,25 @@ foreach name $over {
     set driver_cell [get_cells -of_objects $driver]
     set driver_name [get_full_name $driver_cell]
     set larger [next_size $driver_cell]
-    if { $larger eq "" || [dict exists $resized $driver_name]
-         || [[sta::sta_to_db_inst $driver_cell] isDoNotTouch] } {
+    if { [dict exists $resized $driver_name] || [[sta::sta_to_db_inst $driver_cell] isDoNotTouch]
+         || [string match sg13g2_IOPad* [get_property $driver_cell ref_name]] } {
       continue
     }
-    replace_cell $driver_cell [lindex [get_lib_cells */$larger] 0]
+    if { $larger ne "" } {
+      replace_cell $driver_cell [lindex [get_lib_cells */$larger] 0]
+    } else {
+      # No larger cell (o21ai_1 has none), so a buffer beside the driver
+      # takes the net
+      lassign [iterm_location [sta::sta_to_db_pin $driver]] x y
+      set buffer_name driver_buffer_[dict size $resized]
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $driver] \
+        -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+        -buffer_name $buffer_name -net_name ${buffer_name}_net
+    }
     dict set resized $driver_name $larger
   }
 }
-utl::info FLW 708 "ECO: [llength $over] pins over their slew or load limit, $bank_buffers bank inputs buffered, [dict size $resized] drivers sized up."
+utl::info FLW 708 "ECO: [llength $over] pins over their slew or load limit, $bank_buffers bank inputs buffered, [dict size $resized] drivers sized up or buffered."
 uplevel #0 $::repair_parasitics
 
 # Nets still over the Liberty fanout limit of 8: repair_design leaves

@@ -2,9 +2,19 @@
 #
 # The extractor reorders the wires that it reads, and the detailed router
 # then refuses them (DRT-1010), so it runs in a session of its own that
-# writes only the SPEF.
+# writes only the SPEF files.
 
 read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+source [file join $::env(FLOW_DIR) lef_via_resistance.tcl]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_3_fillcell.spef
+
+# Slow and fast corners
+# The kit's rules are nominal only, and sign-off spreads the capacitance
+# 12% up and down. With the nominal values the ECO met setup at slow where
+# sign-off read -1.58 ns (run 18, trial 2). adjust_rc scales the extracted
+# values, not those of the corner before.
+adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+write_spef $::env(RESULTS_DIR)/5_3_fillcell_slow.spef
+adjust_rc -cc_factor 0.88 -gndc_factor 0.88
+write_spef $::env(RESULTS_DIR)/5_3_fillcell_fast.spef
