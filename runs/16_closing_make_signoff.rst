@@ -77,11 +77,13 @@ wrote ``runs/signoff.csv``.
      - 53.7%, 1,076,689 um2 of cells and 57,494 placed cells
    * - setup, func, bist and jtag
      - -1.929 ns at slow
-     - +1.183 ns at slow, +3.726 ns at typical, +5.127 ns at fast
+     - -2.227 ns at slow (beam 4's accumulator clock gate enable), +1.498
+       ns at typical, +2.011 ns at fast
    * - hold, func, bist and jtag
      - met
-     - -0.017, -0.075 and -0.114 ns at slow, typical and fast, all on
-       ``u_output_reset/release_q`` into the out_tx registers on clk_half
+     - -1.190, -0.766 and -0.539 ns at slow, typical and fast, from the
+       output word registers into ``out_data`` on clk_half; removal -0.114
+       ns at fast from ``u_output_reset/release_q`` into the same registers
    * - setup, scan modes
      - met
      - -0.588 ns at slow on the test-mode reset bound into beam 2's BIST
@@ -170,9 +172,19 @@ The skew figure of 0.886 ns rests on a tree that is partly in pieces.
 Hold into clk_half. The flow's repair leaves hold and removal between
 ``clk_core`` and ``clk_half`` to sign-off, since with two corners loaded
 clk_half takes the other corner's latency (run 15). Sign-off then found
-removal misses of up to 0.114 ns at fast from the output reset's release
-flop into the out_tx registers. They need a repair in a session with the
-fast corner alone, for example as a scripted ECO step.
+hold misses of up to 1.190 ns at slow and 0.539 ns at fast from the output
+word registers into ``out_data``, and removal misses of up to 0.114 ns at
+fast from the output reset's release flop into the same registers. They
+need a repair in a session with one corner alone (run 18).
+
+Setup at slow. The worst setup path is beam 4's accumulator clock gate
+enable (-2.227 ns), then beam 1's accumulator read address into its banks
+(-1.011 ns), both behind weak gates on long routes.
+
+A first reading of the reports took the first path of each, which belongs
+to the asynchronous group, and gave setup +1.183 ns and hold -0.114 ns. The
+table and the two paragraphs above are corrected from the same reports,
+read over every path group.
 
 Scan-mode reset bound. In test mode ``rst_n`` reaches the flops directly
 and is bounded to 7.5 ns. The ECO's fanout repair left ``fanout22887``, a

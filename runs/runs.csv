@@ -28,4 +28,4 @@ record,variant,input,stage_reached,result,wns_ns,tns_ns,hold_ns,overflow,drc,std
 15_clock_spine,clk5,run 14 placement; spine 3dca227 without repair changes,5_1_grt,insertion 3.237 ns and skew 0.601 ns at slow (global route),,,,0 (global route),,,,
 15_clock_spine,int1,run 14 placement; tree step with mode-by-mode repair,4_cts,func and jtag met after the clk_half hold fix; scan hold -0.019 ns at fast,0.210,,-0.019,,,,,
 17_eco_setup_rounds,run17,run 16 routed database; ECO 05b398e,6_final and cat_chip.gds; sign-off stopped,func and bist setup +0.082 ns in the ECO (run 16: -0.527); no sign-off figure,0.082,,0.087,0 (global route),0 (router),,,
-16_closing_make_signoff,main,clean clone of 0beaf12 (make signoff SIGNOFF_FLAGS=--record),cat_chip.gds and the whole sign-off,SIGNOFF FAIL (17 pass; drc M3Fil.h; lvs and routing 19 open clock nets; timing items timed out; open: slack clocks electrical routing),1.183,,-0.114,0 (global route),0 (router; 47 Min_Area at sign-off),1076689,53.7,57494
+16_closing_make_signoff,main,clean clone of 0beaf12 (make signoff SIGNOFF_FLAGS=--record),cat_chip.gds and the whole sign-off,SIGNOFF FAIL (17 pass; drc M3Fil.h; lvs and routing 19 open clock nets; timing items timed out; open: slack clocks electrical routing),-2.227,,-1.190,0 (global route),0 (router; 47 Min_Area at sign-off),1076689,53.7,57494

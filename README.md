@@ -11,13 +11,13 @@ running at 133.33 MHz, with full scan, MBIST on every bank and a JTAG TAP.
 
 **The design is not signed off.** The closing run of the 53% outline (run 16,
 `make signoff` from a clean clone of commit 0beaf12) reaches the sealed and
-filled GDS with setup met in every functional mode and corner and
-`clk_core` insertion inside its limit, but the sign-off command reads
-SIGNOFF FAIL: 19 of the wide-rule clock nets are open, hold misses by up to
-0.114 ns between `clk_core` and `clk_half`, the scan modes miss a reset
-bound, slew, capacitance and fanout miss, register skew is 0.886 ns, and
-the timing items themselves ran into a time-out. Its Metal3 density miss is
-fixed since and shown on its layout.
+filled GDS with `clk_core` insertion inside its limit, but the sign-off
+command reads SIGNOFF FAIL: 19 of the wide-rule clock nets are open, setup
+misses by 2.227 ns at slow, hold misses by up to 1.190 ns between
+`clk_core` and `clk_half`, the scan modes miss a reset bound, slew,
+capacitance and fanout miss, register skew is 0.886 ns, and the timing
+items themselves ran into a time-out. The ECO trials on its routed database
+(run 18) close the opens and the hold misses.
 
 ![Routed chip](runs/cat_chip_final.png)
 
@@ -68,8 +68,8 @@ Figures name the run and commit that made them.
 | MBIST reports a failing bank | each bank shown failing alone, on the RTL and the final netlist | 12 of 12 banks, and a passing run after the fault is removed | run 16 (`bench`, `gatesim`, `make mbist-sim`) | closed |
 | final netlist against the synthesized one and the RTL | proved equal | passes | run 16 | closed |
 | crossings, structure | every crossing listed, no unlisted latch | pass | run 16 | closed |
-| setup, every mode and corner | no negative slack | func, bist and jtag +1.183 ns at slow; scan modes -0.588 ns at slow on the test-mode reset bound | run 16 reports | open |
-| hold, every mode and corner | no negative slack | -0.114 ns at fast on clk_core to clk_half removal; scan modes +0.003 ns | run 16 reports | open |
+| setup, every mode and corner | no negative slack | func, bist and jtag -2.227 ns at slow (beam 4's accumulator clock gate enable); scan modes -0.588 ns at slow on the test-mode reset bound | run 16 reports | open |
+| hold, every mode and corner | no negative slack | -1.190, -0.766 and -0.539 ns at slow, typical and fast from the output word registers into clk_half; scan modes +0.003 ns | run 16 reports | open |
 | `clk_core` insertion, slow | 3.5 ns | 3.038 ns with sign-off's extraction (run 13: 4.017 ns) | run 16, `make figures-clocks` | closed |
 | `clk_core` register skew, slow | 0.6 ns | 0.886 ns, from the search controller's result register to beam 5's BIST data register (run 13: 1.093 ns); the open spine nets below make it uncertain | run 16, `make figures-clocks` | open |
 | clock-pin slew, typical | 150 ps | not judged (the timing items timed out) | run 16 | open |
