@@ -73,26 +73,9 @@ ECO then sources the same commands::
     [INFO FLW-0721] clk_half hold, round 2: 18 endpoints under 0.100 ns, worst -0.094 ns.
     [INFO FLW-0722] clk_half hold: 36 delay cells, worst hold into clk_half at fast 0.104821 ns.
 
-Sign-off's timing items on trial 1 (slack, electrical, clocks):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Run 16
-     - Trial 1
-   * - func and bist setup at slow
-     - +1.183 ns
-     - +1.008 ns
-   * - worst hold at fast
-     - -0.539 ns (into ``clk_half``)
-     - +0.028 ns (``u_mbist_ctrl/fail_q[3]``)
-   * - scan modes setup at slow
-     - -0.588 ns
-     - -0.362 ns
-   * - slew, capacitance, fanout pins at slow
-     - 191, 82, 11
-     - 111, 33, 4
+Sign-off's slack item on trial 1 read the worst hold at fast as +0.028 ns
+(``u_mbist_ctrl/fail_q[3]``), against -0.539 ns in run 16, and at slow as
++0.326 ns, against -1.190 ns.
 
 Electrical and the scan-mode reset bound
 ----------------------------------------
@@ -113,8 +96,54 @@ that step read::
 
     [INFO FLW-0708] ECO: 74 pins over their slew or load limit, 51 bank inputs buffered, 61 drivers sized up.
 
-Trial 2 is the ECO of the closing run (run 19) on the same database, so its
-sign-off figures are those of run 19.
+Trial 2's ECO is the one of the closing run (run 19) on the same routed
+database. Its sign-off timing was stopped once the reports of every mode
+and corner had been written, since run 19 gives the same figures, so the
+figures below are read from those reports over every path group.
+
+The setup miss at slow is beam 1's accumulator read address into its
+banks. Its ``o21ai_1`` drives 257 fF with 3.8 ns of slew, and the cell has
+no larger size. The ECO had met that path, because its extraction was
+nominal: the cuts at the database's 2 ohm against the technology LEF's 20
+ohm, and the capacitance without sign-off's 12% at slow. From 3183129 the
+ECO's extraction takes the LEF's cut resistance and writes a slow and a
+fast SPEF with sign-off's capacitance spread, setup is repaired in
+scan_shift as well (the rst_n bound), and a driver with no larger size
+gets a buffer beside it. That ECO is trial 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 16
+     - Trial 1 (fd3a6b1)
+     - Trial 2 (3619dec)
+     - Trial 3 (3183129)
+   * - setup at slow, func, bist and jtag
+     - -2.227 ns
+     - -1.669 ns
+     - -1.581 ns
+     - TRIAL3_SETUP
+   * - hold, every mode, fast
+     - -0.539 ns
+     - +0.028 ns
+     - +0.032 ns
+     - TRIAL3_HOLD
+   * - setup at slow, scan modes (rst_n bound)
+     - -0.588 ns
+     - -0.362 ns
+     - -0.374 ns
+     - TRIAL3_SCAN
+   * - slew, capacitance and fanout pins at slow
+     - 191, 82, 11
+     - 111, 33, 4
+     - 59, 24, 3
+     - TRIAL3_ELEC
+   * - opens and rule markers
+     - 19 and 47
+     - none
+     - none
+     - TRIAL3_ROUTE
 
 Clock skew
 ----------
