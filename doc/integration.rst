@@ -13,12 +13,12 @@ the layout so far.
 
 Most figures below come from run 13, the last layout before the 53% outline,
 recorded in the run record "BIST data tree and Metal2 fill". That layout has
-a 2,600 um die. The closing run (run 16, run record "Closing run on the 53%
-outline") has the 2,725 um die of the CAT chip specification (section RTL
-freeze) with the same pads in the same order. Its sign-off reads 145.9 mW at
-the MBIST load with a static drop of 1.00% on VDD and 0.86% on VSS, and its
-timing reports give setup met in every functional mode. Where a figure below
-still names run 13, it has not been renewed on run 16.
+a 2,600 um die. The release run (run 19, commit 3619dec, run record "Closing
+run and release 1.0") has the 2,725 um die of the CAT chip specification
+(section RTL freeze) with the same pads in the same order. Its sign-off
+reads 146.4 mW at the MBIST load with a static drop of 1.03%, and it is not
+signed off (see Estimates and open items). Where a figure below still names
+run 13, it has not been renewed on run 19.
 
 Pads and supplies
 -----------------
@@ -229,7 +229,8 @@ extracted wires.
    * - ``out_valid``, ``out_data``, ``out_err``
      - rise of ``out_clk``
      - change after the edge, stable 6.0 ns before the next one
-     - setup slack 5.63 ns (slow), hold slack 0.09 ns (fast)
+     - setup slack 5.63 ns (slow), hold slack 0.09 ns (fast); run 19:
+       5.53 ns and 0.16 ns
    * - ``tms``, ``tdi``
      - rise of ``tck``
      - change 0 to 16 ns after the edge
@@ -391,21 +392,24 @@ These figures are estimates:
 * Every power figure rests on the typical corner, the banks' typical Liberty
   view (88 mW of the MBIST load) and the testbench's activity. The supply
   currents follow from them.
-* Every timing and power figure rests on run 13's layout, which has the
-  older 2,600 um die and RTL without the per-beam BIST port registers. The
-  pad interfaces are the same.
+* The power table and most timing figures rest on run 13's layout, which
+  has the older 2,600 um die and RTL without the per-beam BIST port
+  registers. The pad interfaces are the same.
 * The drop figures are static, from the power of one simulated window.
 
 These items are open:
 
-* The design is not signed off. Run 13 reads SIGNOFF OPEN, with setup at
-  -1.929 ns in three modes, the ``clk_core`` insertion at 4.017 ns against
-  3.5 ns and its skew at 1.093 ns against 0.6 ns, among the items of the
-  README.
+* The design is not signed off. Run 19 reads SIGNOFF FAIL: setup misses by
+  1.581 ns at slow inside beam 1's accumulator, the scan modes miss rst_n's
+  test-mode bound by 0.374 ns, slew, capacitance and fanout miss on 59, 24
+  and 3 pins at slow, clock-pin slew at typical reaches 382.5 ps against
+  150 ps, and register skew is 0.763 ns against 0.6 ns (README, Open
+  items). The pad interfaces meet their budgets in that run.
 * The search window of the sustained workload shows 1.67% of drop on VDD in
   our script, above the specification's 1.6%, while sign-off judges the
   MBIST run.
-* The output data hold only 0.09 ns after ``out_clk`` at the fast corner.
+* The output data hold only 0.16 ns after ``out_clk`` at the fast corner
+  (run 19; 0.09 ns in run 13).
 * The manufacturer field of the IDCODE is still 0x000.
 * No order or ramp rate of the core and pad supplies at power-up has been
   specified or checked.

@@ -123,27 +123,39 @@ gets a buffer beside it. That ECO is trial 3.
      - -2.227 ns
      - -1.669 ns
      - -1.581 ns
-     - TRIAL3_SETUP
+     - -0.796 ns
    * - hold, every mode, fast
      - -0.539 ns
      - +0.028 ns
      - +0.032 ns
-     - TRIAL3_HOLD
+     - +0.010 ns
    * - setup at slow, scan modes (rst_n bound)
      - -0.588 ns
      - -0.362 ns
      - -0.374 ns
-     - TRIAL3_SCAN
+     - -0.589 ns
    * - slew, capacitance and fanout pins at slow
      - 191, 82, 11
      - 111, 33, 4
      - 59, 24, 3
-     - TRIAL3_ELEC
+     - 31, 9, 6
    * - opens and rule markers
      - 19 and 47
      - none
      - none
-     - TRIAL3_ROUTE
+     - none
+
+Trial 3 halves the setup miss and the slew and load misses. The worst
+setup path is now beam 4's accumulator read address (-0.796 ns), and more
+fanout pins are over, since a buffer beside a driver takes every load of
+its net (up to 14). The scan-mode bound got worse (-0.589 ns): its fanout
+buffer is a net that the ECO itself creates, which it judges by a placement
+estimate until it is routed, and the route then carries 467 fF on a buf_1.
+The next step is to size new fanout buffers for the net's span rather than
+its estimate, and to split the loads that a driver buffer takes over.
+Trial 3's figures are read from sign-off's reports over every path group;
+its ECO is that of the commit after release 1.0 and has not been through a
+whole ``make signoff``.
 
 Clock skew
 ----------

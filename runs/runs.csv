@@ -29,3 +29,7 @@ record,variant,input,stage_reached,result,wns_ns,tns_ns,hold_ns,overflow,drc,std
 15_clock_spine,int1,run 14 placement; tree step with mode-by-mode repair,4_cts,func and jtag met after the clk_half hold fix; scan hold -0.019 ns at fast,0.210,,-0.019,,,,,
 17_eco_setup_rounds,run17,run 16 routed database; ECO 05b398e,6_final and cat_chip.gds; sign-off stopped,func and bist setup +0.082 ns in the ECO (run 16: -0.527); no sign-off figure,0.082,,0.087,0 (global route),0 (router),,,
 16_closing_make_signoff,main,clean clone of 0beaf12 (make signoff SIGNOFF_FLAGS=--record),cat_chip.gds and the whole sign-off,SIGNOFF FAIL (17 pass; drc M3Fil.h; lvs and routing 19 open clock nets; timing items timed out; open: slack clocks electrical routing),-2.227,,-1.190,0 (global route),0 (router; 47 Min_Area at sign-off),1076689,53.7,57494
+18_eco_trials,trial1,run 16 routed database; ECO fd3a6b1,6_final; sign-off routing and timing items,no open or rule marker; hold into clk_half met; setup -1.669 ns at slow behind an o21ai_1,-1.669,,0.028,0 (global route),0 (router),,,
+18_eco_trials,trial2,run 18 routed database (equal to run 16's); ECO 3619dec,6_final; sign-off routing and timing reports,as run 19,-1.581,,0.032,0 (global route),0 (router),,,
+18_eco_trials,trial3,run 16 routed database; ECO 3183129,6_final; sign-off routing and timing reports,setup -0.796 ns; slew/cap/fanout 31/9/6 at slow; scan bound -0.589 ns,-0.796,,0.010,0 (global route),0 (router),,,
+19_release_make_signoff,main,clean clone of 3619dec (make signoff SIGNOFF_FLAGS=--record; release 1.0),cat_chip.gds and the whole sign-off,SIGNOFF FAIL (24 pass; slack fails; open: routing tool row clocks electrical),-1.581,-41.0,0.032,0 (global route),0 (router and sign-off),1079804,53.8,57671

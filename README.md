@@ -9,86 +9,84 @@ every beam's range window to it, and sends the result on a 16-bit output link
 at 66.67 MHz. It is one flat level on IHP SG13G2 with its pad ring (71 pads),
 running at 133.33 MHz, with full scan, MBIST on every bank and a JTAG TAP.
 
-**The design is not signed off.** The closing run of the 53% outline (run 16,
-`make signoff` from a clean clone of commit 0beaf12) reaches the sealed and
-filled GDS with `clk_core` insertion inside its limit, but the sign-off
-command reads SIGNOFF FAIL: 19 of the wide-rule clock nets are open, setup
-misses by 2.227 ns at slow, hold misses by up to 1.190 ns between
-`clk_core` and `clk_half`, the scan modes miss a reset bound, slew,
-capacitance and fanout miss, register skew is 0.886 ns, and the timing
-items themselves ran into a time-out. The ECO trials on its routed database
-(run 18) close the opens and the hold misses.
+**Release 1.0 is commit 3619dec, and the design is not signed off.** Its
+release run (run 19, `make signoff` from a clean clone of 3619dec) builds
+the sealed and filled GDS, and the sign-off command reads SIGNOFF FAIL with
+24 checks passing, DRC and LVS among them. Setup misses by 1.581 ns at the
+slow corner behind one weak gate in beam 1's accumulator, the scan modes
+miss rst_n's test-mode bound by 0.374 ns, 59 slew, 24 capacitance and 3
+fanout pins are over their limits at slow, clock-pin slew at typical is
+382.5 ps against 150 ps below the small clock gates, and register skew is
+0.763 ns against 0.6 ns. The top-layer routing item cannot serve a chip
+with bond pads and stays a `tool:` row.
 
 ![Routed chip](runs/cat_chip_final.png)
 
-The picture is the final database of run 16, recorded in
-`runs/16_closing_make_signoff.rst`: pads and bond pads in gold, the banks in
-teal, standard and filler cells in grey, TopMetal1 and TopMetal2 straps in
-red and blue, routed clock nets in light blue, and the `clk_core` trunk,
+The picture is the final database of run 19
+(`runs/19_release_make_signoff.rst`): pads and bond pads in gold, the banks
+in teal, standard and filler cells in grey, TopMetal1 and TopMetal2 straps
+in red and blue, routed clock nets in light blue, and the `clk_core` trunk,
 branch roots and spines in magenta. The placed design of the same run is in
 `runs/cat_chip_placed.png`.
 
 ## Status
 
-The design moved to the outline that the specification fixes at RTL freeze
+The design sits on the outline that the specification fixes at RTL freeze
 (a 2,725 um die, 53% of the core with the frozen design's cells and banks),
-the `clk_core` distribution was rebuilt as a spine over a grid, the BIST
-port registers were copied for each beam, and timing repair now follows
-each mode's own constraints. The closing run is run 16
-(`runs/16_closing_make_signoff.rst`): one `make signoff
-SIGNOFF_FLAGS=--record` from a clean clone of commit 0beaf12: 2 h 9 min to
-the sealed GDS, 1 h 59 min of the sign-off command and 37 min of our own
-checks, 4 h 44 min in all, ending with "signoff: 2 of 17 steps failed" (the
-sign-off command and `make figures-clocks`).
-`runs/signoff.csv` holds its figures. Run 17 repeated the ECO on the same
-routed database with setup repaired in rounds (commit 05b398e), and its
-sign-off was stopped so that run 16's could end.
+with the `clk_core` spine over a grid, per-beam BIST port registers and
+timing repair in each mode's own constraints. The ECO on the routed
+database routes the wide-rule clock nets again whole, repairs hold into
+`clk_half` in a session with the fast corner alone, buffers bank inputs and
+sizes up weak drivers (run 18, three trials on run 16's routed database).
 
-Fixes made after run 16 and not yet through a full run: Metal3 fill
-(558936d; sign-off's drc check passes on run 16's layout with it), setup
-repair in rounds (05b398e, run 17's ECO), three times every sign-off
-time-out (04b0ee8), the search window in the power figures (6ffd60f), and
-the hand-off views among our own steps. A `make signoff` at the closing
-commit therefore differs from run 16 in those steps.
+The closing and release run is run 19: one `make signoff
+SIGNOFF_FLAGS=--record` from a clean clone of commit 3619dec, 2 h 10 min to
+the sealed GDS, 1 h 38 min of the sign-off command and 39 min of our own
+checks. `runs/signoff.csv` holds its figures. Every figure below names its
+run; those of run 19 are from commit 3619dec.
 
-Figures name the run and commit that made them.
+After the release, commit 3183129 changed the ECO (run 18, trial 3): its
+extraction takes the technology LEF's cut resistance and sign-off's 12%
+capacitance spread at slow and fast, setup is repaired in scan_shift as
+well, and a driver without a larger size gets a buffer. That ECO has run on
+run 16's routed database with sign-off's routing and timing items, not in a
+whole `make signoff`.
 
 ## Targets
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 17 checks pass; drc, lvs and the timing items fail; routing, slack, clocks and electrical open | run 16 | open |
-| die and core | 53% outline, die 7.40 to 7.43 mm2 | die 2,725 um square (7,425,625 um2), core 2,021.76 x 2,022.30 um, 52.98% used by cells and banks (fillers aside) | run 16, `make figures-layout` | closed |
-| bench on the RTL | every run passes | 12 of 12 runs pass (17 of 17 items) | run 16 | closed |
-| bench on the synthesized and final netlists | every run passes from three random starts and from all ones | 24 of 24 | run 16 | closed |
-| search cycles, marker to result | at most 4,160 | 4,142 | run 16 | closed |
-| dropped events, sustained workload | 0 | 0 | run 16 | closed |
-| coverage of lines and branches | 90% each | 99.1% and 98.6% | run 16 | closed |
-| mutants caught | 26 of 30, 14 of 20 in control logic | 28 of 30 and 19 of 20 | run 16 | closed; survivors listed below |
-| MBIST reports a failing bank | each bank shown failing alone, on the RTL and the final netlist | 12 of 12 banks, and a passing run after the fault is removed | run 16 (`bench`, `gatesim`, `make mbist-sim`) | closed |
-| final netlist against the synthesized one and the RTL | proved equal | passes | run 16 | closed |
-| crossings, structure | every crossing listed, no unlisted latch | pass | run 16 | closed |
-| setup, every mode and corner | no negative slack | func, bist and jtag -2.227 ns at slow (beam 4's accumulator clock gate enable); scan modes -0.588 ns at slow on the test-mode reset bound | run 16 reports | open |
-| hold, every mode and corner | no negative slack | -1.190, -0.766 and -0.539 ns at slow, typical and fast from the output word registers into clk_half; scan modes +0.003 ns | run 16 reports | open |
-| `clk_core` insertion, slow | 3.5 ns | 3.038 ns with sign-off's extraction (run 13: 4.017 ns) | run 16, `make figures-clocks` | closed |
-| `clk_core` register skew, slow | 0.6 ns | 0.886 ns, from the search controller's result register to beam 5's BIST data register (run 13: 1.093 ns); the open spine nets below make it uncertain | run 16, `make figures-clocks` | open |
-| clock-pin slew, typical | 150 ps | not judged (the timing items timed out) | run 16 | open |
-| slew, capacitance, fanout | Liberty and SDC limits | 191, 82 and 11 pins over at slow | run 16 reports | open |
-| scan chains | eight, within 1%, lockups at branch changes | 1,117 and 1,116 flops (0.09%), shift cycles equal to lengths, 125 lockup latches | run 16 | closed |
-| scan shift and capture on the final netlist | every chain shifts and captures | 8 chains shift 18,390 bits with 0 mismatches; capture 8,106 bits compared, 0 mismatches, 824 excluded (768 read a bank) | run 16, `make scan-sim`, `make scan-capture` | closed |
-| BSDL and TAP on the final netlist | every boundary cell at its pad, every instruction | 41 of 41 cells, 0 mismatches; every TAP instruction passes | run 16, `make bsdl-check`, `make mbist-sim` | closed |
-| no unknown output after reset | four-state | passes | run 16, `make reset-sim` | closed |
-| hold-buffer area | under 10% of cell area | 79 cells, 0.12% of the standard-cell area | run 16, `make figures-layout` | closed |
-| power and IR drop | 1.6% at the heavier load | 145.9 mW at the MBIST load, drop 1.00% (VDD) and 0.86% (VSS) | run 16 | closed |
-| drop at the other loads | 1.6% | MBIST 134.3 mW in the core against 126.5 mW in the search window and 97.0 mW over the workload; drop 1.22% (VDD) in the search window, 0.98% over the workload, 1.14% at MBIST | run 16, `make figures-power` | closed |
-| global route | no overflow | 0 overflows | run 16 | closed |
-| detailed route | no violation, no open | run 16: 19 open clock nets and 47 Min_Area markers on the wide-rule clock nets, all made by the ECO's reroute; with the ECO of fd3a6b1, which routes those nets again whole, sign-off's routing check on run 16's routed database finds no open and no marker | run 16; run 18 (ECO trial) | closed pending the closing run |
-| antenna | ratio 200 | passes | run 16 | closed |
-| signal layers | Metal1 to Metal5 | no signal or clock wire above Metal5 (51,986 nets) | run 16, `make signal-layers` | sign-off's item is a `tool:` row |
-| LVS | clean | run 16: 19 opens on the same clock nets, everything else passes | run 16 | waits for the closing run |
-| DRC and density | clean | run 16: M3Fil.h in four windows (Metal3 22.2% to 23.1%); with the new Metal3 fill on run 16's layout the sign-off command's drc check passes (main deck and density, 988 bond-pad markers inside the kit's black boxes not counted) | run 16; `signoff run --only drc` on its GDS with fill 558936d | closed |
-| GDS with seal ring and fill | present | `cat_chip.gds`, check passes | run 16 | closed |
-| hand-off views | GDS, netlist, LEF, SPEF, SDC, Liberty | 14 of 14 views of run 16's database with a manifest | `make handoff` on run 16 at 82ed064 | closed |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; slack fails; routing (`tool:` row), clocks and electrical open | run 19 | open |
+| die and core | 53% outline, die 7.40 to 7.43 mm2 | die 2,725 um square (7,425,625 um2), core 2,021.76 x 2,022.30 um, 53.06% used by cells and banks (fillers aside) | run 19, `make figures-layout` | closed |
+| bench on the RTL | every run passes | 12 of 12 runs pass (17 of 17 items) | run 19 | closed |
+| bench on the synthesized and final netlists | every run passes from three random starts and from all ones | 24 of 24 | run 19 | closed |
+| search cycles, marker to result | at most 4,160 | 4,142 | run 19 | closed |
+| dropped events, sustained workload | 0 | 0 | run 19 | closed |
+| coverage and mutants | 90% of lines and branches; 26 of 30, 14 of 20 | 99.1% and 98.6%; 28 of 30 and 19 of 20 | run 19 | closed; survivors listed below |
+| MBIST reports a failing bank | each bank shown failing alone, on the RTL and the final netlist | 12 of 12 banks, and a passing run after the fault is removed | run 19 (`bench`, `gatesim`, `make mbist-sim`) | closed |
+| final netlist against the synthesized one and the RTL | proved equal | passes | run 19 | closed |
+| crossings, structure | every crossing listed, no unlisted latch | pass | run 19 | closed |
+| setup, every mode and corner | no negative slack | func, bist and jtag -1.581 ns at slow (108 endpoints), +1.598 ns at typical, +2.084 ns at fast; scan modes -0.374 ns at slow on rst_n's test-mode bound | run 19 | open |
+| hold, every mode and corner | no negative slack | +0.326 ns at slow, +0.032 ns at fast (run 16: -1.190 and -0.539 ns into `clk_half`) | run 19 | closed |
+| `clk_core` insertion, slow | 3.5 ns | 3.392 ns with sign-off's extraction | run 19, `make figures-clocks` | closed |
+| `clk_core` register skew, slow | 0.6 ns | 0.763 ns, from lane 1's gated registers (earliest) to beam 4's accumulator behind its clock gate (latest); run 16 read 0.886 ns on a tree in pieces | run 19, `make figures-clocks` | open |
+| clock-pin slew, typical | 150 ps | 382.5 ps on 113 of 9,055 clock pins, below the small clock gates | run 19 | open |
+| slew, capacitance, fanout | Liberty and SDC limits | 59, 24 and 3 pins over at slow; none over in slew at typical or fast (run 16: 191, 82, 11) | run 19 | open |
+| scan chains | eight, within 1%, lockups at branch changes | CHA3.392 ns | run 19 | closed |
+| scan shift and capture on the final netlist | every chain shifts and captures | 8 chains shift 18,390 bits with 0 mismatches; capture 8,106 bits compared, 0 mismatches, 824 excluded (768 read a bank) | run 19, `make scan-sim`, `make scan-capture` | closed |
+| BSDL and TAP on the final netlist | every boundary cell at its pad, every instruction | 41 of 41 cells at 0 and 1, 7 instructions with 17 opcodes; the MBIST and TAP runs pass | run 19, `make bsdl-check`, `make mbist-sim` | closed |
+| no unknown output after reset | four-state | passes (400 cycles, 0 unknown) | run 19, `make reset-sim` | closed |
+| hold-buffer area | under 10% of cell area | 79 cells, 0.12% of the standard-cell area | run 19, `make figures-layout` | closed |
+| power and IR drop | 1.6% at the heavier load | 146.4 mW at the MBIST load, drop 1.03% | run 19 | closed |
+| drop at the other loads | 1.6% | MBIST 134.8 mW in the core against 127.3 mW in the search window and 97.6 mW over the workload; drop 1.23% (VDD) in the search window, 0.97% over the workload, 1.19% at MBIST | run 19, `make figures-power` | closed |
+| global route | no overflow | 0 overflows | run 19 | closed |
+| detailed route | no violation, no open | no open, no rule marker (run 16: 19 open clock nets and 47 Min_Area markers, made by the ECO's reroute) | run 19 | closed |
+| antenna | ratio 200 | passes | run 19 | closed |
+| signal layers | Metal1 to Metal5 | no signal or clock wire above Metal5 (52,161 nets) | run 19, `make signal-layers` | sign-off's item is a `tool:` row |
+| LVS | clean | passes (24 of 24 items) | run 19 | closed |
+| DRC and density | clean | passes (main deck and density; 988 bond-pad markers inside the kit's black boxes not counted) | run 19 | closed |
+| GDS with seal ring and fill | present | `cat_chip.gds`, check passes | run 19 | closed |
+| hand-off views | GDS, netlist, LEF, SPEF, SDC, Liberty | 14 of 14 views of the release database with a manifest, the three Liberty models among them | run 19, `make handoff` | closed |
 
 ## Open items
 
@@ -96,20 +94,19 @@ Every miss stands in `signoff/pending` with its figure and cause:
 
 | row | what is open |
 |---|---|
-| `cat_chip:slack` | hold -0.114 ns at fast on clk_core to clk_half removal; scan modes -0.588 ns at slow on the test-mode reset bound |
-| `cat_chip:clocks` | not judged in run 16 (time-out); clock-pin slew at typical still to be read |
-| `cat_chip:electrical` | 191 slew, 82 capacitance and 11 fanout pins over at slow |
-| `cat_chip:corners`, `parasitics`, `sdc`, `constrained`, `exceptions` | run 16's func session at slow ran past the 60-minute time-out; `patience = 3` is set since |
-| `cat_chip:routing:opens`, `cat_chip:lvs:opens` | 19 open `clk_core` trunk, root and spine nets on the wide rule |
-| `cat_chip:routing:rules/Min_Area/*` | 47 Min_Area markers on the same nets |
+| `cat_chip:slack` | setup -1.581 ns at slow behind an `o21ai_1` in beam 1's accumulator; scan modes -0.374 ns on rst_n's test-mode bound |
+| `cat_chip:clocks` | clock-pin slew at typical 382.5 ps against 150 ps on 113 pins |
+| `cat_chip:electrical` | 59 slew, 24 capacitance and 3 fanout pins over at slow |
 | `cat_chip:routing:top_layer` | `tool:` the item counts the die's ports on the TopMetal2 bond pads; `make signal-layers` stands in |
-| `clock_skew` | 0.886 ns at slow against 0.6 ns, on a tree with open spine nets |
+| `clock_skew` | 0.763 ns at slow against 0.6 ns, between the gated branches of the lanes and of beam 4's accumulator |
 
-The open clock nets were made by the ECO's incremental reroute, which
-rerouted parts of the wide-rule nets around the new cells. The ECO now
-routes those nets again whole, and sign-off's routing check on run 16's
-routed database with that ECO finds no open and no marker (run 18 record).
-Release 1.0 waits for a signed-off design, so no release run has been made.
+The setup and electrical misses share two causes. An `o21ai_1` (no larger
+size in the library) drives a long route, and the ECO judged it on nominal
+parasitics. A BIST reset fanout buffer was loaded with 16 antenna diodes
+after timing repair. The third ECO trial (commit 3183129, run 18 record)
+repairs on sign-off's slow and fast parasitics and buffers such drivers;
+on run 16's routed database it brought setup to -0.796 ns and the electrical misses to 31, 9 and 6 pins, but the scan-mode bound to -0.589 ns, so these rows stay open. The clock-pin slew and the skew need the tree below the clock
+gates rebuilt, which no run has tried yet.
 
 ## Checks of our own
 
@@ -134,7 +131,7 @@ runs them after the sign-off command, in six groups side by side.
 | `make bsdl-check` | reads the BSDL with UrJTAG's BSDL reader, then on the final netlist drives and observes every boundary cell at the pad that the BSDL names through SAMPLE/PRELOAD and EXTEST, and checks IDCODE, Capture-IR, each opcode's register length, the safe values and the `tdo` enable |
 | `make bsdl-bad` | the BSDL check fails on two swapped output cells, two swapped input cells and a file that UrJTAG rejects |
 | `make padlist`, `make padlist-bad` | the pad list (`doc/pads.rst` and a CSV) from the final DEF, checked against the BSDL's pins; it refuses a layout with two pads swapped |
-| `make handoff`, `make handoff-bad` | the hand-off views (below); the target stops on a truncated or missing netlist, a truncated GDS and a parasitics folder without its sign-off report |
+| `make handoff`, `make handoff-bad` | the hand-off views (below); the target stops on a truncated or missing netlist, a truncated GDS, a parasitics folder without its sign-off report and a timing model in which `out_valid` has no arc |
 | `make check`, `make check-bad` | the placed design against the outline (die 2,721 to 2,725 um, the frozen design at 53% of the core within half a point, the placed design at 45% to 54%), keep-outs, pad order, bank orientation, routing layers and scan flops; fails on a damaged copy with the first pass's 2,600 um die |
 | `flow/check_gds.py` | seal ring and fill layers of the sign-off GDS (run by `make chip`) |
 
