@@ -102,8 +102,9 @@ $(STAGES)/route.done: $(STAGES)/route.hash
 
 route: $(STAGES)/route.done
 
-# ECO on the routed database; it reads the router's own result and
-# writes the database that the final stage reads
+# ECO on the routed database, in two rounds (flow/eco.tcl says why); it
+# reads the router's own result and writes the database that the final
+# stage reads
 ECO_INPUTS := $(STAGES)/route.done $(LAYOUT_SETTINGS) flow/eco_extract.tcl flow/lef_via_resistance.tcl \
   flow/eco.tcl flow/half_hold.tcl \
   flow/fanout_tree.tcl flow/repair_modes.tcl
@@ -113,8 +114,12 @@ $(STAGES)/eco.hash: stage-inputs | $(STAGES)/route.done
 
 $(STAGES)/eco.done: $(STAGES)/eco.hash
 	rm -f $@
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_extract
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	ECO_STEM=5_3_fillcell $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_extract
+	ECO_STEM=5_3_fillcell ECO_ROUND=1 ECO_OUTPUT=5_4_eco_1 ECO_REPORT=5_4_eco \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	ECO_STEM=5_4_eco_1 $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_extract
+	ECO_STEM=5_4_eco_1 ECO_ROUND=2 ECO_OUTPUT=5_route ECO_REPORT=5_5_eco \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
 	sha256sum $(RESULTS)/5_route.odb > $@
 
 eco: $(STAGES)/eco.done

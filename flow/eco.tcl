@@ -7,8 +7,20 @@
 # repair at global route itself is skipped. Unchanged cells are locked while new
 # and resized ones are legalized, and the rerouted nets get antenna repair.
 
+# The stage runs in two rounds (Makefile, target eco). ECO_STEM names the
+# database that a round reads, with the SPEF files that flow/eco_extract.tcl
+# wrote from it, ECO_OUTPUT the database that it writes and ECO_REPORT the
+# stem of its reports. A net whose pins the first round changed is judged by
+# its placement estimate until it is routed, and the router takes some of
+# them far longer: on run 16's database the first round left func setup at
+# +0.068 ns by its own reckoning and sign-off read -0.796 ns behind buffers
+# that the round had added (run 18, trial 3). The second round repairs the
+# first round's routed result on its own extraction.
 source $::env(SCRIPTS_DIR)/util.tcl
-read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+set ::eco_round $::env(ECO_ROUND)
+set ::eco_stem $::env(RESULTS_DIR)/$::env(ECO_STEM)
+set ::eco_report $::env(REPORTS_DIR)/$::env(ECO_REPORT)
+read_db $::eco_stem.odb
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_sdc $::env(CAT_SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -82,56 +94,129 @@ utl::info FLW 701 "ECO: $delays output-link delay cells added."
 # buffers across the die (9.4 ns at slow on run 12's single register of 768
 # pins). Each chain is taken out and the pins are driven by a tree of
 # eight-way groups by place instead.
+# The first round builds them, and the second leaves them as routed.
 source [file join $::env(FLOW_DIR) fanout_tree.tcl]
-set data_registers {}
-foreach inst [$block getInsts] {
-  if { [string match {u_core/u_mbist_ctrl/*din*_DFF*} [$inst getName]] } {
-    lappend data_registers $inst
+if { $::eco_round == 1 } {
+  set data_registers {}
+  foreach inst [$block getInsts] {
+    if { [string match {u_core/u_mbist_ctrl/*din*_DFF*} [$inst getName]] } {
+      lappend data_registers $inst
+    }
   }
-}
-if { [llength $data_registers] == 0 } {
-  utl::error FLW 703 "No BIST data register in the design."
-}
-set copy 0
-foreach data_register $data_registers {
-  set data_net [[$data_register findITerm Q] getNet]
-  set sinks {}
-  set chain {}
-  set nets [list $data_net]
-  while { [llength $nets] > 0 } {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      if { [$iterm isOutputSignal] } {
-        continue
+  if { [llength $data_registers] == 0 } {
+    utl::error FLW 703 "No BIST data register in the design."
+  }
+  set copy 0
+  foreach data_register $data_registers {
+    set data_net [[$data_register findITerm Q] getNet]
+    set sinks {}
+    set chain {}
+    set nets [list $data_net]
+    while { [llength $nets] > 0 } {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] } {
+          continue
+        }
+        set inst [$iterm getInst]
+        if { [string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+          lappend chain $inst
+          lappend nets [[$inst findITerm X] getNet]
+        } else {
+          lappend sinks $iterm
+        }
       }
-      set inst [$iterm getInst]
-      if { [string match sg13g2_buf_* [[$inst getMaster] getName]] } {
-        lappend chain $inst
-        lappend nets [[$inst findITerm X] getNet]
-      } else {
-        lappend sinks $iterm
+    }
+    foreach inst $chain {
+      set output [[$inst findITerm X] getNet]
+      odb::dbInst_destroy $inst
+      foreach iterm [$output getITerms] {
+        $iterm disconnect
       }
+      odb::dbNet_destroy $output
     }
-  }
-  foreach inst $chain {
-    set output [[$inst findITerm X] getNet]
-    odb::dbInst_destroy $inst
-    foreach iterm [$output getITerms] {
-      $iterm disconnect
+    foreach iterm $sinks {
+      if { [$iterm getNet] != "NULL" } {
+        $iterm disconnect
+      }
+      $iterm connect $data_net
     }
-    odb::dbNet_destroy $output
+    set tree_buffers [build_fanout_tree $data_net sg13g2_buf_8 8 bist_data_tree_$copy SIGNAL]
+    utl::info FLW 704 "ECO: [$data_register getName], [llength $chain] buffers taken out, [llength $sinks] pins on a tree of $tree_buffers buffers."
+    incr copy
   }
-  foreach iterm $sinks {
-    if { [$iterm getNet] != "NULL" } {
-      $iterm disconnect
-    }
-    $iterm connect $data_net
-  }
-  set tree_buffers [build_fanout_tree $data_net sg13g2_buf_8 8 bist_data_tree_$copy SIGNAL]
-  utl::info FLW 704 "ECO: [$data_register getName], [llength $chain] buffers taken out, [llength $sinks] pins on a tree of $tree_buffers buffers."
-  incr copy
 }
+
+# Leaf clock buffers beside their registers
+# The tree step places a leaf buffer at its cluster, but legalization and
+# the first round's fanout split can leave it far from the registers that
+# it drives. Run 19 signed off 113 clock pins over the 150 ps slew limit at
+# typical, all on 29 leaf nets of sg13g2_buf_16 with 4 to 8 registers, such
+# as a buffer 150 um below the six read_data registers of beam 0's bank 0
+# (0.18 pF of wire, 0.165 ns at typical) and a split copy beside its
+# original 0.38 ns away. The driver is a buf_16 already, so the wire is
+# shortened instead: a leaf buffer whose registers lie over 60 um away, with
+# their middle over 30 um away, moves to that middle, and the tree step's
+# dummy loads on the net go with it. The legalizer then puts it on a free
+# site nearby, and its input and output nets are routed again.
+proc median { values } {
+  set values [lsort -integer $values]
+  lindex $values [expr { [llength $values] / 2 }]
+}
+set leaf_moves 0
+set far_limit [expr { 60 * $dbu }]
+set middle_limit [expr { 30 * $dbu }]
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "CLOCK" } {
+    continue
+  }
+  set driver NULL
+  set xs {}
+  set ys {}
+  set dummies {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+    } elseif { [string match clkload* [$inst getName]] } {
+      lappend dummies $inst
+    } elseif { [string match sg13g2_buf_* $master] || [string match sg13g2_*lgcp* $master]
+               || [[$inst getMaster] isBlock] } {
+      set leaf 0
+    } else {
+      lassign [iterm_location $iterm] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if { !$leaf || $driver == "NULL" || [llength $xs] == 0 } {
+    continue
+  }
+  set buffer [$driver getInst]
+  if { ![string match sg13g2_buf_* [[$buffer getMaster] getName]] || [$buffer isDoNotTouch]
+       || [$buffer getPlacementStatus] ne "PLACED" } {
+    continue
+  }
+  lassign [iterm_location $driver] dx dy
+  set far 0
+  foreach x $xs y $ys {
+    set far [expr { max($far, abs($x - $dx) + abs($y - $dy)) }]
+  }
+  set mx [median $xs]
+  set my [median $ys]
+  if { $far <= $far_limit || abs($mx - $dx) + abs($my - $dy) <= $middle_limit } {
+    continue
+  }
+  foreach inst [list $buffer {*}$dummies] {
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr { $x + $mx - $dx }] [expr { $y + $my - $dy }]
+  }
+  incr leaf_moves
+}
+utl::info FLW 709 "ECO: $leaf_moves leaf clock buffers moved to their registers."
 
 # Parasitics of the routed wires, from flow/eco_extract.tcl
 # Repair works on the extracted routing, as sign-off will. A net whose pins
@@ -141,8 +226,8 @@ foreach data_register $data_registers {
 # read 1.28 ns worse after a reload than repair had left it.
 proc extracted_parasitics { } {
   estimate_parasitics -placement
-  read_spef -corner slow $::env(RESULTS_DIR)/5_3_fillcell_slow.spef
-  read_spef -corner fast $::env(RESULTS_DIR)/5_3_fillcell_fast.spef
+  read_spef -corner slow ${::eco_stem}_slow.spef
+  read_spef -corner fast ${::eco_stem}_fast.spef
   set changed 0
   foreach net [[ord::get_db_block] getNets] {
     set name [$net getName]
@@ -186,9 +271,9 @@ proc changed_nets { } {
   }
   return $names
 }
-set ::env(HALF_HOLD_DB) $::env(RESULTS_DIR)/5_4_eco_half.odb
-set ::env(HALF_HOLD_NETS) $::env(RESULTS_DIR)/5_4_eco_half_nets.txt
-set ::env(HALF_HOLD_JOURNAL) $::env(RESULTS_DIR)/5_4_eco_half.tcl
+set ::env(HALF_HOLD_DB) ${::eco_stem}_half.odb
+set ::env(HALF_HOLD_NETS) ${::eco_stem}_half_nets.txt
+set ::env(HALF_HOLD_JOURNAL) ${::eco_stem}_half.tcl
 set ::env(HALF_HOLD_MARGIN_NS) $::env(HOLD_SLACK_MARGIN)
 set file [open $::env(HALF_HOLD_NETS) w]
 puts $file [join [changed_nets] \n]
@@ -228,7 +313,7 @@ proc next_size { cell } {
   return ""
 }
 
-set report $::env(REPORTS_DIR)/5_4_eco_electrical.rpt
+set report ${::eco_report}_electrical.rpt
 report_check_types -max_slew -max_capacitance -violators > $report
 set stream [open $report]
 set over {}
@@ -315,8 +400,16 @@ foreach net [$block getNets] {
   set name [$inst getName]_split
   if { [string match sg13g2_buf_* [$master getName]] && [$inst findITerm A] != "NULL" } {
     set copy [odb::dbInst_create $block $master $name]
-    lassign [$inst getLocation] x y
-    $copy setLocation $x $y
+    # The copy stands in the middle of its half, so that its wires stay
+    # short (run 19: a copy beside its original gave 0.38 ns of clock slew).
+    set xs {}
+    set ys {}
+    foreach iterm $far {
+      lassign [iterm_location $iterm] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    $copy setLocation [median $xs] [median $ys]
     $copy setPlacementStatus PLACED
     [$copy findITerm A] connect [[$inst findITerm A] getNet]
     set output [odb::dbNet_create $block ${name}_net]
@@ -349,7 +442,8 @@ foreach inst [$block getInsts] {
   if { [$inst getPlacementStatus] != "PLACED" || ![dict exists $masters $name] } {
     continue
   }
-  if { [dict get $masters $name] ne [[$inst getMaster] getName] } {
+  if { [dict get $masters $name] ne [[$inst getMaster] getName]
+       || [dict get $places $name] ne [$inst getLocation] } {
     continue
   }
   $inst setPlacementStatus LOCKED
@@ -399,12 +493,12 @@ foreach net [$block getNets] {
 }
 utl::info FLW 702 "ECO: $rerouted nets to route again."
 global_route -end_incremental -allow_congestion
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+detailed_route -output_drc ${::eco_report}_drc.rpt -verbose 1
 
 # The rerouted nets get the antenna repair that the router gave the rest
 for { set round 0 } { $round < 5 && [check_antennas] } { incr round } {
   repair_antennas
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+  detailed_route -output_drc ${::eco_report}_drc.rpt -verbose 1
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
@@ -425,4 +519,4 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-write_db $::env(RESULTS_DIR)/5_route.odb
+write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb

@@ -25,7 +25,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 
 # The routed wires where the ECO left them, estimates where it changed pins
 estimate_parasitics -placement
-read_spef $::env(RESULTS_DIR)/5_3_fillcell_fast.spef
+read_spef $::env(RESULTS_DIR)/$::env(ECO_STEM)_fast.spef
 set file [open $::env(HALF_HOLD_NETS)]
 set changed [split [string trim [read $file]] \n]
 close $file
