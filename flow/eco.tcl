@@ -242,6 +242,110 @@ proc extracted_parasitics { } {
 set ::repair_parasitics extracted_parasitics
 extracted_parasitics
 
+# Early leaf nets of clk_core (second round)
+# The register skew is held to 0.6 ns at slow. In run 19 it was 0.763 ns,
+# from 2.629 ns on four leaf nets that drive one lane register each (gate1
+# and gate3 branches) to 3.392 ns under beam 4's accumulator gate, whose
+# branch sits at about 3.28 ns; 320 of 8,595 registers were under 2.75 ns
+# and 43 over 3.25 ns. The late outliers are leaf nets with long wires,
+# which the first round moves to their registers. Here, on that round's
+# routed and extracted result, each leaf net whose registers all lie more
+# than 0.55 ns before the latest register gets a buffer in front of them,
+# which clocks them about 0.1 ns later. Timing repair follows, in every
+# mode, so the new clock arrivals are judged with the rest.
+proc clk_core_latencies { } {
+  set clock [sta::find_clock clk_core]
+  set latencies [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if { [string match RM_IHPSG13_* $cell] || [string match sg13g2_dl* $cell] } {
+      continue
+    }
+    set latency ""
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while { [$paths has_next] } {
+      set path [$paths next]
+      if { ![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> name mark] || $name ne "clk_core" } {
+        continue
+      }
+      set time [expr { [$path arrival] - [$clock time [expr { $mark eq "^" ? "rise" : "fall" }]] }]
+      if { $latency eq "" || $time > $latency } {
+        set latency $time
+      }
+    }
+    $paths finish
+    if { $latency ne "" } {
+      dict set latencies [get_full_name $pin] $latency
+    }
+  }
+  return $latencies
+}
+if { $::eco_round == 2 } {
+  set latencies [clk_core_latencies]
+  if { [dict size $latencies] == 0 } {
+    utl::error FLW 710 "No register is clocked by clk_core."
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $latencies]]
+  set earliest [tcl::mathfunc::min {*}[dict values $latencies]]
+  set bound [expr { $latest - 0.55e-9 }]
+  set delayed {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "CLOCK" } {
+      continue
+    }
+    set driver NULL
+    set pins {}
+    set xs {}
+    set ys {}
+    set late 0
+    foreach iterm [$net getITerms] {
+      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      } elseif { [dict exists $latencies $name] } {
+        lappend pins [sta::find_pin $name]
+        lassign [iterm_location $iterm] x y
+        lappend xs $x
+        lappend ys $y
+        if { [dict get $latencies $name] >= $bound } {
+          set late 1
+        }
+      } elseif { ![string match clkload* [[$iterm getInst] getName]] } {
+        set late 1
+      }
+    }
+    if { $late || $driver == "NULL" || [llength $pins] == 0
+         || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] } {
+      continue
+    }
+    lappend delayed [list $net $pins [median $xs] [median $ys]]
+  }
+  # Many early nets would mean that the latest register is an outlier that
+  # the first round did not mend: the nets are then left alone and said.
+  if { [llength $delayed] > 150 } {
+    utl::warn FLW 711 [format "ECO: %d leaf nets lie over 0.55 ns before the latest register (%.3f ns); left as they are." \
+      [llength $delayed] [expr { $latest * 1e9 }]]
+  } else {
+    set index 0
+    foreach entry $delayed {
+      lassign $entry net pins x y
+      set name clock_delay_$index
+      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins \
+        -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+        -buffer_name $name -net_name ${name}_net
+      foreach new [$block getNets] {
+        if { [string match ${name}_net* [$new getName]] } {
+          $new setSigType CLOCK
+        }
+      }
+      incr index
+    }
+    utl::info FLW 712 [format "ECO: clk_core registers from %.3f to %.3f ns at slow; %d leaf nets before %.3f ns delayed by a buffer." \
+      [expr { $earliest * 1e9 }] [expr { $latest * 1e9 }] [llength $delayed] [expr { $bound * 1e9 }]]
+    uplevel #0 $::repair_parasitics
+  }
+}
+
 # Slew, load and fanout in the flow constraints, then setup and hold in
 # each mode's own
 # Sign-off extracts at the slow corner with maximum RC, and the flow's
