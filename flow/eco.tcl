@@ -254,6 +254,8 @@ extracted_parasitics
 # which clocks them about 0.1 ns later. Timing repair follows, in every
 # mode, so the new clock arrivals are judged with the rest.
 proc clk_core_latencies { } {
+  # Arrivals are searched on demand, so a slack query comes first
+  sta::worst_slack_cmd max
   set clock [sta::find_clock clk_core]
   set latencies [dict create]
   foreach pin [all_registers -clock_pins] {
@@ -330,14 +332,10 @@ if { $::eco_round == 2 } {
     foreach entry $delayed {
       lassign $entry net pins x y
       set name clock_delay_$index
-      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins \
+      set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins \
         -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
-        -buffer_name $name -net_name ${name}_net
-      foreach new [$block getNets] {
-        if { [string match ${name}_net* [$new getName]] } {
-          $new setSigType CLOCK
-        }
-      }
+        -buffer_name $name -net_name ${name}_net]
+      [[[sta::sta_to_db_inst $buffer] findITerm X] getNet] setSigType CLOCK
       incr index
     }
     utl::info FLW 712 [format "ECO: clk_core registers from %.3f to %.3f ns at slow; %d leaf nets before %.3f ns delayed by a buffer." \
