@@ -72,7 +72,7 @@ whole `make signoff`.
 | `clk_core` register skew, slow | 0.6 ns | 0.763 ns, from lane 1's gated registers (earliest) to beam 4's accumulator behind its clock gate (latest); run 16 read 0.886 ns on a tree in pieces | run 19, `make figures-clocks` | open |
 | clock-pin slew, typical | 150 ps | 382.5 ps on 113 of 9,055 clock pins, below the small clock gates | run 19 | open |
 | slew, capacitance, fanout | Liberty and SDC limits | 59, 24 and 3 pins over at slow; none over in slew at typical or fast (run 16: 191, 82, 11) | run 19 | open |
-| scan chains | eight, within 1%, lockups at branch changes | CHA3.392 ns | run 19 | closed |
+| scan chains | eight, within 1%, lockups at branch changes | 1,117 and 1,116 flops (0.09%), shift cycles equal to lengths, 125 lockup latches | run 19, `make chain-summary`, `make figures-layout` | closed |
 | scan shift and capture on the final netlist | every chain shifts and captures | 8 chains shift 18,390 bits with 0 mismatches; capture 8,106 bits compared, 0 mismatches, 824 excluded (768 read a bank) | run 19, `make scan-sim`, `make scan-capture` | closed |
 | BSDL and TAP on the final netlist | every boundary cell at its pad, every instruction | 41 of 41 cells at 0 and 1, 7 instructions with 17 opcodes; the MBIST and TAP runs pass | run 19, `make bsdl-check`, `make mbist-sim` | closed |
 | no unknown output after reset | four-state | passes (400 cycles, 0 unknown) | run 19, `make reset-sim` | closed |
