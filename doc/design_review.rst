@@ -318,7 +318,7 @@ follows.
        misses at slow; the port registers appear only through the reset
        pins on the BIST reset fanout net (2.87 ns against 2.51 ns);
        ``bist`` setup misses only on the accumulator path that ``func``
-       misses too; closedR
+       misses too; closed
 
 The other budgets were worked through the three changes without a fault.
 
