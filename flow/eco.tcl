@@ -156,67 +156,82 @@ if { $::eco_round == 1 } {
 # as a buffer 150 um below the six read_data registers of beam 0's bank 0
 # (0.18 pF of wire, 0.165 ns at typical) and a split copy beside its
 # original 0.38 ns away. The driver is a buf_16 already, so the wire is
-# shortened instead: a leaf buffer whose registers lie over 60 um away, with
-# their middle over 30 um away, moves to that middle, and the tree step's
-# dummy loads on the net go with it. The legalizer then puts it on a free
-# site nearby, and its input and output nets are routed again.
+# shortened instead: a leaf buffer with a register clock pin over 0.15 ns
+# of slew at slow, and with its registers' middle over 30 um away, moves to
+# that middle, and the tree step's dummy loads on the net go with it. The
+# legalizer then puts it on a free site nearby, and its input and output
+# nets are routed again. Moving every leaf buffer that stood over 60 um
+# from a register (383 of them on run 19's database) spread the registers'
+# clock arrivals to 2.51 to 3.52 ns by the second round's reading (run 20;
+# run 19 signed off 2.63 to 3.39 ns), since
+# the longer input wires slow every other leaf of the same parent.
 proc median { values } {
   set values [lsort -integer $values]
   lindex $values [expr { [llength $values] / 2 }]
 }
-set leaf_moves 0
-set far_limit [expr { 60 * $dbu }]
-set middle_limit [expr { 30 * $dbu }]
-foreach net [$block getNets] {
-  if { [$net getSigType] ne "CLOCK" } {
-    continue
-  }
-  set driver NULL
-  set xs {}
-  set ys {}
-  set dummies {}
-  set leaf 1
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if { [$iterm isOutputSignal] } {
-      set driver $iterm
-    } elseif { [string match clkload* [$inst getName]] } {
-      lappend dummies $inst
-    } elseif { [string match sg13g2_buf_* $master] || [string match sg13g2_*lgcp* $master]
-               || [[$inst getMaster] isBlock] } {
-      set leaf 0
-    } else {
-      lassign [iterm_location $iterm] x y
-      lappend xs $x
-      lappend ys $y
+set ::moved_nets [dict create]
+proc move_leaf_buffers { } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set moves 0
+  set middle_limit [expr { 30 * $dbu }]
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "CLOCK" } {
+      continue
     }
+    set driver NULL
+    set xs {}
+    set ys {}
+    set dummies {}
+    set leaf 1
+    set slew 0.0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      } elseif { [string match clkload* [$inst getName]] } {
+        lappend dummies $inst
+      } elseif { [string match sg13g2_buf_* $master] || [string match sg13g2_*lgcp* $master]
+                 || [[$inst getMaster] isBlock] } {
+        set leaf 0
+      } else {
+        lassign [iterm_location $iterm] x y
+        lappend xs $x
+        lappend ys $y
+        set pin_slew [get_property [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"] slew_max]
+        if { $pin_slew ne "" && $pin_slew > $slew } {
+          set slew $pin_slew
+        }
+      }
+    }
+    if { !$leaf || $driver == "NULL" || [llength $xs] == 0 || $slew <= 0.15 } {
+      continue
+    }
+    set buffer [$driver getInst]
+    if { ![string match sg13g2_buf_* [[$buffer getMaster] getName]] || [$buffer isDoNotTouch]
+         || [$buffer getPlacementStatus] ne "PLACED" } {
+      continue
+    }
+    lassign [iterm_location $driver] dx dy
+    set mx [median $xs]
+    set my [median $ys]
+    if { abs($mx - $dx) + abs($my - $dy) <= $middle_limit } {
+      continue
+    }
+    foreach inst [list $buffer {*}$dummies] {
+      lassign [$inst getLocation] x y
+      $inst setLocation [expr { $x + $mx - $dx }] [expr { $y + $my - $dy }]
+      foreach iterm [$inst getITerms] {
+        if { [$iterm getNet] != "NULL" && ![[$iterm getNet] isSpecial] } {
+          dict set ::moved_nets [[$iterm getNet] getName] 1
+        }
+      }
+    }
+    incr moves
   }
-  if { !$leaf || $driver == "NULL" || [llength $xs] == 0 } {
-    continue
-  }
-  set buffer [$driver getInst]
-  if { ![string match sg13g2_buf_* [[$buffer getMaster] getName]] || [$buffer isDoNotTouch]
-       || [$buffer getPlacementStatus] ne "PLACED" } {
-    continue
-  }
-  lassign [iterm_location $driver] dx dy
-  set far 0
-  foreach x $xs y $ys {
-    set far [expr { max($far, abs($x - $dx) + abs($y - $dy)) }]
-  }
-  set mx [median $xs]
-  set my [median $ys]
-  if { $far <= $far_limit || abs($mx - $dx) + abs($my - $dy) <= $middle_limit } {
-    continue
-  }
-  foreach inst [list $buffer {*}$dummies] {
-    lassign [$inst getLocation] x y
-    $inst setLocation [expr { $x + $mx - $dx }] [expr { $y + $my - $dy }]
-  }
-  incr leaf_moves
+  utl::info FLW 709 "ECO: $moves leaf clock buffers moved to their registers."
 }
-utl::info FLW 709 "ECO: $leaf_moves leaf clock buffers moved to their registers."
 
 # Parasitics of the routed wires, from flow/eco_extract.tcl
 # Repair works on the extracted routing, as sign-off will. A net whose pins
@@ -231,7 +246,8 @@ proc extracted_parasitics { } {
   set changed 0
   foreach net [[ord::get_db_block] getNets] {
     set name [$net getName]
-    if { [$net isSpecial] || ([dict exists $::before $name] && [dict get $::before $name] eq [net_pins $net]) } {
+    if { [$net isSpecial] || ([dict exists $::before $name] && [dict get $::before $name] eq [net_pins $net]
+                               && ![dict exists $::moved_nets $name]) } {
       continue
     }
     est::estimate_parasitic_net [sta::find_net $name]
@@ -240,6 +256,8 @@ proc extracted_parasitics { } {
   utl::info FLW 705 "ECO: $changed changed nets estimated, the rest extracted."
 }
 set ::repair_parasitics extracted_parasitics
+extracted_parasitics
+move_leaf_buffers
 extracted_parasitics
 
 # Early leaf nets of clk_core (second round)
