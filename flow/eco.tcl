@@ -268,9 +268,13 @@ extracted_parasitics
 # and 43 over 3.25 ns. The late outliers are leaf nets with long wires,
 # which the first round moves to their registers. Here, on that round's
 # routed and extracted result, each leaf net whose registers all lie more
-# than 0.55 ns before the latest register gets a buffer in front of them,
-# which clocks them about 0.1 ns later. Timing repair follows, in every
-# mode, so the new clock arrivals are judged with the rest.
+# than 0.55 ns before the latest register gets sg13g2_buf_2 in front of
+# them (0.14 to 0.19 ns at slow into 20 to 50 fF), or two in a row where
+# its earliest register lies over 0.13 ns before that bound. Its latest
+# register then stays well before the latest of all. In run 19 that bound
+# (2.842 ns) had 236 leaf nets and 1,143 registers before it. Timing repair
+# follows, in every mode, so the new clock arrivals are judged with the
+# rest.
 proc clk_core_latencies { } {
   # Arrivals are searched on demand, so a slack query comes first
   sta::worst_slack_cmd max
@@ -318,6 +322,7 @@ if { $::eco_round == 2 } {
     set xs {}
     set ys {}
     set late 0
+    set first 1.0
     foreach iterm [$net getITerms] {
       set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
       if { [$iterm isOutputSignal] } {
@@ -327,6 +332,7 @@ if { $::eco_round == 2 } {
         lassign [iterm_location $iterm] x y
         lappend xs $x
         lappend ys $y
+        set first [expr { min($first, [dict get $latencies $name]) }]
         if { [dict get $latencies $name] >= $bound } {
           set late 1
         }
@@ -338,26 +344,33 @@ if { $::eco_round == 2 } {
          || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] } {
       continue
     }
-    lappend delayed [list $net $pins [median $xs] [median $ys]]
+    set stages [expr { $first < $bound - 0.13e-9 ? 2 : 1 }]
+    lappend delayed [list $net $pins [median $xs] [median $ys] $stages]
   }
-  # Many early nets would mean that the latest register is an outlier that
-  # the first round did not mend: the nets are then left alone and said.
-  if { [llength $delayed] > 150 } {
+  # Very many early nets would mean that the latest register is an outlier
+  # that the first round did not mend: the nets are then left alone and
+  # said.
+  if { [llength $delayed] > 400 } {
     utl::warn FLW 711 [format "ECO: %d leaf nets lie over 0.55 ns before the latest register (%.3f ns); left as they are." \
       [llength $delayed] [expr { $latest * 1e9 }]]
   } else {
     set index 0
+    set doubled 0
     foreach entry $delayed {
-      lassign $entry net pins x y
-      set name clock_delay_$index
-      set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins \
-        -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
-        -buffer_name $name -net_name ${name}_net]
-      [[[sta::sta_to_db_inst $buffer] findITerm X] getNet] setSigType CLOCK
-      incr index
+      lassign $entry net pins x y stages
+      # The second buffer goes in front of the same pins, behind the first
+      for { set stage 0 } { $stage < $stages } { incr stage } {
+        set name clock_delay_$index
+        set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins \
+          -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+          -buffer_name $name -net_name ${name}_net]
+        [[[sta::sta_to_db_inst $buffer] findITerm X] getNet] setSigType CLOCK
+        incr index
+      }
+      incr doubled [expr { $stages - 1 }]
     }
-    utl::info FLW 712 [format "ECO: clk_core registers from %.3f to %.3f ns at slow; %d leaf nets before %.3f ns delayed by a buffer." \
-      [expr { $earliest * 1e9 }] [expr { $latest * 1e9 }] [llength $delayed] [expr { $bound * 1e9 }]]
+    utl::info FLW 712 [format "ECO: clk_core registers from %.3f to %.3f ns at slow; %d leaf nets before %.3f ns delayed, %d of them by two buffers." \
+      [expr { $earliest * 1e9 }] [expr { $latest * 1e9 }] [llength $delayed] [expr { $bound * 1e9 }] $doubled]
     uplevel #0 $::repair_parasitics
   }
 }
