@@ -1,0 +1,107 @@
+ECO in two rounds
+=================
+
+Run 20 holds the trials of the two-round ECO on run 19's routed database
+(``5_3_fillcell.odb``, the router's result, which is byte for byte that of
+runs 16, 18 and 19). Each trial ran from a clean clone, in a build folder of
+its own, at 6 threads: the ECO stage as ``make eco`` runs it (extraction,
+round 1, extraction, round 2), the final stage, and then sign-off's routing
+and antenna items and its slack, electrical and clocks items, with ``make
+figures-clocks`` on sign-off's extraction. No GDS, DRC, LVS or other own
+check ran on them.
+
+Why a second round
+------------------
+
+Trial 3 of run 18 showed the gap that one round leaves. Its repair met
+func setup by its own reckoning (+0.068 ns at slow), but every net that
+the round had changed was judged by its placement estimate until it was
+routed, and sign-off then read -0.796 ns behind buffers that the round had
+added: a ``buf_1`` on 263 fF and a ``nand3_1`` on 202 fF with 2.7 ns of
+slew in beam 4's accumulator read address. The second round reads the
+first round's routed result through the same extraction, so that only the
+nets that it changes itself are estimated (51 to 290 of them, against
+1,104 to 1,298 in the first round).
+
+Trial A (commits ad8e32a and 9d66057)
+-------------------------------------
+
+Round 1 ran commit ad8e32a, round 2 commit 9d66057 (the clone was brought
+forward between the rounds; only the second round's code differs). Beside
+the second round, this ECO moved leaf clock buffers: every leaf buffer of a
+clock net standing over 60 um from one of its registers, with their middle
+over 30 um away, went to that middle. This was meant for the clock-pin
+slew at typical (run 19: 113 pins over 150 ps, all on 29 leaf nets of
+``sg13g2_buf_16`` whose wires, not their drivers, set the slew; one buffer
+stood 150 um below the six registers that it clocks, 0.18 pF of wire).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Result
+   * - extraction and round 1
+     - 62 min
+     - 383 leaf buffers moved, six BIST data trees, 427 buffers for slew,
+       load and fanout, setup repair (func -2.379 to +0.068 ns by its
+       reading), 44 hold buffers, 37 delay cells into ``clk_half``, 52
+       bank inputs buffered, 66 drivers sized up or buffered, 8 nets split,
+       2,182 nets routed again to 0 violations, 98 antenna diodes
+   * - extraction and round 2
+     - 58 min
+     - 7 more leaf buffers moved; ``clk_core`` registers read 2.510 to
+       3.520 ns; 2 early leaf nets delayed; 25 buffers for slew and load;
+       func -0.754 to +0.070 ns, bist -0.138 to +0.070 ns, scan_shift hold
+       at fast -0.150 to +0.100 ns by its reading; 14 pins over their
+       limits left to the pin fix; 381 nets routed again to 0 violations,
+       40 antenna diodes
+   * - final stage
+     - 5 min
+     -
+
+Sign-off on trial A's database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run 19
+     - Trial A
+   * - routing, antenna
+     - only the ``tool:`` row open; antenna passes
+     - the same
+   * - func and bist setup at slow
+     - -1.581 ns (accumulator read address)
+     - -0.645 ns, recovery of the MBIST port registers' reset
+   * - scan modes setup at slow
+     - -0.374 ns (rst_n's test-mode bound)
+     - -2.197 ns on the same bound
+   * - hold
+     - +0.032 ns at fast
+     - scan modes -0.364 ns at fast; func +0.073 ns
+   * - ``clk_core`` insertion and skew at slow (``make figures-clocks``)
+     - 3.392 and 0.763 ns
+     - 3.654 and 0.986 ns
+
+The accumulator paths of run 19 and trial 3 are gone: the second round
+repaired them on their routed wires. Two things got worse, and both came
+from this trial's own steps:
+
+- Moving the leaf buffers lengthened their input wires, which every other
+  leaf of the same parent shares. The search unit's offset registers of
+  beam 1 ended latest at 3.654 ns, behind a split copy of a leaf buffer
+  that drives 391 fF at the fast corner with 0.54 ns of slew at its
+  registers, and the scan shift path from ``base_q[0]`` into ``base_q[1]``
+  lost 0.36 ns of hold to it.
+- A reset fanout buffer that the second round added (``fanout23455``, a
+  ``buf_1``) was judged by its placement estimate and then took 18 loads,
+  among them antenna diodes from the round's antenna repair, and 476 fF,
+  2.2 ns past rst_n's 7.5 ns test-mode bound and 0.645 ns past the MBIST
+  reset's recovery in func.
+
+The next commit (ca4bfac) therefore leaves leaf buffers where the tree
+step put them and a clock buffer's split copy beside its original, tries
+antenna jumpers before diodes, and corrects the skew step, which had found
+only 2 early leaf nets because it compared the database's escaped pin
+names with the timer's.
