@@ -71,29 +71,47 @@ Sign-off on trial A's database:
    * - routing, antenna
      - only the ``tool:`` row open; antenna passes
      - the same
-   * - func and bist setup at slow
-     - -1.581 ns (accumulator read address)
-     - -0.645 ns, recovery of the MBIST port registers' reset
-   * - scan modes setup at slow
+   * - func and bist at slow
+     - setup -1.581 ns (accumulator read address, 108 endpoints)
+     - recovery -0.645 ns into the MBIST port registers' reset (31
+       endpoints); setup -0.0006 ns on one queue register's own loop
+   * - scan modes at slow
      - -0.374 ns (rst_n's test-mode bound)
-     - -2.197 ns on the same bound
+     - recovery -2.197 ns (45 endpoints) and setup -0.888 ns on the same
+       bound
    * - hold
      - +0.032 ns at fast
-     - scan modes -0.364 ns at fast; func +0.073 ns
+     - scan modes -0.364 ns at fast (2 endpoints); func +0.073 ns
+   * - electrical at slow
+     - 59 slew, 24 capacitance, 3 fanout pins
+     - 19 slew pins (worst 3.088 ns on the MBIST reset net, against
+       2.507 ns), 2 capacitance pins (476.7 and 343 fF against 300 fF)
+   * - clock-pin slew at typical
+     - 382.5 ps, 113 of 9,055 pins
+     - 676.43 ps, 21 of 9,055 pins
    * - ``clk_core`` insertion and skew at slow (``make figures-clocks``)
      - 3.392 and 0.763 ns
      - 3.654 and 0.986 ns
+
+Sign-off's lines (``signoff run --only slack,electrical,clocks``, which
+took 1 h 59 min at 6 jobs)::
+
+    OPEN  electrical   26 of 46 items passed
+    OPEN  slack        83 of 99 items passed
+    OPEN  clocks       35 of 40 items passed
+    figures: period_ns=7.5 setup_slack_ns=-2.1972 hold_slack_ns=-0.36432
 
 The accumulator paths of run 19 and trial 3 are gone: the second round
 repaired them on their routed wires. Two things got worse, and both came
 from this trial's own steps:
 
-- Moving the leaf buffers lengthened their input wires, which every other
-  leaf of the same parent shares. The search unit's offset registers of
+- Moving the leaf buffers took the clock-pin slew misses from 113 pins to
+  21, but lengthened their input wires, which every other leaf of the same
+  parent shares. The search unit's offset registers of
   beam 1 ended latest at 3.654 ns, behind a split copy of a leaf buffer
   that drives 391 fF at the fast corner with 0.54 ns of slew at its
-  registers, and the scan shift path from ``base_q[0]`` into ``base_q[1]``
-  lost 0.36 ns of hold to it.
+  registers (676 ps at typical, the worst clock pin), and the scan shift
+  path from ``base_q[0]`` into ``base_q[1]`` lost 0.36 ns of hold to it.
 - A reset fanout buffer that the second round added (``fanout23455``, a
   ``buf_1``) was judged by its placement estimate and then took 18 loads,
   among them antenna diodes from the round's antenna repair, and 476 fF,
