@@ -9,25 +9,26 @@ every beam's range window to it, and sends the result on a 16-bit output link
 at 66.67 MHz. It is one flat level on IHP SG13G2 with its pad ring (71 pads),
 running at 133.33 MHz, with full scan, MBIST on every bank and a JTAG TAP.
 
-**Release 1.0 is commit 3619dec, and the design is not signed off.** Its
-release run (run 19, `make signoff` from a clean clone of 3619dec) builds
-the sealed and filled GDS, and the sign-off command reads SIGNOFF FAIL with
-24 checks passing, DRC and LVS among them. Setup misses by 1.581 ns at the
-slow corner behind one weak gate in beam 1's accumulator, the scan modes
-miss rst_n's test-mode bound by 0.374 ns, 59 slew, 24 capacitance and 3
-fanout pins are over their limits at slow, clock-pin slew at typical is
-382.5 ps against 150 ps below the small clock gates, and register skew is
-0.763 ns against 0.6 ns. The top-layer routing item cannot serve a chip
-with bond pads and stays a `tool:` row.
+**The design is not signed off.** Release 1.0 is commit 3619dec (run 19).
+The closing run since then is run 21 (`make signoff` from a clean clone,
+the ECO of commit cdce7fa; `runs/21_closing_make_signoff.rst`). It builds
+the sealed and filled GDS, and the sign-off command reads SIGNOFF OPEN with
+24 checks passing, DRC and LVS among them, and every open item on the
+pending list. Setup misses by 0.232 ns at the slow corner on two endpoints
+of beam 2's queue, the scan modes miss rst_n's test-mode recovery bound by
+0.130 ns, two ECO fanout buffers are over the 300 fF load limit, clock-pin
+slew at typical is 336.0 ps against 150 ps on 24 pins, and our own clock
+figures read insertion 3.572 ns against 3.5 ns and register skew 0.935 ns
+against 0.6 ns. The top-layer routing item cannot serve a chip with bond
+pads and stays a `tool:` row.
 
 ![Routed chip](runs/cat_chip_final.png)
 
-The picture is the final database of run 19
-(`runs/19_release_make_signoff.rst`): pads and bond pads in gold, the banks
-in teal, standard and filler cells in grey, TopMetal1 and TopMetal2 straps
-in red and blue, routed clock nets in light blue, and the `clk_core` trunk,
-branch roots and spines in magenta. The placed design of the same run is in
-`runs/cat_chip_placed.png`.
+The picture is the final database of run 21: pads and bond pads in gold,
+the banks in teal, standard and filler cells in grey, TopMetal1 and
+TopMetal2 straps in red and blue, routed clock nets in light blue, and the
+`clk_core` trunk, branch roots and spines in magenta. The placed design of
+run 19, whose placement run 21 shares, is in `runs/cat_chip_placed.png`.
 
 ## Status
 
@@ -35,78 +36,86 @@ The design sits on the outline that the specification fixes at RTL freeze
 (a 2,725 um die, 53% of the core with the frozen design's cells and banks),
 with the `clk_core` spine over a grid, per-beam BIST port registers and
 timing repair in each mode's own constraints. The ECO on the routed
-database routes the wide-rule clock nets again whole, repairs hold into
-`clk_half` in a session with the fast corner alone, buffers bank inputs and
-sizes up weak drivers (run 18, three trials on run 16's routed database).
+database now runs in two rounds, the second on the first round's routed
+and extracted result; it routes the wide-rule clock nets again whole,
+repairs hold into `clk_half` in a session with the fast corner alone,
+buffers bank inputs, sizes up weak drivers and moves leaf clock buffers
+whose registers see over 0.15 ns of clock slew (runs 20 and 21).
 
-The closing and release run is run 19: one `make signoff
-SIGNOFF_FLAGS=--record` from a clean clone of commit 3619dec, 2 h 10 min to
-the sealed GDS, 1 h 38 min of the sign-off command and 39 min of our own
-checks. `runs/signoff.csv` holds its figures. Every figure below names its
-run; those of run 19 are from commit 3619dec.
-
-After the release, commit 3183129 changed the ECO (run 18, trial 3): its
-extraction takes the technology LEF's cut resistance and sign-off's 12%
-capacitance spread at slow and fast, setup is repaired in scan_shift as
-well, and a driver without a larger size gets a buffer. That ECO has run on
-run 16's routed database with sign-off's routing and timing items, not in a
-whole `make signoff`.
+Run 21 is one `make signoff SIGNOFF_FLAGS=--record` from a clean clone:
+3 h 42 min to the sealed GDS, then the sign-off command and our own checks.
+Its clone was brought forward twice before the ECO stage read its changed
+script, so that it ran the ECO of commit cdce7fa (the run record says how).
+`runs/signoff.csv` holds its figures, and every figure below names its run.
+Main's flow is run 21's: commit ca4bfac changed the ECO after run 20's
+first trial and was taken back (a005c98) once run 21 had shown its own
+ECO to be the better measured one.
 
 ## Targets
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; slack fails; routing (`tool:` row), clocks and electrical open | run 19 | open |
-| die and core | 53% outline, die 7.40 to 7.43 mm2 | die 2,725 um square (7,425,625 um2), core 2,021.76 x 2,022.30 um, 53.06% used by cells and banks (fillers aside) | run 19, `make figures-layout` | closed |
-| bench on the RTL | every run passes | 12 of 12 runs pass (17 of 17 items) | run 19 | closed |
-| bench on the synthesized and final netlists | every run passes from three random starts and from all ones | 24 of 24 | run 19 | closed |
-| search cycles, marker to result | at most 4,160 | 4,142 | run 19 | closed |
-| dropped events, sustained workload | 0 | 0 | run 19 | closed |
-| coverage and mutants | 90% of lines and branches; 26 of 30, 14 of 20 | 99.1% and 98.6%; 28 of 30 and 19 of 20 | run 19 | closed; survivors listed below |
-| MBIST reports a failing bank | each bank shown failing alone, on the RTL and the final netlist | 12 of 12 banks, and a passing run after the fault is removed | run 19 (`bench`, `gatesim`, `make mbist-sim`) | closed |
-| final netlist against the synthesized one and the RTL | proved equal | passes | run 19 | closed |
-| crossings, structure | every crossing listed, no unlisted latch | pass | run 19 | closed |
-| setup, every mode and corner | no negative slack | func, bist and jtag -1.581 ns at slow (108 endpoints), +1.598 ns at typical, +2.084 ns at fast; scan modes -0.374 ns at slow on rst_n's test-mode bound | run 19 | open |
-| hold, every mode and corner | no negative slack | +0.326 ns at slow, +0.032 ns at fast (run 16: -1.190 and -0.539 ns into `clk_half`) | run 19 | closed |
-| `clk_core` insertion, slow | 3.5 ns | 3.392 ns with sign-off's extraction | run 19, `make figures-clocks` | closed |
-| `clk_core` register skew, slow | 0.6 ns | 0.763 ns, from lane 1's gated registers (earliest) to beam 4's accumulator behind its clock gate (latest); run 16 read 0.886 ns on a tree in pieces | run 19, `make figures-clocks` | open |
-| clock-pin slew, typical | 150 ps | 382.5 ps on 113 of 9,055 clock pins, below the small clock gates | run 19 | open |
-| slew, capacitance, fanout | Liberty and SDC limits | 59, 24 and 3 pins over at slow; none over in slew at typical or fast (run 16: 191, 82, 11) | run 19 | open |
-| scan chains | eight, within 1%, lockups at branch changes | 1,117 and 1,116 flops (0.09%), shift cycles equal to lengths, 125 lockup latches | run 19, `make chain-summary`, `make figures-layout` | closed |
-| scan shift and capture on the final netlist | every chain shifts and captures | 8 chains shift 18,390 bits with 0 mismatches; capture 8,106 bits compared, 0 mismatches, 824 excluded (768 read a bank) | run 19, `make scan-sim`, `make scan-capture` | closed |
-| BSDL and TAP on the final netlist | every boundary cell at its pad, every instruction | 41 of 41 cells at 0 and 1, 7 instructions with 17 opcodes; the MBIST and TAP runs pass | run 19, `make bsdl-check`, `make mbist-sim` | closed |
-| no unknown output after reset | four-state | passes (400 cycles, 0 unknown) | run 19, `make reset-sim` | closed |
-| hold-buffer area | under 10% of cell area | 79 cells, 0.12% of the standard-cell area | run 19, `make figures-layout` | closed |
-| power and IR drop | 1.6% at the heavier load | 146.4 mW at the MBIST load, drop 1.03% | run 19 | closed |
-| drop at the other loads | 1.6% | MBIST 134.8 mW in the core against 127.3 mW in the search window and 97.6 mW over the workload; drop 1.23% (VDD) in the search window, 0.97% over the workload, 1.19% at MBIST | run 19, `make figures-power` | closed |
-| global route | no overflow | 0 overflows | run 19 | closed |
-| detailed route | no violation, no open | no open, no rule marker (run 16: 19 open clock nets and 47 Min_Area markers, made by the ECO's reroute) | run 19 | closed |
-| antenna | ratio 200 | passes | run 19 | closed |
-| signal layers | Metal1 to Metal5 | no signal or clock wire above Metal5 (52,161 nets) | run 19, `make signal-layers` | sign-off's item is a `tool:` row |
-| LVS | clean | passes (24 of 24 items) | run 19 | closed |
-| DRC and density | clean | passes (main deck and density; 988 bond-pad markers inside the kit's black boxes not counted) | run 19 | closed |
-| GDS with seal ring and fill | present | `cat_chip.gds`, check passes | run 19 | closed |
-| hand-off views | GDS, netlist, LEF, SPEF, SDC, Liberty | 14 of 14 views of the release database with a manifest, the three Liberty models among them | run 19, `make handoff` | closed |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass; routing (`tool:` row), slack, clocks and electrical open | run 21 | open |
+| die and core | 53% outline, die 7.40 to 7.43 mm2 | die 2,725 um square (7,425,625 um2), core 2,021.76 x 2,022.30 um, 53.14% used by cells and banks (fillers aside) | run 21, `make figures-layout` | closed |
+| bench on the RTL | every run passes | 12 of 12 runs pass (17 of 17 items) | run 21 | closed |
+| bench on the synthesized and final netlists | every run passes from three random starts and from all ones | 24 of 24 | run 21 | closed |
+| search cycles, marker to result | at most 4,160 | 4,142 | run 21 | closed |
+| dropped events, sustained workload | 0 | 0 | run 21 | closed |
+| coverage and mutants | 90% of lines and branches; 26 of 30, 14 of 20 | 99.1% and 98.6%; 28 of 30 and 19 of 20 | run 21 | closed; survivors listed below |
+| MBIST reports a failing bank | each bank shown failing alone, on the RTL and the final netlist | 12 of 12 banks, and a passing run after the fault is removed | run 21 (`bench`, `gatesim`, `make mbist-sim`) | closed |
+| final netlist against the synthesized one and the RTL | proved equal | passes | run 21 | closed |
+| crossings, structure | every crossing listed, no unlisted latch | pass | run 21 | closed |
+| setup, every mode and corner | no negative slack | func, bist and jtag -0.232 ns at slow (2 endpoints), +1.583 ns at typical, +2.076 ns at fast; scan modes -0.130 ns at slow on rst_n's test-mode recovery bound (3 endpoints) | run 21 | open |
+| hold, every mode and corner | no negative slack | +0.172 ns at slow, +0.064 ns at fast | run 21 | closed |
+| `clk_core` insertion, slow | 3.5 ns | 3.572 ns with sign-off's extraction (run 19: 3.392 ns) | run 21, `make figures-clocks` | open |
+| `clk_core` register skew, slow | 0.6 ns | 0.935 ns, from lane 3's registers (earliest) to the MBIST port registers of bank port 3 (latest); run 19: 0.763 ns | run 21, `make figures-clocks` | open |
+| clock-pin slew, typical | 150 ps | 336.0 ps on 24 of 9,055 clock pins (run 19: 382.5 ps on 113) | run 21 | open |
+| slew, capacitance, fanout | Liberty and SDC limits | 2 capacitance pins over at slow (323.1 and 301 fF against 300 fF); no slew or fanout miss at any corner (run 19: 59, 24 and 3 pins) | run 21 | open |
+| scan chains | eight, within 1%, lockups at branch changes | 1,117 and 1,116 flops (0.09%), shift cycles equal to lengths, 125 lockup latches | run 21, `make chain-summary`, `make figures-layout` | closed |
+| scan shift and capture on the final netlist | every chain shifts and captures | 8 chains shift 18,390 bits with 0 mismatches; capture 8,106 bits compared, 0 mismatches, 824 excluded (768 read a bank) | run 21, `make scan-sim`, `make scan-capture` | closed |
+| BSDL and TAP on the final netlist | every boundary cell at its pad, every instruction | 41 of 41 cells at 0 and 1, 7 instructions with 17 opcodes; the MBIST and TAP runs pass | run 21, `make bsdl-check`, `make mbist-sim` | closed |
+| no unknown output after reset | four-state | passes (400 cycles, 0 unknown) | run 21, `make reset-sim` | closed |
+| hold-buffer area | under 10% of cell area | 171 cells, 0.26% of the standard-cell area | run 21, `make figures-layout` | closed |
+| power and IR drop | 1.6% at the heavier load | 146.4 mW at the MBIST load, drop 1.02% | run 21 | closed |
+POWERROW
+| global route | no overflow | 0 overflows | run 21 | closed |
+| detailed route | no violation, no open | no open, no rule marker | run 21 | closed |
+| antenna | ratio 200 | passes | run 21 | closed |
+SIGNALROW
+| LVS | clean | passes (24 of 24 items) | run 21 | closed |
+| DRC and density | clean | passes (main deck and density; 988 bond-pad markers inside the kit's black boxes not counted; the kit's extra rules not run above 10,000 cells) | run 21 | closed |
+| GDS with seal ring and fill | present | `cat_chip.gds`, check passes | run 21 | closed |
+| hand-off views | GDS, netlist, LEF, SPEF, SDC, Liberty | 14 of 14 views of the final database with a manifest, the three Liberty models among them | run 21, `make handoff` | closed |
 
 ## Open items
 
-Every miss stands in `signoff/pending` with its figure and cause:
+Every miss stands in `signoff/pending` with its figure, its cause and the
+attempts made on it:
 
 | row | what is open |
 |---|---|
-| `cat_chip:slack` | setup -1.581 ns at slow behind an `o21ai_1` in beam 1's accumulator; scan modes -0.374 ns on rst_n's test-mode bound |
-| `cat_chip:clocks` | clock-pin slew at typical 382.5 ps against 150 ps on 113 pins |
-| `cat_chip:electrical` | 59 slew, 24 capacitance and 3 fanout pins over at slow |
+| `cat_chip:slack` | setup -0.232 ns at slow on 2 endpoints of beam 2's queue (a flop on 161 fF through the accumulator and back); scan modes -0.130 ns on 3 endpoints of rst_n's test-mode recovery bound |
+| `cat_chip:clocks` | clock-pin slew at typical 336.0 ps against 150 ps on 24 pins |
+| `cat_chip:electrical` | 2 capacitance pins over at slow, ECO fanout buffers at 323.1 and 301 fF against 300 fF |
 | `cat_chip:routing:top_layer` | `tool:` the item counts the die's ports on the TopMetal2 bond pads; `make signal-layers` stands in |
-| `clock_skew` | 0.763 ns at slow against 0.6 ns, between the gated branches of the lanes and of beam 4's accumulator |
+| `clock_skew` | 0.935 ns at slow against 0.6 ns, from lane 3's registers to the MBIST port registers of bank port 3 |
+| `clock_insertion` | 3.572 ns at slow against 3.5 ns (run 19: 3.392 ns) |
 
-The setup and electrical misses share two causes. An `o21ai_1` (no larger
-size in the library) drives a long route, and the ECO judged it on nominal
-parasitics. A BIST reset fanout buffer was loaded with 16 antenna diodes
-after timing repair. The third ECO trial (commit 3183129, run 18 record)
-repairs on sign-off's slow and fast parasitics and buffers such drivers;
-on run 16's routed database it brought setup to -0.796 ns and the electrical misses to 31, 9 and 6 pins, but the scan-mode bound to -0.589 ns, so these rows stay open. The clock-pin slew and the skew need the tree below the clock
-gates rebuilt, which no run has tried yet.
+What limits them, from runs 19 to 21. The ECO judges every net that a
+round changes by its placement estimate until it is routed; the second
+round cut that to a few hundred nets, and the remaining setup, recovery
+and load misses sit on such nets. Antenna diodes that a round adds after
+its repair load nets that repair no longer sees. The clock-pin slew is set
+by long leaf wires below ``sg13g2_buf_16`` drivers; moving the leaf buffers
+to their registers shortens those wires but lengthens their input wires,
+which every other leaf of the parent shares, and that cost the insertion
+limit (run 20's trial A moved 383 and read 3.654 ns, run 21 moved 43 and
+read 3.572 ns). The second round's delay step for early leaf nets found
+only 2 of them, because it compares escaped database names with the
+timer's; with matched names it would have had over 400 nets before its
+bound and would have left them alone. Commit ca4bfac (left leaf buffers in
+place, matched the names, tried antenna jumpers before diodes) was tried
+on run 19's routed database as run 20's trial B and is not on main.
 
 ## Checks of our own
 
