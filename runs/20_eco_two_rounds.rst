@@ -118,8 +118,40 @@ from this trial's own steps:
   2.2 ns past rst_n's 7.5 ns test-mode bound and 0.645 ns past the MBIST
   reset's recovery in func.
 
-The next commit (ca4bfac) therefore leaves leaf buffers where the tree
-step put them and a clock buffer's split copy beside its original, tries
-antenna jumpers before diodes, and corrects the skew step, which had found
-only 2 early leaf nets because it compared the database's escaped pin
-names with the timer's.
+Commit ca4bfac therefore left leaf buffers where the tree step put them
+and a clock buffer's split copy beside its original, tried antenna jumpers
+before diodes, and matched the skew step's pin names, since the step had
+found only 2 early leaf nets by comparing the database's escaped names with
+the timer's. Commit cdce7fa, which run 21 built, had already kept the move
+to leaf buffers whose registers see over 0.15 ns of clock slew at slow (43
+of them). Run 21 then showed that ECO to be the better measured one, and
+main went back to it (a005c98).
+
+Trial B (commit ca4bfac)
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Result
+   * - extraction and round 1
+     - 98 min (beside run 21's ECO and sign-off)
+     - as trial 3 of run 18, with no leaf buffer moved: 37 delay cells into
+       ``clk_half``, 76 pins over their limits left to the pin fix, 8 nets
+       split, 1,640 nets routed again; the jumper pass mended none of the
+       39 antenna nets, and 89 diodes followed
+   * - extraction and round 2
+     - 62 min
+     - ``clk_core`` registers read 2.5 to 3.535 ns, so 1,308 leaf nets lay
+       before the delay step's bound and it left them alone (FLW-0711);
+       func -0.817 to +0.059 ns, bist -0.269 to +0.059 ns, scan_shift hold
+       at fast +0.010 to +0.100 ns by its own reading; 13 pins over their
+       limits left to the pin fix, 193 nets routed again, the jumper pass
+       again mended none and 2 diodes followed
+
+With matched names the delay step is of no use while the latest register
+stands more than 0.55 ns after most of the others: it then delays nothing.
+The antenna jumper pass of this OpenROAD (``repair_antennas
+-jumper_only``) mended none of the nets that it was given, in either round.
