@@ -137,7 +137,7 @@ Trial B (commit ca4bfac)
      - Time
      - Result
    * - extraction and round 1
-     - 98 min (beside run 21's ECO and sign-off)
+     - 101 min (beside run 21's ECO and sign-off)
      - as trial 3 of run 18, with no leaf buffer moved: 37 delay cells into
        ``clk_half``, 76 pins over their limits left to the pin fix, 8 nets
        split, 1,640 nets routed again; the jumper pass mended none of the
