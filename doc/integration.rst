@@ -17,8 +17,11 @@ a 2,600 um die. The release run (run 19, commit 3619dec, run record "Closing
 run and release 1.0") has the 2,725 um die of the CAT chip specification
 (section RTL freeze) with the same pads in the same order. Its sign-off
 reads 146.4 mW at the MBIST load with a static drop of 1.03%, and it is not
-signed off (see Estimates and open items). Where a figure below still names
-run 13, it has not been renewed on run 19.
+signed off (see Estimates and open items). The closing run since (run 21,
+run record "Closing run with the two-round ECO") has the same die, pads and
+placement, reads 146.4 mW and 1.02%, and is not signed off either. Where a
+figure below still names run 13, it has not been renewed on runs 19 and
+21.
 
 Pads and supplies
 -----------------
@@ -230,7 +233,7 @@ extracted wires.
      - rise of ``out_clk``
      - change after the edge, stable 6.0 ns before the next one
      - setup slack 5.63 ns (slow), hold slack 0.09 ns (fast); run 19:
-       5.53 ns and 0.16 ns
+       5.53 ns and 0.16 ns; run 21: 5.53 ns and 0.16 ns
    * - ``tms``, ``tdi``
      - rise of ``tck``
      - change 0 to 16 ns after the edge
@@ -399,17 +402,18 @@ These figures are estimates:
 
 These items are open:
 
-* The design is not signed off. Run 19 reads SIGNOFF FAIL: setup misses by
-  1.581 ns at slow inside beam 1's accumulator, the scan modes miss rst_n's
-  test-mode bound by 0.374 ns, slew, capacitance and fanout miss on 59, 24
-  and 3 pins at slow, clock-pin slew at typical reaches 382.5 ps against
-  150 ps, and register skew is 0.763 ns against 0.6 ns (README, Open
-  items). The pad interfaces meet their budgets in that run.
+* The design is not signed off. Run 21 reads SIGNOFF OPEN: setup misses by
+  0.232 ns at slow inside beam 2's queue, the scan modes miss rst_n's
+  test-mode recovery bound by 0.130 ns, two buffers are over the load
+  limit at slow, clock-pin slew at typical reaches 336.0 ps against 150 ps,
+  and the core clock's insertion is 3.572 ns against 3.5 ns and its
+  register skew 0.935 ns against 0.6 ns (README, Open items). The pad
+  interfaces meet their budgets in that run, as in run 19.
 * The search window of the sustained workload shows 1.67% of drop on VDD in
   our script, above the specification's 1.6%, while sign-off judges the
   MBIST run.
 * The output data hold only 0.16 ns after ``out_clk`` at the fast corner
-  (run 19; 0.09 ns in run 13).
+  (runs 19 and 21; 0.09 ns in run 13).
 * The manufacturer field of the IDCODE is still 0x000.
 * No order or ramp rate of the core and pad supplies at power-up has been
   specified or checked.
