@@ -56,9 +56,12 @@ Build
      - 9 min
      - ``cat_chip.gds`` check passes
 
-The sealed GDS was done 3 h 42 min after the start. The sign-off command
-then took 1 h 43 min (its last item at 6,171 s), and our own checks
-followed.
+The sealed GDS was done 3 h 42 min after the start (15:20 to 19:02). The
+sign-off command then took 1 h 48 min (its last item at 6,171 s) and our
+own checks 22 min, 5 h 51 min in all. The run ended with "signoff: 1 of 19
+steps failed": ``make figures-clocks``. The sign-off command itself now
+counts as passed by make, since its verdict is SIGNOFF OPEN with every miss
+on the pending list.
 
 Sign-off
 --------
@@ -128,6 +131,11 @@ leaf nets, because it compares the database's escaped pin names with the
 timer's; with matched names, its bound of 0.55 ns before the latest
 register would have had well over 400 nets before it (run 20's trial B
 read 1,308), and the step leaves them alone then.
+
+``make figures-power``: MBIST 134.78 mW in the core against 127.13 mW in
+the search window and 97.52 mW over the workload; drop 1.19% (VDD) at
+MBIST, 1.23% in the search window and 0.95% over the workload. ``make
+signal-layers``: no signal or clock wire above Metal5 (52,357 nets).
 
 ``make figures-layout``: chains 1,117 and 1,116 flops (0.09%), utilization
 53.14%, 171 hold buffers (0.26% of the standard-cell area, 258 delay

@@ -43,7 +43,9 @@ buffers bank inputs, sizes up weak drivers and moves leaf clock buffers
 whose registers see over 0.15 ns of clock slew (runs 20 and 21).
 
 Run 21 is one `make signoff SIGNOFF_FLAGS=--record` from a clean clone:
-3 h 42 min to the sealed GDS, then the sign-off command and our own checks.
+3 h 42 min to the sealed GDS, 1 h 48 min of the sign-off command and 22 min
+of our own checks, 5 h 51 min in all; it ended with "signoff: 1 of 19 steps
+failed", `make figures-clocks`.
 Its clone was brought forward twice before the ECO stage read its changed
 script, so that it ran the ECO of commit cdce7fa (the run record says how).
 `runs/signoff.csv` holds its figures, and every figure below names its run.
@@ -77,11 +79,11 @@ ECO to be the better measured one.
 | no unknown output after reset | four-state | passes (400 cycles, 0 unknown) | run 21, `make reset-sim` | closed |
 | hold-buffer area | under 10% of cell area | 171 cells, 0.26% of the standard-cell area | run 21, `make figures-layout` | closed |
 | power and IR drop | 1.6% at the heavier load | 146.4 mW at the MBIST load, drop 1.02% | run 21 | closed |
-POWERROW
+| drop at the other loads | 1.6% | MBIST 134.8 mW in the core against 127.1 mW in the search window and 97.5 mW over the workload; drop 1.23% (VDD) in the search window, 0.95% over the workload, 1.19% at MBIST | run 21, `make figures-power` | closed |
 | global route | no overflow | 0 overflows | run 21 | closed |
 | detailed route | no violation, no open | no open, no rule marker | run 21 | closed |
 | antenna | ratio 200 | passes | run 21 | closed |
-SIGNALROW
+| signal layers | Metal1 to Metal5 | no signal or clock wire above Metal5 (52,357 nets) | run 21, `make signal-layers` | sign-off's item is a `tool:` row |
 | LVS | clean | passes (24 of 24 items) | run 21 | closed |
 | DRC and density | clean | passes (main deck and density; 988 bond-pad markers inside the kit's black boxes not counted; the kit's extra rules not run above 10,000 cells) | run 21 | closed |
 | GDS with seal ring and fill | present | `cat_chip.gds`, check passes | run 21 | closed |
