@@ -151,6 +151,22 @@ Trial B (commit ca4bfac)
        limits left to the pin fix, 193 nets routed again, the jumper pass
        again mended none and 2 diodes followed
 
+``make figures-clocks`` on sign-off's extraction of trial B's layout::
+
+    clk_core  max  flops    8595    2.625    3.343    0.718    2.922
+    clk_core insertion, pad to flop clock pins: 3.343 ns
+    clk_core flop skew: 0.718 ns over 8595 flops, earliest
+      u_core/u_beam_engine/g_lane[1].u_lane/previous_q[8]$_DFF_PN0_/CLK,
+      latest u_core/u_beam_engine/g_beam[4].u_accum/write_bin_q[0]$_DFF_PN0_/CLK
+    FAIL clocks slow: skew 0.718 ns above 0.6 ns
+
+Without leaf-buffer moves insertion is met again (3.343 ns, against 3.572
+ns in run 21 with 43 moves and 3.654 ns in trial A with 383), and skew is
+the lowest that a routed layout on this outline has read (0.718 ns; run
+19: 0.763 ns). The moves are thus what broke insertion in run 21. Trial B's
+sign-off timing items (slack, electrical and the clock-pin slew at
+typical) had not finished when this record was written.
+
 With matched names the delay step is of no use while the latest register
 stands more than 0.55 ns after most of the others: it then delays nothing.
 The antenna jumper pass of this OpenROAD (``repair_antennas

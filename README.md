@@ -116,8 +116,11 @@ read 3.572 ns). The second round's delay step for early leaf nets found
 only 2 of them, because it compares escaped database names with the
 timer's; with matched names it would have had over 400 nets before its
 bound and would have left them alone. Commit ca4bfac (left leaf buffers in
-place, matched the names, tried antenna jumpers before diodes) was tried
-on run 19's routed database as run 20's trial B and is not on main.
+place, matched the names, tried antenna jumpers before diodes) ran through
+both ECO rounds on run 19's routed database as run 20's trial B: insertion
+3.343 ns and skew 0.718 ns there, so it mends the insertion miss, but its
+sign-off timing had not finished, it has no whole run behind it, and it is
+not on main.
 
 ## Checks of our own
 
