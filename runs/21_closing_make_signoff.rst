@@ -124,9 +124,10 @@ Figures of our own
 
 Insertion, which run 19 met at 3.392 ns on the same tree, is now over its
 limit, and skew grew from 0.763 to 0.935 ns. The ECO's leaf-buffer moves
-are the likely cause: a moved buffer's input wire is longer, and every
-other leaf of the same parent shares it (run 20's trial A, which moved 383,
-read 3.654 and 0.986 ns). The second round's delay step acted on only 2
+are the cause: a moved buffer's input wire is longer, and every other leaf
+of the same parent shares it. Run 20's trial A, which moved 383, read 3.654
+and 0.986 ns, and trial B, which moved none, read 3.343 and 0.718 ns on the
+same routed database. The second round's delay step acted on only 2
 leaf nets, because it compares the database's escaped pin names with the
 timer's; with matched names, its bound of 0.55 ns before the latest
 register would have had well over 400 nets before it (run 20's trial B
@@ -151,6 +152,8 @@ The second ECO round is kept: it took setup from -1.581 to -0.232 ns and
 the electrical misses from 86 pins to 2. The leaf-buffer move cut the
 clock-pin slew misses from 113 pins to 24, but cost the insertion limit.
 Commit ca4bfac had dropped the moves and mended the delay step's names on
-the strength of trial A alone; it has no whole run behind it, and main
-went back to this run's ECO (a005c98) so that the closing commit is the
-one that run 21 built.
+the strength of trial A alone. Main went back to this run's ECO (a005c98)
+so that the closing commit is the one that run 21 built; trial B has since
+shown that ca4bfac's ECO meets insertion again (3.343 ns) with the lowest
+routed skew so far (0.718 ns), which makes it the ECO for the next closing
+run, once its sign-off timing is read.
