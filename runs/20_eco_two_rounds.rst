@@ -163,9 +163,34 @@ Trial B (commit ca4bfac)
 Without leaf-buffer moves insertion is met again (3.343 ns, against 3.572
 ns in run 21 with 43 moves and 3.654 ns in trial A with 383), and skew is
 the lowest that a routed layout on this outline has read (0.718 ns; run
-19: 0.763 ns). The moves are thus what broke insertion in run 21. Trial B's
-sign-off timing items (slack, electrical and the clock-pin slew at
-typical) had not finished when this record was written.
+19: 0.763 ns). The moves are thus what broke insertion in run 21.
+
+Trial B's sign-off timing items ran at 15 jobs; the jtag sessions had not
+ended when this record was written, so sign-off's verdict lines for slack,
+electrical and clocks (and with them the clock-pin slew at typical) are
+not here. Its reports for func, bist and the scan modes, read over every
+path group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup slow / typical / fast
+     - Hold slow / fast
+     - Electrical at slow (pads aside)
+   * - func, bist
+     - +0.036 / +1.591 / +2.080 ns
+     - +0.340 / +0.062 ns
+     - 1 capacitance pin (``fanout23472``, 318.7 fF against 300 fF)
+   * - scan_shift
+     - -0.064 ns (rst_n's test-mode bound into the search unit's base
+       registers) / +3.090 / +4.901 ns
+     - +0.340 / +0.084 ns
+     - the same pin
+
+Against run 21, trial B meets func setup (+0.036 against -0.232 ns),
+halves the scan-mode miss (-0.064 against -0.130 ns) and meets insertion,
+for the clock-pin slew that the leaf moves had cut.
 
 With matched names the delay step is of no use while the latest register
 stands more than 0.55 ns after most of the others: it then delays nothing.

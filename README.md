@@ -118,9 +118,10 @@ timer's; with matched names it would have had over 400 nets before its
 bound and would have left them alone. Commit ca4bfac (left leaf buffers in
 place, matched the names, tried antenna jumpers before diodes) ran through
 both ECO rounds on run 19's routed database as run 20's trial B: insertion
-3.343 ns and skew 0.718 ns there, so it mends the insertion miss, but its
-sign-off timing had not finished, it has no whole run behind it, and it is
-not on main.
+3.343 ns and skew 0.718 ns there, func setup +0.036 ns and the scan-mode
+bound -0.064 ns at slow in sign-off's reports, one capacitance pin. Its
+clock-pin slew at typical was not read, it has no whole run behind it, and
+it is not on main; it is the ECO for the next closing run.
 
 ## Checks of our own
 
