@@ -148,89 +148,10 @@ if { $::eco_round == 1 } {
   }
 }
 
-# Leaf clock buffers beside their registers
-# The tree step places a leaf buffer at its cluster, but legalization and
-# the first round's fanout split can leave it far from the registers that
-# it drives. Run 19 signed off 113 clock pins over the 150 ps slew limit at
-# typical, all on 29 leaf nets of sg13g2_buf_16 with 4 to 8 registers, such
-# as a buffer 150 um below the six read_data registers of beam 0's bank 0
-# (0.18 pF of wire, 0.165 ns at typical) and a split copy beside its
-# original 0.38 ns away. The driver is a buf_16 already, so the wire is
-# shortened instead: a leaf buffer with a register clock pin over 0.15 ns
-# of slew at slow, and with its registers' middle over 30 um away, moves to
-# that middle, and the tree step's dummy loads on the net go with it. The
-# legalizer then puts it on a free site nearby, and its input and output
-# nets are routed again. Moving every leaf buffer that stood over 60 um
-# from a register (383 of them on run 19's database) spread the registers'
-# clock arrivals to 2.51 to 3.52 ns by the second round's reading (run 20;
-# run 19 signed off 2.63 to 3.39 ns), since
-# the longer input wires slow every other leaf of the same parent.
+# Middle of a list of coordinates
 proc median { values } {
   set values [lsort -integer $values]
   lindex $values [expr { [llength $values] / 2 }]
-}
-set ::moved_nets [dict create]
-proc move_leaf_buffers { } {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set moves 0
-  set middle_limit [expr { 30 * $dbu }]
-  foreach net [$block getNets] {
-    if { [$net getSigType] ne "CLOCK" } {
-      continue
-    }
-    set driver NULL
-    set xs {}
-    set ys {}
-    set dummies {}
-    set leaf 1
-    set slew 0.0
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if { [$iterm isOutputSignal] } {
-        set driver $iterm
-      } elseif { [string match clkload* [$inst getName]] } {
-        lappend dummies $inst
-      } elseif { [string match sg13g2_buf_* $master] || [string match sg13g2_*lgcp* $master]
-                 || [[$inst getMaster] isBlock] } {
-        set leaf 0
-      } else {
-        lassign [iterm_location $iterm] x y
-        lappend xs $x
-        lappend ys $y
-        set pin_slew [get_property [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"] slew_max]
-        if { $pin_slew ne "" && $pin_slew > $slew } {
-          set slew $pin_slew
-        }
-      }
-    }
-    if { !$leaf || $driver == "NULL" || [llength $xs] == 0 || $slew <= 0.15 } {
-      continue
-    }
-    set buffer [$driver getInst]
-    if { ![string match sg13g2_buf_* [[$buffer getMaster] getName]] || [$buffer isDoNotTouch]
-         || [$buffer getPlacementStatus] ne "PLACED" } {
-      continue
-    }
-    lassign [iterm_location $driver] dx dy
-    set mx [median $xs]
-    set my [median $ys]
-    if { abs($mx - $dx) + abs($my - $dy) <= $middle_limit } {
-      continue
-    }
-    foreach inst [list $buffer {*}$dummies] {
-      lassign [$inst getLocation] x y
-      $inst setLocation [expr { $x + $mx - $dx }] [expr { $y + $my - $dy }]
-      foreach iterm [$inst getITerms] {
-        if { [$iterm getNet] != "NULL" && ![[$iterm getNet] isSpecial] } {
-          dict set ::moved_nets [[$iterm getNet] getName] 1
-        }
-      }
-    }
-    incr moves
-  }
-  utl::info FLW 709 "ECO: $moves leaf clock buffers moved to their registers."
 }
 
 # Parasitics of the routed wires, from flow/eco_extract.tcl
@@ -246,8 +167,7 @@ proc extracted_parasitics { } {
   set changed 0
   foreach net [[ord::get_db_block] getNets] {
     set name [$net getName]
-    if { [$net isSpecial] || ([dict exists $::before $name] && [dict get $::before $name] eq [net_pins $net]
-                               && ![dict exists $::moved_nets $name]) } {
+    if { [$net isSpecial] || ([dict exists $::before $name] && [dict get $::before $name] eq [net_pins $net]) } {
       continue
     }
     est::estimate_parasitic_net [sta::find_net $name]
@@ -257,17 +177,14 @@ proc extracted_parasitics { } {
 }
 set ::repair_parasitics extracted_parasitics
 extracted_parasitics
-move_leaf_buffers
-extracted_parasitics
 
 # Early leaf nets of clk_core (second round)
 # The register skew is held to 0.6 ns at slow. In run 19 it was 0.763 ns,
 # from 2.629 ns on four leaf nets that drive one lane register each (gate1
 # and gate3 branches) to 3.392 ns under beam 4's accumulator gate, whose
 # branch sits at about 3.28 ns; 320 of 8,595 registers were under 2.75 ns
-# and 43 over 3.25 ns. The late outliers are leaf nets with long wires,
-# which the first round moves to their registers. Here, on that round's
-# routed and extracted result, each leaf net whose registers all lie more
+# and 43 over 3.25 ns. Here, on the first round's routed and extracted
+# result, each leaf net whose registers all lie more
 # than 0.55 ns before the latest register gets sg13g2_buf_2 in front of
 # them (0.14 to 0.19 ns at slow into 20 to 50 fF), or two in a row where
 # its earliest register lies over 0.13 ns before that bound. Its latest
@@ -324,11 +241,14 @@ if { $::eco_round == 2 } {
     set late 0
     set first 1.0
     foreach iterm [$net getITerms] {
-      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      # The database escapes the brackets of a flat name and the timer
+      # does not, so the pin is named as the timer names it.
+      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set name [expr { $pin eq "" || $pin eq "NULL" ? "" : [get_full_name $pin] }]
       if { [$iterm isOutputSignal] } {
         set driver $iterm
       } elseif { [dict exists $latencies $name] } {
-        lappend pins [sta::find_pin $name]
+        lappend pins $pin
         lassign [iterm_location $iterm] x y
         lappend xs $x
         lappend ys $y
@@ -533,16 +453,24 @@ foreach net [$block getNets] {
   set name [$inst getName]_split
   if { [string match sg13g2_buf_* [$master getName]] && [$inst findITerm A] != "NULL" } {
     set copy [odb::dbInst_create $block $master $name]
-    # The copy stands in the middle of its half, so that its wires stay
-    # short (run 19: a copy beside its original gave 0.38 ns of clock slew).
-    set xs {}
-    set ys {}
-    foreach iterm $far {
-      lassign [iterm_location $iterm] x y
-      lappend xs $x
-      lappend ys $y
+    # A signal buffer's copy stands in the middle of its half, so that its
+    # wires stay short. A clock buffer's copy stays beside its original, so
+    # that both halves keep their delay: copies and leaf buffers moved to
+    # their registers took the clock arrivals of the search unit's offset
+    # registers from 3.32 to 3.65 ns and broke insertion and hold in the
+    # scan modes (run 20).
+    if { [$net getSigType] eq "CLOCK" } {
+      $copy setLocation {*}[$inst getLocation]
+    } else {
+      set xs {}
+      set ys {}
+      foreach iterm $far {
+        lassign [iterm_location $iterm] x y
+        lappend xs $x
+        lappend ys $y
+      }
+      $copy setLocation [median $xs] [median $ys]
     }
-    $copy setLocation [median $xs] [median $ys]
     $copy setPlacementStatus PLACED
     [$copy findITerm A] connect [[$inst findITerm A] getNet]
     set output [odb::dbNet_create $block ${name}_net]
@@ -629,6 +557,14 @@ global_route -end_incremental -allow_congestion
 detailed_route -output_drc ${::eco_report}_drc.rpt -verbose 1
 
 # The rerouted nets get the antenna repair that the router gave the rest
+# Jumpers come first, since a diode is a load that repair no longer sees:
+# run 20's second round put 40 diodes after its electrical repair, and a
+# reset fanout buffer (buf_1) ended with 18 loads and 476 fF, 2.2 ns past
+# rst_n's test-mode bound.
+if { [check_antennas] } {
+  repair_antennas -jumper_only
+  detailed_route -output_drc ${::eco_report}_drc.rpt -verbose 1
+}
 for { set round 0 } { $round < 5 && [check_antennas] } { incr round } {
   repair_antennas
   detailed_route -output_drc ${::eco_report}_drc.rpt -verbose 1
