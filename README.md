@@ -237,7 +237,7 @@ installs UrJTAG.
 | `make early` | `signoff run ... --early` on the placed database |
 | `make cts` | scan chains and chain map, the `clk_core` trunk, spines and taps, clock trees, balancing, and timing repair in each mode's own constraints |
 | `make route` | global and detailed routing, antenna repair, filler cells |
-| `make eco` | two rounds, each on the extraction of the routed database before it: repair of slew, load, setup and hold in each mode's own constraints, leaf clock buffers with over 0.15 ns of clock-pin slew moved to their registers, in the first round a buffer tree for each BIST data register, in the second buffers in front of the early leaf nets of `clk_core`; each round reroutes only the nets it touches |
+| `make eco` | two rounds, each on the extraction of the routed database before it: repair of slew, load, setup and hold in each mode's own constraints, leaf clock buffers left where the tree step put them and a split clock buffer's copy beside it, in the first round a buffer tree for each BIST data register, in the second buffers in front of the early leaf nets of `clk_core`; each round reroutes only the nets it touches |
 | `make final` | final database, netlist and the flow's GDS |
 | `make chip` | the sign-off GDS (`cat_chip.gds`) with seal ring and fill, and its check |
 | `make handoff` | the hand-off views and their manifest |
