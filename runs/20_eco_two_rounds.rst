@@ -165,11 +165,11 @@ ns in run 21 with 43 moves and 3.654 ns in trial A with 383), and skew is
 the lowest that a routed layout on this outline has read (0.718 ns; run
 19: 0.763 ns). The moves are thus what broke insertion in run 21.
 
-Trial B's sign-off timing items ran at 15 jobs; the jtag sessions had not
-ended when this record was written, so sign-off's verdict lines for slack,
-electrical and clocks (and with them the clock-pin slew at typical) are
-not here. Its reports for func, bist and the scan modes, read over every
-path group:
+Trial B's sign-off timing items ran at 15 jobs. The command stopped two
+seconds after its last STA session had written its tables, with every
+mode and corner's reports written but none of its verdict lines for slack,
+electrical and clocks, so sign-off's own lines are not here. Its reports,
+read over every path group and mode:
 
 .. list-table::
    :header-rows: 1
@@ -188,9 +188,19 @@ path group:
      - +0.340 / +0.084 ns
      - the same pin
 
+jtag reads as func: setup +0.036 / +1.940 / +2.247 ns, hold +0.340 /
++0.062 ns. Clock-pin slew at typical, read from the func tables at typical
+(the register clock pins' rise and fall slew): 409.9 ps at worst, on the
+search unit's ``g_beam[1].base_q[1]``, and 108 register clock pins over
+150 ps. The same reading of run 21's tables gives 336.0 ps and 30 pins,
+where sign-off's own line said 24 of 9,055, so the count is ours and not
+sign-off's. The worst leaf net drives 7 of the search unit's beam 1
+registers spread over 950 um from one ``sg13g2_buf_16``.
+
 Against run 21, trial B meets func setup (+0.036 against -0.232 ns),
 halves the scan-mode miss (-0.064 against -0.130 ns) and meets insertion,
-for the clock-pin slew that the leaf moves had cut.
+for the clock-pin slew that the leaf moves had cut (108 register clock pins
+over 150 ps at typical, against run 21's 30 by the same reading).
 
 With matched names the delay step is of no use while the latest register
 stands more than 0.55 ns after most of the others: it then delays nothing.
