@@ -49,9 +49,12 @@ failed", `make figures-clocks`.
 Its clone was brought forward twice before the ECO stage read its changed
 script, so that it ran the ECO of commit cdce7fa (the run record says how).
 `runs/signoff.csv` holds its figures, and every figure below names its run.
-Main's flow is run 21's: commit ca4bfac changed the ECO after run 20's
-first trial and was taken back (a005c98) once run 21 had shown its own
-ECO to be the better measured one.
+Main's ECO is no longer run 21's: commit 503cc50 took the ECO of run 20's
+trial B (commit ca4bfac: no leaf-buffer move, split copies beside their
+original, the delay step naming pins as the timer does, antenna jumpers
+first), which measured better than run 21 on every item but the clock-pin
+slew. Run 22, a clean `make signoff` at 503cc50, was running when this was
+written; until its record lands, every figure here is run 21's.
 
 ## Targets
 
