@@ -27,26 +27,6 @@ set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Wire estimates for the nets that the ECO changes
-# A net whose pins change is judged by its placement estimate until sign-off
-# extracts it. On run 20's trial B, the nets that the two rounds created had
-# 1.37 times their estimated wire capacitance at sign-off's slow extraction
-# (1.52 times for the second round's own, 2.2 times at the 90th percentile),
-# and the misses left after the ECO all sat on such nets: a buf_1 that
-# repair_design had put on an estimated 170 fF drove 261 fF and 1.65 ns of
-# slew into rst_n's test-mode bound. The estimates are therefore scaled up by
-# 1.5 for signal and clock wires alike. The routed nets keep their extracted
-# values, so only changed nets see the scale.
-set estimate_scale 1.5
-set scene [sta::cmd_scene]
-set per_um [sta::distance_ui_sta 1.0]
-set_wire_rc -signal \
-  -resistance [expr { $estimate_scale * [sta::resistance_sta_ui [est::wire_signal_resistance $scene]] * $per_um }] \
-  -capacitance [expr { $estimate_scale * [sta::capacitance_sta_ui [est::wire_signal_capacitance $scene]] * $per_um }]
-set_wire_rc -clock \
-  -resistance [expr { $estimate_scale * [sta::resistance_sta_ui [est::wire_clk_resistance $scene]] * $per_um }] \
-  -capacitance [expr { $estimate_scale * [sta::capacitance_sta_ui [est::wire_clk_capacitance $scene]] * $per_um }]
-
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -197,111 +177,6 @@ proc extracted_parasitics { } {
 }
 set ::repair_parasitics extracted_parasitics
 extracted_parasitics
-
-# Scattered leaf nets of the clock tree
-# The tree step clusters registers by place, but a leaf can still drive a
-# few registers spread far apart: on run 20's trial B, 108 clock pins were
-# over the 150 ps slew limit at typical, up to 410 ps on search registers
-# of beam 1 that one sg13g2_buf_16 drove over 950 um (740 to 877 um across,
-# 828 to 1,780 um up), and banks fed over 600 um from their leaf buffer.
-# Moving the leaf buffer lengthens its parent's wire and slows every other
-# leaf of that parent (run 20's trial A: insertion 3.654 ns). Instead, the
-# loads of a leaf net with a register clock pin over 0.15 ns of slew at
-# slow are cut by place, along the longer side, until each group spans at
-# most 150 um (half perimeter); each group whose middle lies over 60 um
-# from the leaf buffer gets an sg13g2_buf_8 at that middle, fed from the
-# leaf net. Those registers gain one buffer's delay (about 0.1 ns at slow);
-# the ones found so far sit in the middle of the tree's latency range.
-proc split_groups { entries limit } {
-  set xs {}
-  set ys {}
-  foreach entry $entries {
-    lappend xs [lindex $entry 1]
-    lappend ys [lindex $entry 2]
-  }
-  set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
-  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
-  if { [llength $entries] < 2 || $width + $height <= $limit } {
-    return [list $entries]
-  }
-  set index [expr { $width >= $height ? 1 : 2 }]
-  set sorted [lsort -integer -index $index $entries]
-  set half [expr { [llength $sorted] / 2 }]
-  concat [split_groups [lrange $sorted 0 [expr { $half - 1 }]] $limit] \
-    [split_groups [lrange $sorted $half end] $limit]
-}
-proc split_scattered_leaves { } {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set span_limit [expr { 150 * $dbu }]
-  set near_limit [expr { 60 * $dbu }]
-  set split_nets {}
-  foreach net [$block getNets] {
-    if { [$net getSigType] ne "CLOCK" } {
-      continue
-    }
-    set driver NULL
-    set entries {}
-    set leaf 1
-    set slew 0.0
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if { [$iterm isOutputSignal] } {
-        set driver $iterm
-      } elseif { [string match clkload* [$inst getName]] } {
-        continue
-      } elseif { [string match sg13g2_buf_* $master] || [string match sg13g2_*lgcp* $master] } {
-        set leaf 0
-      } else {
-        set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
-        if { $pin eq "" || $pin eq "NULL" } {
-          utl::error FLW 714 "Clock pin [$inst getName]/[[$iterm getMTerm] getName] is not in the timer."
-        }
-        lassign [iterm_location $iterm] x y
-        lappend entries [list $pin $x $y]
-        set pin_slew [get_property $pin slew_max]
-        if { $pin_slew ne "" && $pin_slew > $slew } {
-          set slew $pin_slew
-        }
-      }
-    }
-    if { !$leaf || $driver == "NULL" || [llength $entries] == 0 || $slew <= 0.15
-         || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] } {
-      continue
-    }
-    lappend split_nets [list $driver $entries]
-  }
-  set buffers 0
-  foreach item $split_nets {
-    lassign $item driver entries
-    lassign [iterm_location $driver] dx dy
-    foreach group [split_groups $entries $span_limit] {
-      set xs {}
-      set ys {}
-      set pins {}
-      foreach entry $group {
-        lappend pins [lindex $entry 0]
-        lappend xs [lindex $entry 1]
-        lappend ys [lindex $entry 2]
-      }
-      set mx [median $xs]
-      set my [median $ys]
-      if { abs($mx - $dx) + abs($my - $dy) <= $near_limit } {
-        continue
-      }
-      set name leaf_split_$buffers
-      set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
-        -location [list [expr { $mx / double($dbu) }] [expr { $my / double($dbu) }]] \
-        -buffer_name $name -net_name ${name}_net]
-      [[[sta::sta_to_db_inst $buffer] findITerm X] getNet] setSigType CLOCK
-      incr buffers
-    }
-  }
-  utl::info FLW 713 "ECO: [llength $split_nets] leaf clock nets with a register clock pin over 0.15 ns of slew, $buffers buffers put at their far registers."
-  uplevel #0 $::repair_parasitics
-}
-split_scattered_leaves
 
 # Early leaf nets of clk_core (second round)
 # The register skew is held to 0.6 ns at slow. In run 19 it was 0.763 ns,
