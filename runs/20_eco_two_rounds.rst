@@ -206,3 +206,86 @@ With matched names the delay step is of no use while the latest register
 stands more than 0.55 ns after most of the others: it then delays nothing.
 The antenna jumper pass of this OpenROAD (``repair_antennas
 -jumper_only``) mended none of the nets that it was given, in either round.
+
+Trial C (commit 956648c, reverted by f8c6d80)
+---------------------------------------------
+
+Trial C is trial B's ECO with two changes, both from trial B's sign-off
+reports, run on run 19's routed database at 6 threads beside run 22.
+
+- Wire estimates of changed nets scaled by 1.5. On trial B, the nets that
+  the two rounds created had 1.37 times their placement estimate of wire
+  capacitance at sign-off's slow extraction (1.52 times for the second
+  round's 49 new nets, 2.2 times at their 90th percentile), and both
+  remaining timing misses sat on such nets: rst_n's test-mode bound ran
+  through ``fanout23457``, a ``sg13g2_buf_1`` that the second round's last
+  ``repair_design`` put on an estimated net and that drove 261 fF with
+  1.65 ns of slew at sign-off. That ``repair_design`` runs after the
+  round's timing repair, so no repair saw the path again (the round read
+  the bound at +0.599 ns, sign-off at -0.064 ns).
+- Scattered leaf clock nets split by place. A leaf net with a register
+  clock pin over 0.15 ns of slew at slow has its loads cut along the longer
+  side until each group spans at most 150 um; a group whose middle lies
+  over 60 um from the leaf buffer gets an ``sg13g2_buf_8`` at that middle,
+  fed from the leaf net. The leaf buffers themselves stay in place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Result
+   * - extraction and round 1
+     - 126 min (beside run 22)
+     - 48 leaf nets split with 117 buffers; 23 pins over their limits left
+       to the pin fix (trial B: 76), 2,049 nets routed again
+   * - extraction and round 2
+     - 100 min
+     - 3 more leaf nets split; the delay step left 1,315 leaf nets alone
+       (latest register 3.542 ns by its reading); func +0.207 ns and
+       scan_shift +0.465 ns at slow, hold +0.005 ns at fast by its own
+       reading; 11 pins left to the pin fix, 300 nets routed again
+
+Sign-off's routing item passes but for the ``tool:`` row, and its antenna
+item passes. Its timing reports for func, bist and the scan modes at every
+corner, against trial B, whose ECO result run 22 repeats byte for byte (the
+jtag sessions, which start last, had not ended when this was written, so
+neither they nor the command's verdict lines are here):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Trial B
+     - Trial C
+   * - setup, func and bist at slow
+     - +0.036 ns
+     - +0.017 ns (a bank data input of beam 0)
+   * - rst_n's test-mode bound, scan modes at slow
+     - -0.064 ns, 2 endpoints
+     - +0.508 ns
+   * - hold at fast
+     - +0.062 ns
+     - +0.011 ns (a boundary register of the TAP)
+   * - electrical at slow (pads aside)
+     - 1 capacitance pin (318.7 fF)
+     - no capacitance pin; 2 bank input pins at 0.605 and 0.596 ns against
+       0.595 ns; 2 fanout pins (12 and 9 loads against 8), each an ECO
+       buffer whose net got 4 and 5 antenna diodes after the fanout split
+   * - register clock pins over 150 ps at typical (our reading)
+     - 108, worst 409.9 ps
+     - none, worst 113.9 ps
+   * - ``make figures-clocks`` at slow
+     - insertion 3.343 ns, skew 0.718 ns
+     - insertion 3.568 ns, skew 0.938 ns
+
+The scale took the scan-mode miss to +0.508 ns, and the split took the
+clock-pin slew to 113.9 ps. But the split also made the registers it serves
+the latest of all: the latest is now ``u_search/g_beam[1].base_q[2]`` at
+3.568 ns, behind a split buffer whose input still hangs on the long leaf
+wire (0.580 ns of slew there, the worst clock slew of the layout), where
+trial B had those registers near 3.1 ns. The next attempt keeps the scale,
+splits only where the registers' arrival after the split stays under the
+insertion limit, drives a far group from the leaf's parent where it must,
+and adds the antenna diodes' loads to the fanout split. Trial C is not on
+main, since run 22 is the closing run.
