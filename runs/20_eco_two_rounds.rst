@@ -247,10 +247,25 @@ reports, run on run 19's routed database at 6 threads beside run 22.
        reading; 11 pins left to the pin fix, 300 nets routed again
 
 Sign-off's routing item passes but for the ``tool:`` row, and its antenna
-item passes. Its timing reports for func, bist and the scan modes at every
-corner, against trial B, whose ECO result run 22 repeats byte for byte (the
-jtag sessions, which start last, had not ended when this was written, so
-neither they nor the command's verdict lines are here):
+item passes. Its timing items (``signoff run --only
+slack,electrical,clocks``, with main's pending rows of run 21) ended::
+
+    OPEN  electrical   41 of 46 items passed
+            fail slew/func/slow_1p08V_125C: 2 pins over; worst
+            u_core/u_beam_engine/g_beam[1].g_bank[0].u_bank/u_macro/A_BM[48]
+            0.6049 ns (at most 0.5952), ..._bank/u_macro/A_ADDR[3] 0.5962 ns
+            (the same 2 pins in every mode)
+    FAIL  slack        99 of 100 items passed
+            fail pending/*: nothing fails under the pending row
+            cat_chip:slack: remove the row
+    FAIL  clocks       40 of 41 items passed
+            fail pending/*: nothing fails under the pending row
+            cat_chip:clocks: remove the row
+    figures: period_ns=7.5 setup_slack_ns=0.016824 hold_slack_ns=0.010978
+
+So sign-off finds nothing under slack and clocks (their rows had been
+written for run 21), and electrical is open on two bank inputs by up to
+9.7 ps. Against trial B, whose ECO result run 22 repeats byte for byte:
 
 .. list-table::
    :header-rows: 1
@@ -258,7 +273,7 @@ neither they nor the command's verdict lines are here):
    * - Item
      - Trial B
      - Trial C
-   * - setup, func and bist at slow
+   * - setup, every functional mode at slow
      - +0.036 ns
      - +0.017 ns (a bank data input of beam 0)
    * - rst_n's test-mode bound, scan modes at slow
@@ -270,11 +285,12 @@ neither they nor the command's verdict lines are here):
    * - electrical at slow (pads aside)
      - 1 capacitance pin (318.7 fF)
      - no capacitance pin; 2 bank input pins at 0.605 and 0.596 ns against
-       0.595 ns; 2 fanout pins (12 and 9 loads against 8), each an ECO
-       buffer whose net got 4 and 5 antenna diodes after the fanout split
-   * - register clock pins over 150 ps at typical (our reading)
-     - 108, worst 409.9 ps
-     - none, worst 113.9 ps
+       0.595 ns. The timer's fanout reports list 2 ECO buffers at 12 and 9
+       loads against 8, counting 4 and 5 antenna diodes that their nets got
+       after the fanout split; sign-off's item does not fail them
+   * - clock-pin slew at typical
+     - 108 register clock pins over 150 ps by our reading, worst 409.9 ps
+     - sign-off's clocks item passes; worst 113.9 ps by our reading
    * - ``make figures-clocks`` at slow
      - insertion 3.343 ns, skew 0.718 ns
      - insertion 3.568 ns, skew 0.938 ns
