@@ -297,8 +297,8 @@ the changes themselves.
      - no test, since the floorplan check holds the layout itself to the
        outline
 
-The release run (run 19, commit 3619dec) and the closing run (run 21, the
-ECO of commit cdce7fa) cover the three changes as follows.
+The release run (run 19, commit 3619dec) and the closing run (run 22,
+commit 503cc50) cover the three changes as follows.
 
 .. list-table::
    :header-rows: 1
@@ -306,28 +306,28 @@ ECO of commit cdce7fa) cover the three changes as follows.
 
    * - Case
      - Run 19
-     - Run 21
+     - Run 22
    * - C1 53% outline
      - die 2,725 um (goal passes), 53.06% of the core used by cells and
        banks, no global-route overflow, DRC and LVS pass
-     - the same placement; 53.14% after the two-round ECO, DRC and LVS
+     - the same placement; 53.11% after the two-round ECO, DRC and LVS
        pass
    * - C2 ``clk_core`` distribution
      - insertion 3.392 ns and skew 0.763 at slow on sign-off's extraction;
        clock-pin slew at typical 382.5 ps on 113 pins below the small clock
        gates
-     - insertion 3.572 ns and skew 0.935 ns: the ECO moved 43 leaf buffers
-       to their registers, which took the clock-pin slew misses to 24 pins
-       (336.0 ps) but lengthened the leaves' input wires; insertion, skew
-       and slew stay open
+     - insertion 3.343 ns (met) and skew 0.718 ns at slow on sign-off's
+       extraction, with no leaf buffer moved by the ECO; clock-pin slew at
+       typical 409.9 ps on 100 of 9,055 pins, set by leaf wires that run far between
+       scattered registers; skew and slew stay open
    * - C3 BIST port registers for each beam
      - no bank ``A_BIST_EN`` pin and no BIST data net among the electrical
        misses at slow; the port registers appear only through the reset
        pins on the BIST reset fanout net (2.87 ns against 2.51 ns);
        ``bist`` setup misses only on the accumulator path that ``func``
        misses too; closed
-     - no electrical miss on any BIST net; ``bist`` setup misses only on
-       the queue path that ``func`` misses too; closed
+     - no electrical miss on any BIST net; ``bist`` setup met at every
+       corner; closed
 
 The other budgets were worked through the three changes without a fault.
 

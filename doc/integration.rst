@@ -17,11 +17,11 @@ a 2,600 um die. The release run (run 19, commit 3619dec, run record "Closing
 run and release 1.0") has the 2,725 um die of the CAT chip specification
 (section RTL freeze) with the same pads in the same order. Its sign-off
 reads 146.4 mW at the MBIST load with a static drop of 1.03%, and it is not
-signed off (see Estimates and open items). The closing run since (run 21,
-run record "Closing run with the two-round ECO") has the same die, pads and
+signed off (see Estimates and open items). The closing run since (run 22,
+run record "Closing run with trial B's ECO") has the same die, pads and
 placement, reads 146.4 mW and 1.02%, and is not signed off either. Where a
-figure below still names run 13, it has not been renewed on runs 19 and
-21.
+figure below still names run 13, it has not been renewed on runs 19, 21 and
+22.
 
 Pads and supplies
 -----------------
@@ -233,7 +233,8 @@ extracted wires.
      - rise of ``out_clk``
      - change after the edge, stable 6.0 ns before the next one
      - setup slack 5.63 ns (slow), hold slack 0.09 ns (fast); run 19:
-       5.53 ns and 0.16 ns; run 21: 5.53 ns and 0.16 ns
+       5.53 ns and 0.16 ns; run 21: 5.53 ns and 0.16 ns; run 22: 5.54 ns and
+       0.16 ns
    * - ``tms``, ``tdi``
      - rise of ``tck``
      - change 0 to 16 ns after the edge

@@ -37,3 +37,4 @@ record,variant,input,stage_reached,result,wns_ns,tns_ns,hold_ns,overflow,drc,std
 21_closing_make_signoff,main,clean clone of 9d66057 brought forward to cdce7fa before the ECO read it (make signoff SIGNOFF_FLAGS=--record),cat_chip.gds and the whole sign-off,SIGNOFF OPEN (24 pass; open: routing tool row slack clocks electrical),-0.232,-0.320,0.064,0 (global route),0 (router and sign-off),1083291,53.8,57895
 20_eco_two_rounds,trialB,run 19 routed database; ECO ca4bfac (no leaf move; matched names; jumpers first),6_final; sign-off routing antenna and timing reports (jtag unfinished),func setup +0.036 ns; scan bound -0.064 ns; 1 capacitance pin; insertion 3.343 ns and skew 0.718 ns,-0.064,,0.062,0 (global route),0 (router),,,
 20_eco_two_rounds,trialC,run 19 routed database; ECO 956648c (changed-net estimates x1.5; scattered leaf clock nets split),6_final; sign-off routing antenna slack electrical clocks items,sign-off: slack and clocks pass; electrical open on 2 bank-input slew pins (0.605 ns against 0.595 ns); scan bound +0.508 ns; insertion 3.568 ns and skew 0.938 ns (make figures-clocks),0.017,,0.011,0 (global route),0 (router),,,
+22_closing_make_signoff,main,clean clone of 503cc50 (make signoff SIGNOFF_FLAGS=--record),cat_chip.gds and the whole sign-off,SIGNOFF OPEN (24 pass; open: routing tool row slack clocks electrical); own: skew 0.718 ns fails and insertion 3.343 ns passes,-0.064,-0.121,0.062,0 (global route),0 (router and sign-off),1081870,53.8,57803

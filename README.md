@@ -10,25 +10,25 @@ at 66.67 MHz. It is one flat level on IHP SG13G2 with its pad ring (71 pads),
 running at 133.33 MHz, with full scan, MBIST on every bank and a JTAG TAP.
 
 **The design is not signed off.** Release 1.0 is commit 3619dec (run 19).
-The closing run since then is run 21 (`make signoff` from a clean clone,
-the ECO of commit cdce7fa; `runs/21_closing_make_signoff.rst`). It builds
-the sealed and filled GDS, and the sign-off command reads SIGNOFF OPEN with
-24 checks passing, DRC and LVS among them, and every open item on the
-pending list. Setup misses by 0.232 ns at the slow corner on two endpoints
-of beam 2's queue, the scan modes miss rst_n's test-mode recovery bound by
-0.130 ns, two ECO fanout buffers are over the 300 fF load limit, clock-pin
-slew at typical is 336.0 ps against 150 ps on 24 pins, and our own clock
-figures read insertion 3.572 ns against 3.5 ns and register skew 0.935 ns
+The closing run since then is run 22 (`make signoff` from a clean clone of
+commit 503cc50; `runs/22_closing_make_signoff.rst`). It builds the sealed
+and filled GDS, and the sign-off command reads SIGNOFF OPEN with 24 checks passing, DRC and LVS among them, with every
+open item on the pending list. Setup is met in every functional mode and
+corner (+0.036 ns at slow) and hold in every mode (+0.062 ns at fast); the
+scan modes miss rst_n's test-mode recovery bound by 0.064 ns on two
+endpoints, one ECO buffer is over the 300 fF load limit (318.7 fF),
+clock-pin slew at typical is 409.9 ps on 100 of 9,055 pins against 150 ps, and our own
+clock figures read insertion 3.343 ns (met) and register skew 0.718 ns
 against 0.6 ns. The top-layer routing item cannot serve a chip with bond
 pads and stays a `tool:` row.
 
 ![Routed chip](runs/cat_chip_final.png)
 
-The picture is the final database of run 21: pads and bond pads in gold,
+The picture is the final database of run 22: pads and bond pads in gold,
 the banks in teal, standard and filler cells in grey, TopMetal1 and
 TopMetal2 straps in red and blue, routed clock nets in light blue, and the
 `clk_core` trunk, branch roots and spines in magenta. The placed design of
-run 19, whose placement run 21 shares, is in `runs/cat_chip_placed.png`.
+run 19, whose placement run 22 shares, is in `runs/cat_chip_placed.png`.
 
 ## Status
 
@@ -36,61 +36,58 @@ The design sits on the outline that the specification fixes at RTL freeze
 (a 2,725 um die, 53% of the core with the frozen design's cells and banks),
 with the `clk_core` spine over a grid, per-beam BIST port registers and
 timing repair in each mode's own constraints. The ECO on the routed
-database now runs in two rounds, the second on the first round's routed
-and extracted result; it routes the wide-rule clock nets again whole,
-repairs hold into `clk_half` in a session with the fast corner alone,
-buffers bank inputs, sizes up weak drivers and moves leaf clock buffers
-whose registers see over 0.15 ns of clock slew (runs 20 and 21).
+database runs in two rounds, the second on the first round's routed and
+extracted result; it routes the wide-rule clock nets again whole, repairs
+hold into `clk_half` in a session with the fast corner alone, buffers bank
+inputs and sizes up weak drivers. Since commit 503cc50 it leaves every
+leaf clock buffer where the tree step put them (the ECO of run 20's trial
+B): moving them to their registers broke the insertion limit in runs 20
+and 21.
 
-Run 21 is one `make signoff SIGNOFF_FLAGS=--record` from a clean clone:
-3 h 42 min to the sealed GDS, 1 h 48 min of the sign-off command and 22 min
-of our own checks, 5 h 51 min in all; it ended with "signoff: 1 of 19 steps
-failed", `make figures-clocks`.
-Its clone was brought forward twice before the ECO stage read its changed
-script, so that it ran the ECO of commit cdce7fa (the run record says how).
-`runs/signoff.csv` holds its figures, and every figure below names its run.
-Main's ECO is no longer run 21's: commit 503cc50 took the ECO of run 20's
-trial B (commit ca4bfac: no leaf-buffer move, split copies beside their
-original, the delay step naming pins as the timer does, antenna jumpers
-first), which measured better than run 21 on every item but the clock-pin
-slew. Run 22, a clean `make signoff` at 503cc50, was running when this was
-written; until its record lands, every figure here is run 21's.
+Run 22 is one `make signoff SIGNOFF_FLAGS=--record` from a clean clone of
+503cc50: 4 h 40 min to the sealed GDS (it shared the machine with trial C
+of run 20), 1 h 53 min of the sign-off command; our own checks had not all ended
+when this was written (`make figures-clocks` fails on skew, every other
+own step that had ended passes). Nothing was changed in
+its clone while it ran, and every commit on main since 503cc50 leaves the
+flow's files as they were. `runs/signoff.csv` holds its figures, and every
+figure below names its run.
 
 ## Targets
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass; routing (`tool:` row), slack, clocks and electrical open | run 21 | open |
-| die and core | 53% outline, die 7.40 to 7.43 mm2 | die 2,725 um square (7,425,625 um2), core 2,021.76 x 2,022.30 um, 53.14% used by cells and banks (fillers aside) | run 21, `make figures-layout` | closed |
-| bench on the RTL | every run passes | 12 of 12 runs pass (17 of 17 items) | run 21 | closed |
-| bench on the synthesized and final netlists | every run passes from three random starts and from all ones | 24 of 24 | run 21 | closed |
-| search cycles, marker to result | at most 4,160 | 4,142 | run 21 | closed |
-| dropped events, sustained workload | 0 | 0 | run 21 | closed |
-| coverage and mutants | 90% of lines and branches; 26 of 30, 14 of 20 | 99.1% and 98.6%; 28 of 30 and 19 of 20 | run 21 | closed; survivors listed below |
-| MBIST reports a failing bank | each bank shown failing alone, on the RTL and the final netlist | 12 of 12 banks, and a passing run after the fault is removed | run 21 (`bench`, `gatesim`, `make mbist-sim`) | closed |
-| final netlist against the synthesized one and the RTL | proved equal | passes | run 21 | closed |
-| crossings, structure | every crossing listed, no unlisted latch | pass | run 21 | closed |
-| setup, every mode and corner | no negative slack | func, bist and jtag -0.232 ns at slow (2 endpoints), +1.583 ns at typical, +2.076 ns at fast; scan modes -0.130 ns at slow on rst_n's test-mode recovery bound (3 endpoints) | run 21 | open |
-| hold, every mode and corner | no negative slack | +0.172 ns at slow, +0.064 ns at fast | run 21 | closed |
-| `clk_core` insertion, slow | 3.5 ns | 3.572 ns with sign-off's extraction (run 19: 3.392 ns) | run 21, `make figures-clocks` | open |
-| `clk_core` register skew, slow | 0.6 ns | 0.935 ns, from lane 3's registers (earliest) to the MBIST port registers of bank port 3 (latest); run 19: 0.763 ns | run 21, `make figures-clocks` | open |
-| clock-pin slew, typical | 150 ps | 336.0 ps on 24 of 9,055 clock pins (run 19: 382.5 ps on 113) | run 21 | open |
-| slew, capacitance, fanout | Liberty and SDC limits | 2 capacitance pins over at slow (323.1 and 301 fF against 300 fF); no slew or fanout miss at any corner (run 19: 59, 24 and 3 pins) | run 21 | open |
-| scan chains | eight, within 1%, lockups at branch changes | 1,117 and 1,116 flops (0.09%), shift cycles equal to lengths, 125 lockup latches | run 21, `make chain-summary`, `make figures-layout` | closed |
-| scan shift and capture on the final netlist | every chain shifts and captures | 8 chains shift 18,390 bits with 0 mismatches; capture 8,106 bits compared, 0 mismatches, 824 excluded (768 read a bank) | run 21, `make scan-sim`, `make scan-capture` | closed |
-| BSDL and TAP on the final netlist | every boundary cell at its pad, every instruction | 41 of 41 cells at 0 and 1, 7 instructions with 17 opcodes; the MBIST and TAP runs pass | run 21, `make bsdl-check`, `make mbist-sim` | closed |
-| no unknown output after reset | four-state | passes (400 cycles, 0 unknown) | run 21, `make reset-sim` | closed |
-| hold-buffer area | under 10% of cell area | 171 cells, 0.26% of the standard-cell area | run 21, `make figures-layout` | closed |
-| power and IR drop | 1.6% at the heavier load | 146.4 mW at the MBIST load, drop 1.02% | run 21 | closed |
-| drop at the other loads | 1.6% | MBIST 134.8 mW in the core against 127.1 mW in the search window and 97.5 mW over the workload; drop 1.23% (VDD) in the search window, 0.95% over the workload, 1.19% at MBIST | run 21, `make figures-power` | closed |
-| global route | no overflow | 0 overflows | run 21 | closed |
-| detailed route | no violation, no open | no open, no rule marker | run 21 | closed |
-| antenna | ratio 200 | passes | run 21 | closed |
-| signal layers | Metal1 to Metal5 | no signal or clock wire above Metal5 (52,357 nets) | run 21, `make signal-layers` | sign-off's item is a `tool:` row |
-| LVS | clean | passes (24 of 24 items) | run 21 | closed |
-| DRC and density | clean | passes (main deck and density; 988 bond-pad markers inside the kit's black boxes not counted; the kit's extra rules not run above 10,000 cells) | run 21 | closed |
-| GDS with seal ring and fill | present | `cat_chip.gds`, check passes | run 21 | closed |
-| hand-off views | GDS, netlist, LEF, SPEF, SDC, Liberty | 14 of 14 views of the final database with a manifest, the three Liberty models among them | run 21, `make handoff` | closed |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass; routing (`tool:` row), slack, clocks and electrical open | run 22 | open |
+| die and core | 53% outline, die 7.40 to 7.43 mm2 | die 2,725 um square (7,425,625 um2), core 2,021.76 x 2,022.30 um, 53.11% used by cells and banks (fillers aside) | run 22, `make figures-layout` | closed |
+| bench on the RTL | every run passes | 12 of 12 runs pass (17 of 17 items) | run 22 | closed |
+| bench on the synthesized and final netlists | every run passes from three random starts and from all ones | 24 of 24 | run 22 | closed |
+| search cycles, marker to result | at most 4,160 | 4,142 | run 22 | closed |
+| dropped events, sustained workload | 0 | 0 | run 22 | closed |
+| coverage and mutants | 90% of lines and branches; 26 of 30, 14 of 20 | 99.1% and 98.6%; 28 of 30 and 19 of 20 | run 22 | closed; survivors listed below |
+| MBIST reports a failing bank | each bank shown failing alone, on the RTL and the final netlist | 12 of 12 banks, and a passing run after the fault is removed | run 22 (`bench`, `gatesim`, `make mbist-sim`) | closed |
+| final netlist against the synthesized one and the RTL | proved equal | passes | run 22 | closed |
+| crossings, structure | every crossing listed, no unlisted latch | pass | run 22 | closed |
+| setup, every mode and corner | no negative slack | func, bist and jtag +0.036 ns at slow, +1.591 ns at typical, +2.080 ns at fast; scan modes -0.064 ns at slow on rst_n's test-mode recovery bound (2 endpoints) | run 22 | open |
+| hold, every mode and corner | no negative slack | +0.340 ns at slow, +0.062 ns at fast | run 22 | closed |
+| `clk_core` insertion, slow | 3.5 ns | 3.343 ns with sign-off's extraction (run 21: 3.572 ns) | run 22, `make figures-clocks` | closed |
+| `clk_core` register skew, slow | 0.6 ns | 0.718 ns, from lane 1's registers (earliest, 2.625 ns) to beam 4's accumulator registers (latest); run 21: 0.935 ns | run 22, `make figures-clocks` | open |
+| clock-pin slew, typical | 150 ps | 409.9 ps on 100 of 9,055 clock pins (run 21: 336.0 ps on 24) | run 22 | open |
+| slew, capacitance, fanout | Liberty and SDC limits | 1 capacitance pin over at slow (318.7 fF against 300 fF); no slew or fanout miss at any corner (run 21: 2 capacitance pins) | run 22 | open |
+| scan chains | eight, within 1%, lockups at branch changes | 1,117 and 1,116 flops (0.09%), shift cycles equal to lengths, 125 lockup latches | run 22, `make chain-summary`, `make figures-layout` | closed |
+| scan shift and capture on the final netlist | every chain shifts and captures | 8 chains shift 18,390 bits with 0 mismatches; capture 8,106 bits compared, 0 mismatches, 824 excluded (768 read a bank) | run 22, `make scan-sim`, `make scan-capture` | closed |
+| BSDL and TAP on the final netlist | every boundary cell at its pad, every instruction | 41 of 41 cells at 0 and 1, 7 instructions with 17 opcodes; the MBIST and TAP runs pass | run 22, `make bsdl-check`, `make mbist-sim` | closed |
+| no unknown output after reset | four-state | passes (400 cycles, 0 unknown) | run 22, `make reset-sim` | closed |
+| hold-buffer area | under 10% of cell area | 97 cells, 0.15% of the standard-cell area (175 delay cells in all) | run 22, `make figures-layout` | closed |
+| power and IR drop | 1.6% at the heavier load | 146.4 mW at the MBIST load, drop 1.02% | run 22 | closed |
+| drop at the other loads | 1.6% | MBIST 134.8 mW in the core against 127.1 mW in the search window and 97.5 mW over the workload; drop 1.23% (VDD) in the search window, 0.95% over the workload, 1.19% at MBIST | run 21 (run 22 still running these at writing), `make figures-power` | closed |
+| global route | no overflow | 0 overflows | run 22 | closed |
+| detailed route | no violation, no open | no open, no rule marker | run 22 | closed |
+| antenna | ratio 200 | passes | run 22 | closed |
+| signal layers | Metal1 to Metal5 | no signal or clock wire above Metal5 (52,357 nets) | run 21 (run 22 still running these at writing), `make signal-layers` | sign-off's item is a `tool:` row |
+| LVS | clean | passes (24 of 24 items) | run 22 | closed |
+| DRC and density | clean | passes (main deck and density; 988 bond-pad markers inside the kit's black boxes not counted; the kit's extra rules not run above 10,000 cells) | run 22 | closed |
+| GDS with seal ring and fill | present | `cat_chip.gds`, check passes | run 22 | closed |
+| hand-off views | GDS, netlist, LEF, SPEF, SDC, Liberty | 14 of 14 views of the final database with a manifest, the three Liberty models among them | run 22, `make handoff` | closed |
 
 ## Open items
 
@@ -99,32 +96,36 @@ attempts made on it:
 
 | row | what is open |
 |---|---|
-| `cat_chip:slack` | setup -0.232 ns at slow on 2 endpoints of beam 2's queue (a flop on 161 fF through the accumulator and back); scan modes -0.130 ns on 3 endpoints of rst_n's test-mode recovery bound |
-| `cat_chip:clocks` | clock-pin slew at typical 336.0 ps against 150 ps on 24 pins |
-| `cat_chip:electrical` | 2 capacitance pins over at slow, ECO fanout buffers at 323.1 and 301 fF against 300 fF |
+| `cat_chip:slack` | scan modes -0.064 ns at slow on 2 endpoints of rst_n's test-mode recovery bound, through a `sg13g2_buf_1` that the ECO's last `repair_design` put on an estimated net after the round's timing repair |
+| `cat_chip:clocks` | clock-pin slew at typical 409.9 ps against 150 ps on 100 of 9,055 pins, on leaf nets whose registers lie far apart |
+| `cat_chip:electrical` | 1 capacitance pin over at slow, an ECO buffer at 318.7 fF against 300 fF |
 | `cat_chip:routing:top_layer` | `tool:` the item counts the die's ports on the TopMetal2 bond pads; `make signal-layers` stands in |
-| `clock_skew` | 0.935 ns at slow against 0.6 ns, from lane 3's registers to the MBIST port registers of bank port 3 |
-| `clock_insertion` | 3.572 ns at slow against 3.5 ns (run 19: 3.392 ns) |
+| `clock_skew` | 0.718 ns at slow against 0.6 ns, from lane 1's registers to beam 4's accumulator registers |
 
-What limits them, from runs 19 to 21. The ECO judges every net that a
-round changes by its placement estimate until it is routed; the second
-round cut that to a few hundred nets, and the remaining setup, recovery
-and load misses sit on such nets. Antenna diodes that a round adds after
-its repair load nets that repair no longer sees. The clock-pin slew is set
-by long leaf wires below ``sg13g2_buf_16`` drivers; moving the leaf buffers
-to their registers shortens those wires but lengthens their input wires,
-which every other leaf of the parent shares, and that cost the insertion
-limit (run 20's trial A moved 383 and read 3.654 ns, run 21 moved 43 and
-read 3.572 ns). The second round's delay step for early leaf nets found
-only 2 of them, because it compares escaped database names with the
-timer's; with matched names it would have had over 400 nets before its
-bound and would have left them alone. Commit ca4bfac (left leaf buffers in
-place, matched the names, tried antenna jumpers before diodes) ran through
-both ECO rounds on run 19's routed database as run 20's trial B: insertion
-3.343 ns and skew 0.718 ns there, func setup +0.036 ns and the scan-mode
-bound -0.064 ns at slow in sign-off's reports, one capacitance pin. Its
-clock-pin slew at typical was not read, it has no whole run behind it, and
-it is not on main; it is the ECO for the next closing run.
+What limits them, from runs 19 to 22. The ECO judges every net that a
+round changes by its placement estimate until it is routed, and sign-off's
+extraction gave the nets that run 20's trial B created 1.37 times their
+estimated wire capacitance (1.52 times for the second round's own). The
+remaining recovery and load misses sit on such nets, and the recovery path
+runs through a buffer that the round's last `repair_design` added after
+its timing repair. The clock-pin slew is set by long leaf wires between
+registers that lie far apart below one `sg13g2_buf_16` (the worst drives
+seven of the search unit's registers over 950 um). Moving leaf buffers to
+their registers broke insertion (runs 20 and 21), and so did splitting the
+scattered leaf nets with a buffer at each far group (run 20's trial C:
+3.568 ns), since the far registers then sit behind the long leaf wire and
+a buffer. The skew step leaves the early leaf nets alone while over 400
+of them lie before its bound (1,308 in run 22).
+
+Run 20's trial C (commit 956648c, reverted by f8c6d80, so not in run 22)
+scaled the changed nets' estimates by 1.5 and split the scattered leaf
+nets. On run 19's routed database its sign-off items for slack and clocks
+found nothing to fail (setup +0.017 ns, hold +0.011 ns, the scan-mode bound
++0.508 ns), and electrical was open on two bank inputs by up to 9.7 ps; but
+`make figures-clocks` read insertion 3.568 ns and skew 0.938 ns. The next
+attempt keeps the scale, splits a leaf net only where its registers stay
+under the insertion limit, and drives the far groups from the leaf's parent
+where they must.
 
 ## Checks of our own
 
