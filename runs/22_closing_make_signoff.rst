@@ -56,9 +56,9 @@ run 21.
      - ``cat_chip.gds`` check passes
 
 The sealed GDS was done 4 h 40 min after the start (22:27 to 03:07).
-The sign-off command then took 1 h 53 min (03:08 to 05:02). Our own checks
-had not all ended when this record was written: ``make figures-power`` was
-still running, and ``make signal-layers`` comes after it.
+The sign-off command then took 1 h 53 min (03:08 to 05:02) and our own
+checks 36 min, 7 h 11 min in all (22:27 to 05:38). The run ended with
+"signoff: 1 of 19 steps failed": ``make figures-clocks``, on skew.
 
 Sign-off
 --------
@@ -144,7 +144,11 @@ figures are not in this run.
 
 ``make figures-layout``: chains 1,117 and 1,116 flops (0.09%), utilization
 53.11%, 97 hold buffers (0.15% of the standard-cell area, 175 delay cells
-in all), TM2.bR clean. Scan shift (18,390 bits) and capture
+in all), TM2.bR clean. ``make figures-power``: MBIST 134.85 mW in the core
+against 127.27 mW in the search window and 97.63 mW over the workload;
+drop 1.18% (VDD) at MBIST, 1.23% in the search window and 0.98% over the
+workload. ``make signal-layers``: no signal or clock wire above Metal5
+(52,275 nets). Scan shift (18,390 bits) and capture
 (8,106 bits compared, 824 excluded) show no mismatch; reset-sim (400
 cycles, 0 unknown), mbist-sim, bsdl-check (41 cells, 7 instructions with
 17 opcodes) and the pad list pass; ``make handoff`` makes 14 of 14 views,

@@ -46,9 +46,9 @@ and 21.
 
 Run 22 is one `make signoff SIGNOFF_FLAGS=--record` from a clean clone of
 503cc50: 4 h 40 min to the sealed GDS (it shared the machine with trial C
-of run 20), 1 h 53 min of the sign-off command; our own checks had not all ended
-when this was written (`make figures-clocks` fails on skew, every other
-own step that had ended passes). Nothing was changed in
+of run 20), 1 h 53 min of the sign-off command and 36 min of our own checks, 7 h 11
+min in all; it ended with "signoff: 1 of 19 steps failed", `make
+figures-clocks` (skew). Nothing was changed in
 its clone while it ran, and every commit on main since 503cc50 leaves the
 flow's files as they were. `runs/signoff.csv` holds its figures, and every
 figure below names its run.
@@ -79,11 +79,11 @@ figure below names its run.
 | no unknown output after reset | four-state | passes (400 cycles, 0 unknown) | run 22, `make reset-sim` | closed |
 | hold-buffer area | under 10% of cell area | 97 cells, 0.15% of the standard-cell area (175 delay cells in all) | run 22, `make figures-layout` | closed |
 | power and IR drop | 1.6% at the heavier load | 146.4 mW at the MBIST load, drop 1.02% | run 22 | closed |
-| drop at the other loads | 1.6% | MBIST 134.8 mW in the core against 127.1 mW in the search window and 97.5 mW over the workload; drop 1.23% (VDD) in the search window, 0.95% over the workload, 1.19% at MBIST | run 21 (run 22 still running these at writing), `make figures-power` | closed |
+| drop at the other loads | 1.6% | MBIST 134.9 mW in the core against 127.3 mW in the search window and 97.6 mW over the workload; drop 1.23% (VDD) in the search window, 0.98% over the workload, 1.18% at MBIST | run 22, `make figures-power` | closed |
 | global route | no overflow | 0 overflows | run 22 | closed |
 | detailed route | no violation, no open | no open, no rule marker | run 22 | closed |
 | antenna | ratio 200 | passes | run 22 | closed |
-| signal layers | Metal1 to Metal5 | no signal or clock wire above Metal5 (52,357 nets) | run 21 (run 22 still running these at writing), `make signal-layers` | sign-off's item is a `tool:` row |
+| signal layers | Metal1 to Metal5 | no signal or clock wire above Metal5 (52,275 nets) | run 22, `make signal-layers` | sign-off's item is a `tool:` row |
 | LVS | clean | passes (24 of 24 items) | run 22 | closed |
 | DRC and density | clean | passes (main deck and density; 988 bond-pad markers inside the kit's black boxes not counted; the kit's extra rules not run above 10,000 cells) | run 22 | closed |
 | GDS with seal ring and fill | present | `cat_chip.gds`, check passes | run 22 | closed |
