@@ -445,6 +445,7 @@ if { $::eco_round == 2 } {
     set xs {}
     set ys {}
     set late 0
+    set others 0
     set first 1.0
     foreach iterm [$net getITerms] {
       # The database escapes the brackets of a flat name and the timer
@@ -454,19 +455,27 @@ if { $::eco_round == 2 } {
       if { [$iterm isOutputSignal] } {
         set driver $iterm
       } elseif { [dict exists $latencies $name] } {
+        if { [dict get $latencies $name] >= $bound } {
+          set late 1
+          continue
+        }
         lappend pins $pin
         lassign [iterm_location $iterm] x y
         lappend xs $x
         lappend ys $y
         set first [expr { min($first, [dict get $latencies $name]) }]
-        if { [dict get $latencies $name] >= $bound } {
-          set late 1
-        }
       } elseif { ![string match clkload* [[$iterm getInst] getName]] } {
-        set late 1
+        set others 1
       }
     }
-    if { $late || $driver == "NULL" || [llength $pins] == 0
+    # A leaf net is delayed only where all its registers are early. The
+    # tree step also hangs single registers on upper nets beside the leaf
+    # buffers, and those were the earliest of all in run 22 (lane 1's
+    # previous_q[8] at 2.627 ns, lane 3's current_q[218] and [36] at 2.646
+    # and 2.655 ns by func's arrivals, against 2.70 ns and later for every
+    # leaf register): on a net that also feeds buffers or gates, its early
+    # registers get the delay alone.
+    if { ($late && !$others) || $driver == "NULL" || [llength $pins] == 0
          || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] } {
       continue
     }
