@@ -315,7 +315,7 @@ proc split_scattered_leaves { } {
     utl::error FLW 715 "No register is clocked by clk_core."
   }
   set latest [tcl::mathfunc::max {*}[dict values $latencies]]
-  set bound $latest
+  set bound [expr { $latest - 0.1e-9 }]
   set split_nets {}
   foreach net [$block getNets] {
     if { [$net getSigType] ne "CLOCK" } {
@@ -459,11 +459,8 @@ if { $::eco_round == 2 } {
           set late 1
           continue
         }
-        lappend pins $pin
         lassign [iterm_location $iterm] x y
-        lappend xs $x
-        lappend ys $y
-        set first [expr { min($first, [dict get $latencies $name]) }]
+        lappend pins [list $pin $x $y [dict get $latencies $name]]
       } elseif { ![string match clkload* [[$iterm getInst] getName]] } {
         set others 1
       }
@@ -475,17 +472,32 @@ if { $::eco_round == 2 } {
     # and 2.655 ns by func's arrivals, against 2.70 ns and later for every
     # leaf register): on a net that also feeds buffers or gates, its early
     # registers get the delay alone.
-    if { ($late && !$others) || $driver == "NULL" || [llength $pins] == 0
+    if { $driver == "NULL" || [llength $pins] == 0
          || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] } {
       continue
     }
-    set stages [expr { $first < $bound - 0.13e-9 ? 2 : 1 }]
-    lappend delayed [list $net $pins [median $xs] [median $ys] $stages]
+    # The early registers of a net are cut by place, as the slew split
+    # does, so that each delay buffer drives a short wire
+    foreach group [split_groups $pins [expr { 150 * $dbu }]] {
+      set group_pins {}
+      set xs {}
+      set ys {}
+      set first 1.0
+      foreach entry $group {
+        lassign $entry pin x y latency
+        lappend group_pins $pin
+        lappend xs $x
+        lappend ys $y
+        set first [expr { min($first, $latency) }]
+      }
+      set stages [expr { $first < $bound - 0.13e-9 ? 2 : 1 }]
+      lappend delayed [list $net $group_pins [median $xs] [median $ys] $stages]
+    }
   }
   # Very many early nets would mean that the latest register is an outlier
   # that the first round did not mend: the nets are then left alone and
   # said.
-  if { [llength $delayed] > 400 } {
+  if { [llength $delayed] > 1000 } {
     utl::warn FLW 711 [format "ECO: %d leaf nets lie over 0.55 ns before the latest register (%.3f ns); left as they are." \
       [llength $delayed] [expr { $latest * 1e9 }]]
   } else {
