@@ -38,3 +38,6 @@ record,variant,input,stage_reached,result,wns_ns,tns_ns,hold_ns,overflow,drc,std
 20_eco_two_rounds,trialB,run 19 routed database; ECO ca4bfac (no leaf move; matched names; jumpers first),6_final; sign-off routing antenna and timing reports (jtag unfinished),func setup +0.036 ns; scan bound -0.064 ns; 1 capacitance pin; insertion 3.343 ns and skew 0.718 ns,-0.064,,0.062,0 (global route),0 (router),,,
 20_eco_two_rounds,trialC,run 19 routed database; ECO 956648c (changed-net estimates x1.5; scattered leaf clock nets split),6_final; sign-off routing antenna slack electrical clocks items,sign-off: slack and clocks pass; electrical open on 2 bank-input slew pins (0.605 ns against 0.595 ns); scan bound +0.508 ns; insertion 3.568 ns and skew 0.938 ns (make figures-clocks),0.017,,0.011,0 (global route),0 (router),,,
 22_closing_make_signoff,main,clean clone of 503cc50 (make signoff SIGNOFF_FLAGS=--record),cat_chip.gds and the whole sign-off,SIGNOFF OPEN (24 pass; open: routing tool row slack clocks electrical); own: skew 0.718 ns fails and insertion 3.343 ns passes,-0.064,-0.121,0.062,0 (global route),0 (router and sign-off),1081870,53.8,57803
+23_trial_d_make_signoff,main,clean clone of 47772f8 (trial D's ECO; make signoff SIGNOFF_FLAGS=--record),cat_chip.gds and the whole sign-off,SIGNOFF FAIL (24 pass; electrical failed only on its stale pending row; open: routing tool row slack clocks); func setup -0.742 ns on 32 endpoints; scan bound +0.209 ns; clock-pin slew 385.95 ps on 9 pins; own: insertion 3.621 ns and skew 0.985 ns fail; not kept,-0.742,-6.91,0.069,0 (global route),0 (router and sign-off),,,
+23_trial_d_make_signoff,trialE,run 22 first-round result (5_4_eco_1); ECO 00c8be5 second round alone (func arrivals),5_route and the ECO's own extraction,skew 0.770 ns by func arrivals on the ECO's extraction (2.619 to 3.389 ns); no sign-off run,,,,,,,,
+23_trial_d_make_signoff,trialE2,run 22 first-round result (5_4_eco_1); ECO b82bc63 second round alone (upper-net early registers delayed),5_route and the ECO's own extraction,skew 0.625 ns by func arrivals on the ECO's extraction (2.794 to 3.419 ns); no sign-off run,,,,,,,,

@@ -20,7 +20,12 @@ endpoints, one ECO buffer is over the 300 fF load limit (318.7 fF),
 clock-pin slew at typical is 409.9 ps on 100 of 9,055 pins against 150 ps, and our own
 clock figures read insertion 3.343 ns (met) and register skew 0.718 ns
 against 0.6 ns. The top-layer routing item cannot serve a chip with bond
-pads and stays a `tool:` row.
+pads and stays a `tool:` row. Run 23 (`runs/23_trial_d_make_signoff.rst`)
+tried the next ECO from a clean clone of commit 47772f8 and was not kept:
+SIGNOFF FAIL with 24 checks passing, failed only on the electrical item's
+stale pending row (nothing electrical failed), the scan-mode bound met and
+9 clock pins over the slew limit, but functional setup missed by 0.742 ns
+on 32 endpoints at slow.
 
 ![Routed chip](runs/cat_chip_final.png)
 
@@ -49,8 +54,8 @@ Run 22 is one `make signoff SIGNOFF_FLAGS=--record` from a clean clone of
 of run 20), 1 h 53 min of the sign-off command and 36 min of our own checks, 7 h 11
 min in all; it ended with "signoff: 1 of 19 steps failed", `make
 figures-clocks` (skew). Nothing was changed in
-its clone while it ran, and every commit on main since 503cc50 leaves the
-flow's files as they were. `runs/signoff.csv` holds its figures, and every
+its clone while it ran. The flow's files on main are those of 503cc50:
+the trials committed since (C, D, E, E2, E3) were each reverted. `runs/signoff.csv` holds its figures, and every
 figure below names its run.
 
 ## Targets
@@ -126,6 +131,32 @@ found nothing to fail (setup +0.017 ns, hold +0.011 ns, the scan-mode bound
 attempt keeps the scale, splits a leaf net only where its registers stay
 under the insertion limit, and drives the far groups from the leaf's parent
 where they must.
+
+Run 23 ran that attempt in full (trial D, commit 47772f8, reverted by
+c7e73db): the scale, the split taken back wherever its registers came
+within 0.05 ns of the latest register, and bank inputs held to 85% of
+their slew limit. Sign-off met the scan-mode bound (+0.209 ns) and found no
+slew or capacitance pin in the core, and clock-pin slew fell to 385.9 ps
+on 9 register pins; but `make figures-clocks` read insertion 3.621 ns and
+skew 0.985 ns (a register behind a split buffer that the guard let
+through), and func setup missed by 0.742 ns through a fanout
+`sg13g2_buf_1` that the second round's last `repair_design` put on a
+199.5 fF wire. Its electrical item found nothing to fail (it failed only
+on the pending row that run 22 had left for it): sign-off counts antenna
+diodes as capacitance, not as fanout, so the three second-round buffers
+that the timer lists at 9 to 14 loads with their diodes stand.
+The same run showed why the skew step never acts: its arrivals are read in
+the flow constraints, where `clk_core` also reaches the TAP through the
+test clock muxes (3.535 ns in run 22, against 3.334 ns in func), and the
+earliest registers hang on upper tree nets that the step skips. Trials E,
+E2 and E3 (commits 00c8be5, b82bc63, f5a3fe7, reverted) ran the second
+round alone with func arrivals and those registers delayed: by the ECO's
+own extraction, skew fell from 0.770 ns (E) to 0.625 ns (E2); E3's result was not measured
+in this session.
+The next attempt needs: func arrivals in the skew step, the early
+registers of upper nets delayed, the slew split held with margin under the
+latest register, and no `sg13g2_buf_1` from the ECO's repairs on new
+wires (or setup repaired again after the round's last `repair_design`).
 
 ## Checks of our own
 
