@@ -1,5 +1,5 @@
-Closing run with trial D's ECO
-==============================
+Trial D's ECO in a clean make signoff
+=====================================
 
 Run 23 is one ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of
 commit 47772f8, with an empty HOME, at 8 threads (``NUM_CORES=8``) and 12
@@ -163,9 +163,12 @@ slew-split buffer whose input sees 0.631 ns of slew. The split's guard
 could not prevent it: the round read its latest register in the flow
 constraints at 3.521 ns (the TAP, through the test clock muxes), so the
 guard allowed split registers up to 3.471 ns by its reading, far above the
-func registers' real latest (3.334 ns in run 22's first round). The
-remaining own checks ran after this record's figures were taken and are
-not quoted here.
+func registers' real latest (3.334 ns in run 22's first round). The other
+own checks passed: figures-layout, figures-power, signal-layers, scan-sim,
+reset-sim, scan-capture, chain-summary, bsdl-check, padlist, mbist-sim,
+handoff and every bad case. The run ended at 13:02, 6 h 50 min after its
+start, with "signoff: 2 of 19 steps failed" (the sign-off command and
+``make figures-clocks``).
 
 What it decided
 ---------------
