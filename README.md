@@ -145,14 +145,15 @@ through), and func setup missed by 0.742 ns through a fanout
 on the pending row that run 22 had left for it): sign-off counts antenna
 diodes as capacitance, not as fanout, so the three second-round buffers
 that the timer lists at 9 to 14 loads with their diodes stand.
-The same run showed why the skew step never acts: its arrivals are read in
+Timing queries on run 22's first-round result show why the skew step
+never acts (run 23's second round read 3.607 ns the same way): its arrivals are read in
 the flow constraints, where `clk_core` also reaches the TAP through the
 test clock muxes (3.535 ns in run 22, against 3.334 ns in func), and the
 earliest registers hang on upper tree nets that the step skips. Trials E,
 E2 and E3 (commits 00c8be5, b82bc63, f5a3fe7, reverted) ran the second
 round alone with func arrivals and those registers delayed: by the ECO's
-own extraction, skew fell from 0.770 ns (E) to 0.625 ns (E2); E3's result was not measured
-in this session.
+own extraction, skew fell from 0.770 ns (E) to 0.625 ns (E2); E3's rerouted result has not
+been measured.
 The next attempt needs: func arrivals in the skew step, the early
 registers of upper nets delayed, the slew split held with margin under the
 latest register, and no `sg13g2_buf_1` from the ECO's repairs on new
