@@ -174,7 +174,9 @@ What it decided
 ---------------
 
 Trial D is not kept: main's flow goes back to run 22's (trial B's ECO),
-and run 22 stays the closing run. Run 23 met the scan-mode bound and
+and run 22 stays the closing run (commit c7e73db, whose message still
+counts the three buffers of the timer's fanout tables as misses; sign-off
+does not fail them). Run 23 met the scan-mode bound and
 lowered the clock-pin slew misses from 100 to 9 pins and left nothing
 electrical, but it lost functional setup (-0.742 ns on 32 endpoints), on a
 net of the second round, and insertion (3.621 ns) and skew (0.985 ns) by
