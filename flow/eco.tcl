@@ -26,6 +26,35 @@ read_sdc $::env(CAT_SDC_FILE)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
+# No sg13g2_buf_1 from the ECO's repairs. The one miss that each of the
+# last two full runs left sat behind a buf_1 that repair_design had put on
+# a net that was only estimated until the router took it: run 22's scan-mode
+# reset bound (-0.064 ns, 261 fF behind fanout23457) and run 23's func setup
+# (-0.742 ns, 199.5 fF behind fanout23864). The smallest buffer that a
+# repair can choose is therefore sg13g2_buf_2.
+set_dont_use [get_lib_cells */sg13g2_buf_1]
+
+# Wire estimates for the nets that the ECO changes
+# A net whose pins change is judged by its placement estimate until sign-off
+# extracts it. On run 20's trial B, the nets that the two rounds created had
+# 1.37 times their estimated wire capacitance at sign-off's slow extraction
+# (1.52 times for the second round's own, 2.2 times at the 90th percentile),
+# and the misses left after the ECO all sat on such nets: a buf_1 that
+# repair_design had put on an estimated 170 fF drove 261 fF and 1.65 ns of
+# slew into rst_n's test-mode bound. The estimates are therefore scaled up by
+# 1.5 for signal and clock wires alike. The routed nets keep their extracted
+# values, so only changed nets see the scale. On run 19's routed database
+# (run 20's trial C) the scale took rst_n's test-mode bound from -0.064 to
+# +0.508 ns and left no capacitance pin, for hold at fast of +0.011 ns.
+set estimate_scale 1.5
+set scene [sta::cmd_scene]
+set per_um [sta::distance_ui_sta 1.0]
+set_wire_rc -signal \
+  -resistance [expr { $estimate_scale * [sta::resistance_sta_ui [est::wire_signal_resistance $scene]] * $per_um }] \
+  -capacitance [expr { $estimate_scale * [sta::capacitance_sta_ui [est::wire_signal_capacitance $scene]] * $per_um }]
+set_wire_rc -clock \
+  -resistance [expr { $estimate_scale * [sta::resistance_sta_ui [est::wire_clk_resistance $scene]] * $per_um }] \
+  -capacitance [expr { $estimate_scale * [sta::capacitance_sta_ui [est::wire_clk_capacitance $scene]] * $per_um }]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -178,21 +207,24 @@ proc extracted_parasitics { } {
 set ::repair_parasitics extracted_parasitics
 extracted_parasitics
 
-# Early leaf nets of clk_core (second round)
-# The register skew is held to 0.6 ns at slow. In run 19 it was 0.763 ns,
-# from 2.629 ns on four leaf nets that drive one lane register each (gate1
-# and gate3 branches) to 3.392 ns under beam 4's accumulator gate, whose
-# branch sits at about 3.28 ns; 320 of 8,595 registers were under 2.75 ns
-# and 43 over 3.25 ns. Here, on the first round's routed and extracted
-# result, each leaf net whose registers all lie more
-# than 0.55 ns before the latest register gets sg13g2_buf_2 in front of
-# them (0.14 to 0.19 ns at slow into 20 to 50 fF), or two in a row where
-# its earliest register lies over 0.13 ns before that bound. Its latest
-# register then stays well before the latest of all. In run 19 that bound
-# (2.842 ns) had 236 leaf nets and 1,143 registers before it. Timing repair
-# follows, in every mode, so the new clock arrivals are judged with the
-# rest.
+# clk_core arrival at each register clock pin, in seconds at slow, from the
+# pad; banks and delay cells left out
+# The flow constraints leave test_mode free, so there clk_core also reaches
+# the TAP's and the link receiver's registers through the test clock muxes:
+# run 22's ECO read its latest register at 3.535 ns on the TAP's
+# boundary_update, where func's own constraints read 3.334 ns on beam 4's
+# accumulator (sign-off's figure: 3.343 ns), and its skew step, bound to
+# that latest register, found 1,308 leaf nets before its bound and left
+# them alone. The arrivals are therefore read in func's constraints, as the
+# skew and insertion figures are, and the flow constraints come back after.
+proc load_constraints { sdc } {
+  sta::clear_sta
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+  uplevel #0 $::repair_parasitics
+}
 proc clk_core_latencies { } {
+  load_constraints [file join $::env(CAT_PROJECT_DIR) constraints func.sdc]
   # Arrivals are searched on demand, so a slack query comes first
   sta::worst_slack_cmd max
   set clock [sta::find_clock clk_core]
@@ -219,8 +251,192 @@ proc clk_core_latencies { } {
       dict set latencies [get_full_name $pin] $latency
     }
   }
+  load_constraints $::env(CAT_SDC_FILE)
   return $latencies
 }
+
+# Scattered leaf nets of the clock tree
+# The tree step clusters registers by place, but a leaf can still drive a
+# few registers spread far apart: in run 22, 100 clock pins were over the
+# 150 ps slew limit at typical, up to 410 ps on search registers of beam 1
+# that one sg13g2_buf_16 drove over 950 um. Moving the leaf buffer
+# lengthens its parent's wire and slows every other leaf of that parent
+# (run 20's trial A: insertion 3.654 ns). Instead, the loads of a leaf net
+# with a register clock pin over 0.15 ns of slew at slow are cut by place,
+# along the longer side, until each group spans at most 150 um (half
+# perimeter); each group whose middle lies over 60 um from the leaf buffer
+# gets an sg13g2_buf_8 at that middle, fed from the leaf net (run 20's
+# trial C: worst clock-pin slew 113.9 ps at typical).
+# Those registers gain one buffer's delay, and behind a long leaf wire the
+# buffer's input slew makes it more: trial C's latest register sat behind
+# such a buffer (0.58 ns of input slew) and clk_core insertion rose from
+# 3.343 to 3.568 ns. So the arrivals are timed again after the split, and
+# a split whose registers now come later than the latest register of the
+# unsplit tree is taken back: the split may mend slew, but it may not set
+# the insertion delay.
+proc split_groups { entries limit } {
+  set xs {}
+  set ys {}
+  foreach entry $entries {
+    lappend xs [lindex $entry 1]
+    lappend ys [lindex $entry 2]
+  }
+  set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  if { [llength $entries] < 2 || $width + $height <= $limit } {
+    return [list $entries]
+  }
+  set index [expr { $width >= $height ? 1 : 2 }]
+  set sorted [lsort -integer -index $index $entries]
+  set half [expr { [llength $sorted] / 2 }]
+  concat [split_groups [lrange $sorted 0 [expr { $half - 1 }]] $limit] \
+    [split_groups [lrange $sorted $half end] $limit]
+}
+
+# Puts a split buffer's loads back on the net that feeds it
+proc undo_split { buffer } {
+  set block [ord::get_db_block]
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm X] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  odb::dbInst_destroy $buffer
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $output
+}
+
+proc split_scattered_leaves { } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set span_limit [expr { 150 * $dbu }]
+  set near_limit [expr { 60 * $dbu }]
+  set latencies [clk_core_latencies]
+  if { [dict size $latencies] == 0 } {
+    utl::error FLW 715 "No register is clocked by clk_core."
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $latencies]]
+  set bound [expr { $latest - 0.1e-9 }]
+  set split_nets {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "CLOCK" } {
+      continue
+    }
+    set driver NULL
+    set entries {}
+    set leaf 1
+    set slew 0.0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      } elseif { [string match clkload* [$inst getName]] || [string match RM_IHPSG13_* $master] } {
+        # A bank's clock pin stays on the leaf buffer's own net: run 23
+        # put a split buffer in front of bank 0's A_CLK, which the banks'
+        # balance with the registers does not allow for.
+        continue
+      } elseif { [string match sg13g2_buf_* $master] || [string match sg13g2_*lgcp* $master] } {
+        set leaf 0
+      } else {
+        set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+        if { $pin eq "" || $pin eq "NULL" } {
+          utl::error FLW 714 "Clock pin [$inst getName]/[[$iterm getMTerm] getName] is not in the timer."
+        }
+        lassign [iterm_location $iterm] x y
+        lappend entries [list $pin $x $y]
+        set pin_slew [get_property $pin slew_max]
+        if { $pin_slew ne "" && $pin_slew > $slew } {
+          set slew $pin_slew
+        }
+      }
+    }
+    if { !$leaf || $driver == "NULL" || [llength $entries] == 0 || $slew <= 0.15
+         || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] } {
+      continue
+    }
+    lappend split_nets [list $driver $entries]
+  }
+  set buffers {}
+  foreach item $split_nets {
+    lassign $item driver entries
+    lassign [iterm_location $driver] dx dy
+    foreach group [split_groups $entries $span_limit] {
+      set xs {}
+      set ys {}
+      set pins {}
+      foreach entry $group {
+        lappend pins [lindex $entry 0]
+        lappend xs [lindex $entry 1]
+        lappend ys [lindex $entry 2]
+      }
+      set mx [median $xs]
+      set my [median $ys]
+      if { abs($mx - $dx) + abs($my - $dy) <= $near_limit } {
+        continue
+      }
+      set name leaf_split_[llength $buffers]
+      set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
+        -location [list [expr { $mx / double($dbu) }] [expr { $my / double($dbu) }]] \
+        -buffer_name $name -net_name ${name}_net]
+      set buffer [sta::sta_to_db_inst $buffer]
+      [[$buffer findITerm X] getNet] setSigType CLOCK
+      set names {}
+      foreach pin $pins {
+        lappend names [get_full_name $pin]
+      }
+      lappend buffers [list $buffer $names]
+    }
+  }
+  uplevel #0 $::repair_parasitics
+
+  # Arrivals after the split, against the unsplit tree's latest register
+  set after [clk_core_latencies]
+  set undone 0
+  set worst 0.0
+  foreach item $buffers {
+    lassign $item buffer names
+    set late 0.0
+    foreach name $names {
+      if { [dict exists $after $name] } {
+        set late [expr { max($late, [dict get $after $name]) }]
+      }
+    }
+    if { $late > $bound } {
+      undo_split $buffer
+      incr undone
+    } else {
+      set worst [expr { max($worst, $late) }]
+    }
+  }
+  utl::info FLW 713 [format "ECO: %d leaf clock nets with a register clock pin over 0.15 ns of slew, %d buffers put at their far registers, %d taken back for coming later than %.3f ns (latest register %.3f ns before the split, %.3f ns behind a kept split buffer)." \
+    [llength $split_nets] [llength $buffers] $undone [expr { $bound * 1e9 }] [expr { $latest * 1e9 }] [expr { $worst * 1e9 }]]
+  if { $undone > 0 } {
+    uplevel #0 $::repair_parasitics
+  }
+}
+split_scattered_leaves
+
+# Early leaf nets of clk_core (second round)
+# The register skew is held to 0.6 ns at slow. In run 19 it was 0.763 ns,
+# from 2.629 ns on four leaf nets that drive one lane register each (gate1
+# and gate3 branches) to 3.392 ns under beam 4's accumulator gate, whose
+# branch sits at about 3.28 ns; 320 of 8,595 registers were under 2.75 ns
+# and 43 over 3.25 ns. Here, on the first round's routed and extracted
+# result, each leaf net whose registers all lie more
+# than 0.50 ns before the latest register gets sg13g2_buf_2 in front of
+# them (0.14 to 0.19 ns at slow into 20 to 50 fF), or two in a row where
+# its earliest register lies over 0.13 ns before that bound. Its latest
+# register then stays well before the latest of all. In run 19 that bound
+# (2.842 ns) had 236 leaf nets and 1,143 registers before it. Timing repair
+# follows, in every mode, so the new clock arrivals are judged with the
+# rest.
 if { $::eco_round == 2 } {
   set latencies [clk_core_latencies]
   if { [dict size $latencies] == 0 } {
@@ -228,7 +444,10 @@ if { $::eco_round == 2 } {
   }
   set latest [tcl::mathfunc::max {*}[dict values $latencies]]
   set earliest [tcl::mathfunc::min {*}[dict values $latencies]]
-  set bound [expr { $latest - 0.55e-9 }]
+  # 0.50 ns and not the limit's 0.6: trial E2 bound at 0.55 ns came out at
+  # 0.625 ns after routing (2.794 to 3.419 ns), and the split registers
+  # came out up to 0.06 ns later routed than estimated here.
+  set bound [expr { $latest - 0.50e-9 }]
   set delayed {}
   foreach net [$block getNets] {
     if { [$net getSigType] ne "CLOCK" } {
@@ -239,6 +458,7 @@ if { $::eco_round == 2 } {
     set xs {}
     set ys {}
     set late 0
+    set others 0
     set first 1.0
     foreach iterm [$net getITerms] {
       # The database escapes the brackets of a flat name and the timer
@@ -248,30 +468,50 @@ if { $::eco_round == 2 } {
       if { [$iterm isOutputSignal] } {
         set driver $iterm
       } elseif { [dict exists $latencies $name] } {
-        lappend pins $pin
-        lassign [iterm_location $iterm] x y
-        lappend xs $x
-        lappend ys $y
-        set first [expr { min($first, [dict get $latencies $name]) }]
         if { [dict get $latencies $name] >= $bound } {
           set late 1
+          continue
         }
+        lassign [iterm_location $iterm] x y
+        lappend pins [list $pin $x $y [dict get $latencies $name]]
       } elseif { ![string match clkload* [[$iterm getInst] getName]] } {
-        set late 1
+        set others 1
       }
     }
-    if { $late || $driver == "NULL" || [llength $pins] == 0
+    # A leaf net is delayed only where all its registers are early. The
+    # tree step also hangs single registers on upper nets beside the leaf
+    # buffers, and those were the earliest of all in run 22 (lane 1's
+    # previous_q[8] at 2.627 ns, lane 3's current_q[218] and [36] at 2.646
+    # and 2.655 ns by func's arrivals, against 2.70 ns and later for every
+    # leaf register): on a net that also feeds buffers or gates, its early
+    # registers get the delay alone.
+    if { $driver == "NULL" || [llength $pins] == 0
          || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] } {
       continue
     }
-    set stages [expr { $first < $bound - 0.13e-9 ? 2 : 1 }]
-    lappend delayed [list $net $pins [median $xs] [median $ys] $stages]
+    # The early registers of a net are cut by place, as the slew split
+    # does, so that each delay buffer drives a short wire
+    foreach group [split_groups $pins [expr { 150 * $dbu }]] {
+      set group_pins {}
+      set xs {}
+      set ys {}
+      set first 1.0
+      foreach entry $group {
+        lassign $entry pin x y latency
+        lappend group_pins $pin
+        lappend xs $x
+        lappend ys $y
+        set first [expr { min($first, $latency) }]
+      }
+      set stages [expr { $first < $bound - 0.13e-9 ? 2 : 1 }]
+      lappend delayed [list $net $group_pins [median $xs] [median $ys] $stages]
+    }
   }
   # Very many early nets would mean that the latest register is an outlier
   # that the first round did not mend: the nets are then left alone and
   # said.
-  if { [llength $delayed] > 400 } {
-    utl::warn FLW 711 [format "ECO: %d leaf nets lie over 0.55 ns before the latest register (%.3f ns); left as they are." \
+  if { [llength $delayed] > 1000 } {
+    utl::warn FLW 711 [format "ECO: %d leaf nets lie over 0.50 ns before the latest register (%.3f ns); left as they are." \
       [llength $delayed] [expr { $latest * 1e9 }]]
   } else {
     set index 0
@@ -377,6 +617,32 @@ while { [gets $stream line] >= 0 } {
   }
 }
 close $stream
+# A bank input that the flow's extraction puts close to its limit ends over
+# it at sign-off's slow extraction with maximum resistance and capacitance
+# (run 20's trial C: A_BM[48] and A_ADDR[3] at up to 0.605 ns against the
+# banks' 0.5952 ns), so bank data, mask and address inputs are held to 85%
+# of that limit here. Clock pins are left to the tree.
+set bank_limit 0.506
+foreach inst [$block getInsts] {
+  if { ![string match RM_IHPSG13_* [[$inst getMaster] getName]] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if { ![$iterm isInputSignal] || [$iterm getNet] == "NULL" || [string match *CLK* [$mterm getName]] } {
+      continue
+    }
+    set pin [sta::find_pin "[$inst getName]/[$mterm getName]"]
+    if { $pin eq "" || $pin eq "NULL" } {
+      utl::error FLW 716 "Bank pin [$inst getName]/[$mterm getName] is not in the timer."
+    }
+    set slew [get_property $pin slew_max]
+    set name [get_full_name $pin]
+    if { $slew ne "" && $slew > $bank_limit && [lsearch -exact $over $name] < 0 } {
+      lappend over $name
+    }
+  }
+}
 set bank_buffers 0
 set resized [dict create]
 foreach name $over {
