@@ -54,9 +54,14 @@ Run 22 is one `make signoff SIGNOFF_FLAGS=--record` from a clean clone of
 of run 20), 1 h 53 min of the sign-off command and 36 min of our own checks, 7 h 11
 min in all; it ended with "signoff: 1 of 19 steps failed", `make
 figures-clocks` (skew). Nothing was changed in
-its clone while it ran. The flow's files on main are those of 503cc50:
-the trials committed since (C, D, E, E2, E3) were each reverted. `runs/signoff.csv` holds its figures, and every
-figure below names its run.
+its clone while it ran. The trials committed after 503cc50 (C, D, E, E2,
+E3) were each reverted. Main's ECO is now trial F (commit 72b9757): trial
+E3's ECO, whose clock arrivals are read in func's constraints, with no
+`sg13g2_buf_1` from its repairs, bank clock pins kept off the leaf-net
+split and the skew step bound at 0.50 ns; the pending rows for slack and
+electrical are taken out, since F aims at both. Run 24 is `make signoff`
+from a clean clone of 72b9757; until its record lands, `runs/signoff.csv`
+and every figure below are run 22's, and each names its run.
 
 ## Targets
 
