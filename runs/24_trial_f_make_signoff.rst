@@ -59,7 +59,49 @@ This is the first second round under 0.6 ns by the ECO's extraction (E
 0.770 ns, E2 0.625 ns), by 2 ps; run 22's sign-off extraction read its
 latest register 9 ps later than the ECO's.
 
-Run 24
-------
+Build
+-----
 
-Running; its figures follow when it ends.
+Beside it ran: trial F's second round alone at 4 threads (above, 13:30 to
+16:04), a CI rehearsal of ``.ci/run`` on a clean clone of b1fb4e9 (16:06
+to about 16:30, "ci: 8 passed, 0 failed"), and, once sign-off had
+extracted, our ``make figures-clocks`` at 2 threads on its parasitics.
+Times are from the results' file dates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - synthesis to placement
+     - 8 min
+     - as run 22
+   * - tree step
+     - 11 min
+     - as run 22
+   * - global route
+     - 4 min
+     - no overflow
+   * - detailed route
+     - 49 min
+     - 0 violations; ``5_3_fillcell.odb`` as runs 16 to 23
+   * - ECO extraction and round 1
+     - 107 min
+     - six BIST data trees; 45 scattered leaf nets split with 98 buffers,
+       44 taken back (bound 3.234 ns, latest register 3.334 ns before the
+       split, kept splits up to 3.233 ns by the round's reading); 37 delay
+       cells into ``clk_half``; 36 pins over their limits or near the
+       bank limit (30 bank inputs buffered, 30 drivers sized up or
+       buffered); 7 nets split for fanout; 2,064 nets routed again
+   * - ECO extraction and round 2
+     - 111 min
+     - 15 leaf nets split with 23 buffers, 18 taken back (bound
+       3.265 ns); registers from 2.656 to 3.365 ns, 436 groups before
+       2.865 ns delayed, 24 of them by two buffers; 2 delay cells into
+       ``clk_half``; 14 pins over their limits (10 bank inputs buffered,
+       13 drivers sized up or buffered); 1,169 nets routed again, 0
+       violations and 0 antenna violations at the end
+   * - final stage, fill, seal ring and GDS
+     - 8 min
+     - ``cat_chip.gds`` at 18:27, 4 h 58 min after the start
