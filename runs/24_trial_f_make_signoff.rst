@@ -105,3 +105,115 @@ Times are from the results' file dates.
    * - final stage, fill, seal ring and GDS
      - 8 min
      - ``cat_chip.gds`` at 18:27, 4 h 58 min after the start
+
+Sign-off
+--------
+
+The sign-off command started at 18:28. Its items as they ended, from the
+run's log: lock, frozen and rebuilt N/A (the clone has no lock to compare);
+design, size, structure, bench, equiv, crossings, antenna, coverage,
+placement, gatesim, mutants, rtl, drc, power, macros, lvs, grid and ir pass;
+routing OPEN on the ``tool:`` row (still "47 nets above Metal5: clk_core on
+TopMetal2 at 415.000 105.000 um, ..." with signoff 1.6d, so make
+signal-layers stands in). The timing items' verdicts follow below if the
+run ends in this session.
+
+Figures read from sign-off's reports (``timing/MODE/CORNER``, the worst
+slack over every path group), against run 22:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup, run 24
+     - Setup, run 22
+     - Hold, run 24
+     - Hold, run 22
+   * - func, bist and jtag at slow
+     - +0.246 ns
+     - +0.036 ns
+     - +0.199 ns
+     - +0.340 ns
+   * - func and bist at typical, fast
+     - +1.615, +2.084 ns
+     - +1.591, +2.080 ns
+     - +0.124, +0.043 ns
+     - , +0.062 ns
+   * - scan_shift and scan_capture at slow
+     - **-0.373 ns** on 5 endpoints (1.854 ns in all)
+     - -0.064 ns on 2
+     - +0.327 ns
+     - +0.340 ns
+   * - scan modes at typical, fast
+     - +2.903, +4.753 ns
+     - , +4.901 ns
+     - +0.179, +0.079 ns
+     - , +0.084 ns
+
+Electrical, off the pads: one capacitance pin at slow and typical,
+``g_beam[4].u_accum/place22194/X`` at 302.2 fF against 300 fF (run 22:
+fanout23472 at 318.7 fF); no slew pin at any corner. The timer's fanout
+table lists two drivers over 8, ``u_mbist_ctrl/fanout24300`` (17 loads)
+and ``u_search/fanout24301`` (10), whose nets hold 9 and 2
+``sg13g2_antennanp`` diodes (a query of the final database); run 23's
+sign-off did not fail such counts.
+
+The scan-mode miss, as sign-off reports it (scan_shift, slow)::
+
+  rst_n (in)                               0.2974 ^
+  u_pad_rst_n/p2c (sg13g2_IOPadIn)         0.5246 ^
+  u_core/u_core_reset_sync/_7_/Y            0.9278 ^
+  u_core/place19084/X (sg13g2_buf_4)        1.4401 ^
+  u_core/u_mbist_reset/_7_/Y (nand2_2)      2.9074 ^   309.2 fF
+  u_core/u_mbist_ctrl/place16579/X (buf_4)  3.8586 ^   326.5 fF
+  u_core/u_mbist_ctrl/fanout23081/X (buf_2) 4.7834 ^   350.7 fF
+  u_core/u_mbist_ctrl/fanout24300/X (buf_2) 6.1624 ^   493.2 fF, fanout 17
+  u_core/u_mbist_ctrl/place16577/X (buf_2)  7.2410 ^
+  .../g_port[2].men_q/RESET_B               7.6129     required 7.2396
+                                                       slack -0.3733
+
+fanout24300's net has 8 real loads and 9 antenna diodes. The second
+round's repair_design put the buffer (no longer a buf_1) on the estimated
+net; the round's antenna repair, after its electrical repair, then added
+the diodes, which no repair sees. Run 20's second round met the same
+pattern (a reset fanout buffer with 18 loads and 476 fF), which is why the
+jumpers come first; here they were not enough.
+
+Figures of our own
+------------------
+
+``make figures-clocks`` on run 24's ``6_final.odb`` with sign-off's
+parasitics (``parasitics/slow_1p08V_125C.spef`` and ``fast``), run by hand
+at 2 threads beside the sign-off command, with main's unchanged figure
+scripts (``runs/`` and docs differ from the clone, nothing else)::
+
+  clk_core insertion, pad to flop clock pins: 3.347 ns
+  clk_core flop skew: 0.503 ns over 8595 flops, earliest
+    g_lane[1].u_lane/current_q[229], latest g_beam[0].g_bank[0].u_bank/read_data[27]
+  PASS clocks slow: insertion 3.347 ns, skew 0.503 ns
+  PASS clocks fast: figures complete, insertion and skew reported only
+
+The register skew is under 0.6 ns for the first time (run 22: 0.718 ns;
+trial F's second round alone read 0.598 ns by the ECO's extraction), with
+insertion held (run 22: 3.343 ns). At slow the clk_core registers lie
+from 2.844 to 3.347 ns; no clock pin is in the slow slew table
+(``clock_slew_slow.csv`` empty). The run's own ``make signoff`` steps
+repeat this with the same inputs; their lines follow if the run ends in
+this session.
+
+What it decided
+---------------
+
+Trial F is kept on main: against run 22 it meets the register skew
+(0.503 ns) and insertion (3.347 ns), and improves func setup (+0.246 ns)
+and the capacitance miss (302.2 fF against 318.7 fF), but rst_n's
+test-mode bound is worse (-0.373 ns against -0.064 ns) behind a reset
+buffer that antenna diodes loaded after the round's repair. The pending
+rows for slack and electrical, taken out at 72b9757, are back with run
+24's figures, so run 24's own verdict reads FAIL on them; the clock_skew
+row is gone.
+
+Next step at the cause: after the ECO's antenna repair, size up or split
+each driver whose net gained diodes past its load or fanout limit, then
+route those nets again, as a scripted stage on the routed database; and
+judge the scan-mode bound after the diodes are in.
