@@ -138,7 +138,7 @@ slack over every path group), against run 22:
      - +1.615, +2.084 ns
      - +1.591, +2.080 ns
      - +0.124, +0.043 ns
-     - , +0.062 ns
+     - +0.165, +0.062 ns
    * - scan_shift and scan_capture at slow
      - **-0.373 ns** on 5 endpoints (1.854 ns in all)
      - -0.064 ns on 2
@@ -146,9 +146,9 @@ slack over every path group), against run 22:
      - +0.340 ns
    * - scan modes at typical, fast
      - +2.903, +4.753 ns
-     - , +4.901 ns
+     - +3.090, +4.901 ns
      - +0.179, +0.079 ns
-     - , +0.084 ns
+     - +0.189, +0.084 ns
 
 Electrical, off the pads: one capacitance pin at slow and typical,
 ``g_beam[4].u_accum/place22194/X`` at 302.2 fF against 300 fF (run 22:
