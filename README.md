@@ -10,26 +10,27 @@ at 66.67 MHz. It is one flat level on IHP SG13G2 with its pad ring (71 pads),
 running at 133.33 MHz, with full scan, MBIST on every bank and a JTAG TAP.
 
 **The design is not signed off.** Release 1.0 is commit 3619dec (run 19).
-The closing run since then is run 22 (`make signoff` from a clean clone of
-commit 503cc50; `runs/22_closing_make_signoff.rst`). It builds the sealed
-and filled GDS, and the sign-off command reads SIGNOFF OPEN with 24 checks passing, DRC and LVS among them, with every
-open item on the pending list. Setup is met in every functional mode and
-corner (+0.036 ns at slow) and hold in every mode (+0.062 ns at fast); the
-scan modes miss rst_n's test-mode recovery bound by 0.064 ns on two
-endpoints, one ECO buffer is over the 300 fF load limit (318.7 fF),
-clock-pin slew at typical is 409.9 ps on 100 of 9,055 pins against 150 ps, and our own
-clock figures read insertion 3.343 ns (met) and register skew 0.718 ns
-against 0.6 ns. The top-layer routing item cannot serve a chip with bond
-pads and stays a `tool:` row. Run 23 (`runs/23_trial_d_make_signoff.rst`)
-tried the next ECO from a clean clone of commit 47772f8 and was not kept:
-SIGNOFF FAIL with 24 checks passing, failed only on the electrical item's
-stale pending row (nothing electrical failed), the scan-mode bound met and
-9 clock pins over the slew limit, but functional setup missed by 0.742 ns
-on 32 endpoints at slow.
+The latest full run is run 24 (`make signoff` from a clean clone of commit
+72b9757, main's flow; `runs/24_trial_f_make_signoff.rst`). It builds the
+sealed and filled GDS, and every item of the sign-off command that has
+nothing to do with timing passes, DRC and LVS among them; the top-layer
+routing item cannot serve a chip with bond pads and stays a `tool:` row.
+Setup is met in func, bist and jtag at every corner (+0.246 ns at slow)
+and hold in every mode (+0.043 ns at fast), and our own clock figures meet
+both limits for the first time: `clk_core` insertion 3.347 ns and register
+skew 0.503 ns with sign-off's extraction. Two misses remain in the
+sign-off reports: rst_n's 7.5 ns test-mode recovery bound in the scan
+modes (-0.373 ns on 5 endpoints, behind a reset buffer that the ECO's
+antenna repair loaded with 9 diodes) and one capacitance pin (302.2 fF
+against 300 fF). Their pending rows were out at 72b9757, so run 24's own
+verdict reads FAIL on them; they are back since. Run 22 (commit 503cc50)
+is the last run whose verdict read SIGNOFF OPEN; its skew (0.718 ns) and
+clock-pin slew (409.9 ps on 100 pins) were worse.
 
 ![Routed chip](runs/cat_chip_final.png)
 
-The picture is the final database of run 22: pads and bond pads in gold,
+The picture is the final database of run 22 (run 24's, with the same
+floorplan and tree, is `runs/24_final.png`): pads and bond pads in gold,
 the banks in teal, standard and filler cells in grey, TopMetal1 and
 TopMetal2 straps in red and blue, routed clock nets in light blue, and the
 `clk_core` trunk, branch roots and spines in magenta. The placed design of
@@ -49,25 +50,22 @@ leaf clock buffer where the tree step put them (the ECO of run 20's trial
 B): moving them to their registers broke the insertion limit in runs 20
 and 21.
 
-Run 22 is one `make signoff SIGNOFF_FLAGS=--record` from a clean clone of
-503cc50: 4 h 40 min to the sealed GDS (it shared the machine with trial C
-of run 20), 1 h 53 min of the sign-off command and 36 min of our own checks, 7 h 11
-min in all; it ended with "signoff: 1 of 19 steps failed", `make
-figures-clocks` (skew). Nothing was changed in
-its clone while it ran. The trials committed after 503cc50 (C, D, E, E2,
-E3) were each reverted. Main's ECO is now trial F (commit 72b9757): trial
-E3's ECO, whose clock arrivals are read in func's constraints, with no
-`sg13g2_buf_1` from its repairs, bank clock pins kept off the leaf-net
-split and the skew step bound at 0.50 ns; the pending rows for slack and
-electrical are taken out, since F aims at both. Run 24 is `make signoff`
-from a clean clone of 72b9757; until its record lands, `runs/signoff.csv`
-and every figure below are run 22's, and each names its run.
+Run 24 is one `make signoff SIGNOFF_FLAGS=--record` from a clean clone of
+72b9757 (trial F's ECO: clock arrivals read in func's constraints, early
+registers delayed by place groups up to 0.50 ns before the latest, the
+slew split held 0.1 ns under the latest register, no `sg13g2_buf_1` from
+the repairs, bank clock pins off the split): 4 h 58 min to the sealed GDS,
+then the sign-off command from 18:28. Nothing was changed in its clone
+while it ran. Its reports give the figures below marked run 24;
+`runs/signoff.csv` still holds run 22's until a run at main's commit
+records its own. Run 22 (503cc50, 7 h 11 min in all) is described in its
+record.
 
 ## Targets
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass; routing (`tool:` row), slack, clocks and electrical open | run 22 | open |
+| sign-off verdict | SIGNOFF PASS | run 24: FAIL on slack and electrical, whose pending rows were out at its commit (back since); routing open on the `tool:` row; run 22: SIGNOFF OPEN | run 24, run 22 | open |
 | die and core | 53% outline, die 7.40 to 7.43 mm2 | die 2,725 um square (7,425,625 um2), core 2,021.76 x 2,022.30 um, 53.11% used by cells and banks (fillers aside) | run 22, `make figures-layout` | closed |
 | bench on the RTL | every run passes | 12 of 12 runs pass (17 of 17 items) | run 22 | closed |
 | bench on the synthesized and final netlists | every run passes from three random starts and from all ones | 24 of 24 | run 22 | closed |
@@ -77,12 +75,12 @@ and every figure below are run 22's, and each names its run.
 | MBIST reports a failing bank | each bank shown failing alone, on the RTL and the final netlist | 12 of 12 banks, and a passing run after the fault is removed | run 22 (`bench`, `gatesim`, `make mbist-sim`) | closed |
 | final netlist against the synthesized one and the RTL | proved equal | passes | run 22 | closed |
 | crossings, structure | every crossing listed, no unlisted latch | pass | run 22 | closed |
-| setup, every mode and corner | no negative slack | func, bist and jtag +0.036 ns at slow, +1.591 ns at typical, +2.080 ns at fast; scan modes -0.064 ns at slow on rst_n's test-mode recovery bound (2 endpoints) | run 22 | open |
-| hold, every mode and corner | no negative slack | +0.340 ns at slow, +0.062 ns at fast | run 22 | closed |
-| `clk_core` insertion, slow | 3.5 ns | 3.343 ns with sign-off's extraction (run 21: 3.572 ns) | run 22, `make figures-clocks` | closed |
-| `clk_core` register skew, slow | 0.6 ns | 0.718 ns, from lane 1's registers (earliest, 2.625 ns) to beam 4's accumulator registers (latest); run 21: 0.935 ns | run 22, `make figures-clocks` | open |
-| clock-pin slew, typical | 150 ps | 409.9 ps on 100 of 9,055 clock pins (run 21: 336.0 ps on 24) | run 22 | open |
-| slew, capacitance, fanout | Liberty and SDC limits | 1 capacitance pin over at slow (318.7 fF against 300 fF); no slew or fanout miss at any corner (run 21: 2 capacitance pins) | run 22 | open |
+| setup, every mode and corner | no negative slack | func, bist and jtag +0.246 ns at slow, +1.615 ns at typical, +2.084 ns at fast; scan modes -0.373 ns at slow on rst_n's test-mode recovery bound (5 endpoints; run 22: -0.064 ns on 2) | run 24 | open |
+| hold, every mode and corner | no negative slack | +0.199 ns at slow, +0.043 ns at fast | run 24 | closed |
+| `clk_core` insertion, slow | 3.5 ns | 3.347 ns with sign-off's extraction (run 22: 3.343 ns) | run 24, `make figures-clocks` on its parasitics | closed |
+| `clk_core` register skew, slow | 0.6 ns | 0.503 ns over 8,595 registers, 2.844 to 3.347 ns (run 22: 0.718 ns) | run 24, `make figures-clocks` on its parasitics | closed |
+| clock-pin slew, typical | 150 ps | run 22: 409.9 ps on 100 of 9,055 clock pins; run 24's clocks item had not ended when this was written | run 22 | open |
+| slew, capacitance, fanout | Liberty and SDC limits | 1 capacitance pin over at slow (302.2 fF against 300 fF); no slew miss at any corner off the pads; two fanout counts over 8 only with antenna diodes counted (run 22: 318.7 fF) | run 24 | open |
 | scan chains | eight, within 1%, lockups at branch changes | 1,117 and 1,116 flops (0.09%), shift cycles equal to lengths, 125 lockup latches | run 22, `make chain-summary`, `make figures-layout` | closed |
 | scan shift and capture on the final netlist | every chain shifts and captures | 8 chains shift 18,390 bits with 0 mismatches; capture 8,106 bits compared, 0 mismatches, 824 excluded (768 read a bank) | run 22, `make scan-sim`, `make scan-capture` | closed |
 | BSDL and TAP on the final netlist | every boundary cell at its pad, every instruction | 41 of 41 cells at 0 and 1, 7 instructions with 17 opcodes; the MBIST and TAP runs pass | run 22, `make bsdl-check`, `make mbist-sim` | closed |
@@ -106,11 +104,10 @@ attempts made on it:
 
 | row | what is open |
 |---|---|
-| `cat_chip:slack` | scan modes -0.064 ns at slow on 2 endpoints of rst_n's test-mode recovery bound, through a `sg13g2_buf_1` that the ECO's last `repair_design` put on an estimated net after the round's timing repair |
+| `cat_chip:slack` | scan modes -0.373 ns at slow on 5 endpoints of rst_n's test-mode recovery bound (run 24), through a second-round reset buffer whose net the round's antenna repair loaded with 9 diodes after its electrical repair |
 | `cat_chip:clocks` | clock-pin slew at typical 409.9 ps against 150 ps on 100 of 9,055 pins, on leaf nets whose registers lie far apart |
-| `cat_chip:electrical` | 1 capacitance pin over at slow, an ECO buffer at 318.7 fF against 300 fF |
+| `cat_chip:electrical` | 1 capacitance pin over at slow, an ECO buffer at 302.2 fF against 300 fF (run 24) |
 | `cat_chip:routing:top_layer` | `tool:` the item counts the die's ports on the TopMetal2 bond pads; `make signal-layers` stands in |
-| `clock_skew` | 0.718 ns at slow against 0.6 ns, from lane 1's registers to beam 4's accumulator registers |
 
 What limits them, from runs 19 to 22. The ECO judges every net that a
 round changes by its placement estimate until it is routed, and sign-off's
@@ -159,10 +156,18 @@ E2 and E3 (commits 00c8be5, b82bc63, f5a3fe7, reverted) ran the second
 round alone with func arrivals and those registers delayed: by the ECO's
 own extraction, skew fell from 0.770 ns (E) to 0.625 ns (E2); E3's rerouted result has not
 been measured.
-The next attempt needs: func arrivals in the skew step, the early
-registers of upper nets delayed, the slew split held with margin under the
-latest register, and no `sg13g2_buf_1` from the ECO's repairs on new
-wires (or setup repaired again after the round's last `repair_design`).
+Trial F (commit 72b9757, main's flow) combines those: func arrivals for
+the skew step and the split guard, every early register delayed by place
+groups up to 0.50 ns before the latest, the split held 0.1 ns under the
+latest register, bank clock pins off the split and no `sg13g2_buf_1` from
+the repairs. Its second round alone on run 22's first-round result read
+0.598 ns by the ECO's extraction, and run 24 ran it in full: skew 0.503 ns
+and insertion 3.347 ns, func setup +0.246 ns, one capacitance pin at
+302.2 fF, but rst_n's test-mode bound -0.373 ns behind a reset buffer
+whose net gained 9 antenna diodes after the round's electrical repair.
+The next step is a scripted stage after the ECO's antenna repair that
+sizes up or splits each driver whose net the diodes took past its limits,
+and routes those nets again.
 
 ## Checks of our own
 
