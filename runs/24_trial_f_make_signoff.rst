@@ -179,6 +179,15 @@ the diodes, which no repair sees. Run 20's second round met the same
 pattern (a reset fanout buffer with 18 loads and 476 fF), which is why the
 jumpers come first; here they were not enough.
 
+Clock-pin slew at typical, by our reading of the register lines of
+sign-off's func table (``timing/func/typ_1p20V_25C/sta.tsv``, the larger
+of rise and fall): 60 register clock pins over 150 ps, worst 370.9 ps on
+the search unit's ``g_beam[1].base_q[6]`` and ``[2]``, then
+``u_mbist_ctrl``'s ``fail_q`` and ``mismatch_q`` at 338 ps (run 22:
+409.9 ps on 100 pins; run 23: 385.9 ps on 9). The guard took back 44 of
+98 splits in round 1 and 18 of 23 in round 2, since their registers
+would have come within 0.1 ns of the latest register.
+
 Figures of our own
 ------------------
 

@@ -79,7 +79,7 @@ record.
 | hold, every mode and corner | no negative slack | +0.199 ns at slow, +0.043 ns at fast | run 24 | closed |
 | `clk_core` insertion, slow | 3.5 ns | 3.347 ns with sign-off's extraction (run 22: 3.343 ns) | run 24, `make figures-clocks` on its parasitics | closed |
 | `clk_core` register skew, slow | 0.6 ns | 0.503 ns over 8,595 registers, 2.844 to 3.347 ns (run 22: 0.718 ns) | run 24, `make figures-clocks` on its parasitics | closed |
-| clock-pin slew, typical | 150 ps | run 22: 409.9 ps on 100 of 9,055 clock pins; run 24's clocks item had not ended when this was written | run 22 | open |
+| clock-pin slew, typical | 150 ps | 370.9 ps on 60 register clock pins by our reading of sign-off's func table at typical (run 22: 409.9 ps on 100 of 9,055) | run 24 | open |
 | slew, capacitance, fanout | Liberty and SDC limits | 1 capacitance pin over at slow (302.2 fF against 300 fF); no slew miss at any corner off the pads; two fanout counts over 8 only with antenna diodes counted (run 22: 318.7 fF) | run 24 | open |
 | scan chains | eight, within 1%, lockups at branch changes | 1,117 and 1,116 flops (0.09%), shift cycles equal to lengths, 125 lockup latches | run 22, `make chain-summary`, `make figures-layout` | closed |
 | scan shift and capture on the final netlist | every chain shifts and captures | 8 chains shift 18,390 bits with 0 mismatches; capture 8,106 bits compared, 0 mismatches, 824 excluded (768 read a bank) | run 22, `make scan-sim`, `make scan-capture` | closed |
@@ -105,7 +105,7 @@ attempts made on it:
 | row | what is open |
 |---|---|
 | `cat_chip:slack` | scan modes -0.373 ns at slow on 5 endpoints of rst_n's test-mode recovery bound (run 24), through a second-round reset buffer whose net the round's antenna repair loaded with 9 diodes after its electrical repair |
-| `cat_chip:clocks` | clock-pin slew at typical 409.9 ps against 150 ps on 100 of 9,055 pins, on leaf nets whose registers lie far apart |
+| `cat_chip:clocks` | clock-pin slew at typical 370.9 ps against 150 ps on 60 register pins (run 24, our reading of sign-off's table), on leaf nets whose registers lie far apart and whose split the insertion guard took back |
 | `cat_chip:electrical` | 1 capacitance pin over at slow, an ECO buffer at 302.2 fF against 300 fF (run 24) |
 | `cat_chip:routing:top_layer` | `tool:` the item counts the die's ports on the TopMetal2 bond pads; `make signal-layers` stands in |
 
