@@ -115,8 +115,30 @@ design, size, structure, bench, equiv, crossings, antenna, coverage,
 placement, gatesim, mutants, rtl, drc, power, macros, lvs, grid and ir pass;
 routing OPEN on the ``tool:`` row (still "47 nets above Metal5: clk_core on
 TopMetal2 at 415.000 105.000 um, ..." with signoff 1.6d, so make
-signal-layers stands in). The timing items' verdicts follow below if the
-run ends in this session.
+signal-layers stands in); parasitics, corners, constrained, exceptions,
+sdc and goals pass. The verdict, at 20:15 (1 h 47 min of sign-off)::
+
+  FAIL  electrical   41 of 46 items passed
+  FAIL  slack        97 of 99 items passed
+  OPEN  clocks       35 of 40 items passed
+  SIGNOFF FAIL cat_chip (not signed off): 24 passed; failed: slack,
+    electrical; open: routing, clocks; not applicable: lock, frozen,
+    rebuilt, levels, faults, record
+
+  fail recovery/scan_shift/slow_1p08V_125C: -0.37325 ns (at least 0),
+    rst_n to u_core/u_mbist_ctrl/g_port[2].men_q$_DFF_PN0_/RESET_B;
+    21 of 8671 endpoints miss, by 5.801 ns in all   (scan_capture the same)
+  fail slew/func/typ_1p20V_25C: 370.87 ps (at most 150),
+    u_core/u_beam_engine/u_search/g_beam[1].base_q[6]$_DFF_PN0_/CLK;
+    54 of 9055 pins over   (every mode the same)
+  fail capacitance/func/slow_1p08V_125C: 1 pins over; worst
+    u_core/u_beam_engine/g_beam[4].u_accum/place22194/X 302.2 fF (at most 300)
+
+Slack and electrical fail rather than stand open because their pending
+rows were taken out at 72b9757; the clocks item stands on its pending row.
+Other figures of the report: 58,630 placed cells, 1,097,520 um2 of cell
+area (54.19%), 4,904,101 um of wire, 146.9 mW, IR drop 1.01%, 0 router and
+0 DRC violations, search 4,142 cycles, 0 dropped events.
 
 Figures read from sign-off's reports (``timing/MODE/CORNER``, the worst
 slack over every path group), against run 22:
@@ -140,7 +162,7 @@ slack over every path group), against run 22:
      - +0.124, +0.043 ns
      - +0.165, +0.062 ns
    * - scan_shift and scan_capture at slow
-     - **-0.373 ns** on 5 endpoints (1.854 ns in all)
+     - **-0.373 ns** on 21 of 8,671 endpoints (5.801 ns in all)
      - -0.064 ns on 2
      - +0.327 ns
      - +0.340 ns
@@ -181,7 +203,8 @@ jumpers come first; here they were not enough.
 
 Clock-pin slew at typical, by our reading of the register lines of
 sign-off's func table (``timing/func/typ_1p20V_25C/sta.tsv``, the larger
-of rise and fall): 60 register clock pins over 150 ps, worst 370.9 ps on
+of rise and fall): 60 register clock pins over 150 ps (sign-off's clocks
+item counts 54 of 9,055 pins), worst 370.9 ps on
 the search unit's ``g_beam[1].base_q[6]`` and ``[2]``, then
 ``u_mbist_ctrl``'s ``fail_q`` and ``mismatch_q`` at 338 ps (run 22:
 409.9 ps on 100 pins; run 23: 385.9 ps on 9). The guard took back 44 of

@@ -20,7 +20,7 @@ and hold in every mode (+0.043 ns at fast), and our own clock figures meet
 both limits for the first time: `clk_core` insertion 3.347 ns and register
 skew 0.503 ns with sign-off's extraction. Two misses remain in the
 sign-off reports: rst_n's 7.5 ns test-mode recovery bound in the scan
-modes (-0.373 ns on 5 endpoints, behind a reset buffer that the ECO's
+modes (-0.373 ns on 21 endpoints, behind a reset buffer that the ECO's
 antenna repair loaded with 9 diodes) and one capacitance pin (302.2 fF
 against 300 fF). Their pending rows were out at 72b9757, so run 24's own
 verdict reads FAIL on them; they are back since. Run 22 (commit 503cc50)
@@ -65,7 +65,7 @@ record.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | run 24: FAIL on slack and electrical, whose pending rows were out at its commit (back since); routing open on the `tool:` row; run 22: SIGNOFF OPEN | run 24, run 22 | open |
+| sign-off verdict | SIGNOFF PASS | run 24: SIGNOFF FAIL, 24 checks pass; failed slack and electrical, whose pending rows were out at its commit (back since); open routing (`tool:` row) and clocks; run 22: SIGNOFF OPEN | run 24, run 22 | open |
 | die and core | 53% outline, die 7.40 to 7.43 mm2 | die 2,725 um square (7,425,625 um2), core 2,021.76 x 2,022.30 um, 53.11% used by cells and banks (fillers aside) | run 22, `make figures-layout` | closed |
 | bench on the RTL | every run passes | 12 of 12 runs pass (17 of 17 items) | run 22 | closed |
 | bench on the synthesized and final netlists | every run passes from three random starts and from all ones | 24 of 24 | run 22 | closed |
@@ -75,11 +75,11 @@ record.
 | MBIST reports a failing bank | each bank shown failing alone, on the RTL and the final netlist | 12 of 12 banks, and a passing run after the fault is removed | run 22 (`bench`, `gatesim`, `make mbist-sim`) | closed |
 | final netlist against the synthesized one and the RTL | proved equal | passes | run 22 | closed |
 | crossings, structure | every crossing listed, no unlisted latch | pass | run 22 | closed |
-| setup, every mode and corner | no negative slack | func, bist and jtag +0.246 ns at slow, +1.615 ns at typical, +2.084 ns at fast; scan modes -0.373 ns at slow on rst_n's test-mode recovery bound (5 endpoints; run 22: -0.064 ns on 2) | run 24 | open |
+| setup, every mode and corner | no negative slack | func, bist and jtag +0.246 ns at slow, +1.615 ns at typical, +2.084 ns at fast; scan modes -0.373 ns at slow on rst_n's test-mode recovery bound (21 of 8,671 endpoints, 5.801 ns in all; run 22: -0.064 ns on 2) | run 24 | open |
 | hold, every mode and corner | no negative slack | +0.199 ns at slow, +0.043 ns at fast | run 24 | closed |
 | `clk_core` insertion, slow | 3.5 ns | 3.347 ns with sign-off's extraction (run 22: 3.343 ns) | run 24, `make figures-clocks` on its parasitics | closed |
 | `clk_core` register skew, slow | 0.6 ns | 0.503 ns over 8,595 registers, 2.844 to 3.347 ns (run 22: 0.718 ns) | run 24, `make figures-clocks` on its parasitics | closed |
-| clock-pin slew, typical | 150 ps | 370.9 ps on 60 register clock pins by our reading of sign-off's func table at typical (run 22: 409.9 ps on 100 of 9,055) | run 24 | open |
+| clock-pin slew, typical | 150 ps | 370.87 ps on 54 of 9,055 clock pins (run 22: 409.9 ps on 100) | run 24 | open |
 | slew, capacitance, fanout | Liberty and SDC limits | 1 capacitance pin over at slow (302.2 fF against 300 fF); no slew miss at any corner off the pads; two fanout counts over 8 only with antenna diodes counted (run 22: 318.7 fF) | run 24 | open |
 | scan chains | eight, within 1%, lockups at branch changes | 1,117 and 1,116 flops (0.09%), shift cycles equal to lengths, 125 lockup latches | run 22, `make chain-summary`, `make figures-layout` | closed |
 | scan shift and capture on the final netlist | every chain shifts and captures | 8 chains shift 18,390 bits with 0 mismatches; capture 8,106 bits compared, 0 mismatches, 824 excluded (768 read a bank) | run 22, `make scan-sim`, `make scan-capture` | closed |
@@ -104,8 +104,8 @@ attempts made on it:
 
 | row | what is open |
 |---|---|
-| `cat_chip:slack` | scan modes -0.373 ns at slow on 5 endpoints of rst_n's test-mode recovery bound (run 24), through a second-round reset buffer whose net the round's antenna repair loaded with 9 diodes after its electrical repair |
-| `cat_chip:clocks` | clock-pin slew at typical 370.9 ps against 150 ps on 60 register pins (run 24, our reading of sign-off's table), on leaf nets whose registers lie far apart and whose split the insertion guard took back |
+| `cat_chip:slack` | scan modes -0.373 ns at slow on 21 endpoints of rst_n's test-mode recovery bound (run 24), through a second-round reset buffer whose net the round's antenna repair loaded with 9 diodes after its electrical repair |
+| `cat_chip:clocks` | clock-pin slew at typical 370.87 ps against 150 ps on 54 of 9,055 pins (run 24), on leaf nets whose registers lie far apart and whose split the insertion guard took back |
 | `cat_chip:electrical` | 1 capacitance pin over at slow, an ECO buffer at 302.2 fF against 300 fF (run 24) |
 | `cat_chip:routing:top_layer` | `tool:` the item counts the die's ports on the TopMetal2 bond pads; `make signal-layers` stands in |
 
