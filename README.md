@@ -56,9 +56,9 @@ registers delayed by place groups up to 0.50 ns before the latest, the
 slew split held 0.1 ns under the latest register, no `sg13g2_buf_1` from
 the repairs, bank clock pins off the split): 4 h 58 min to the sealed GDS,
 then the sign-off command from 18:28. Nothing was changed in its clone
-while it ran. Its reports give the figures below marked run 24;
-`runs/signoff.csv` still holds run 22's until a run at main's commit
-records its own. Run 22 (503cc50, 7 h 11 min in all) is described in its
+while it ran. Its reports give the figures below marked run 24, and
+`runs/signoff.csv` is the one that its `--record` wrote (commit 72b9757,
+whose flow files main still carries). Run 22 (503cc50, 7 h 11 min in all) is described in its
 record.
 
 ## Targets
