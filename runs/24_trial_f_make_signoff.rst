@@ -229,9 +229,16 @@ The register skew is under 0.6 ns for the first time (run 22: 0.718 ns;
 trial F's second round alone read 0.598 ns by the ECO's extraction), with
 insertion held (run 22: 3.343 ns). At slow the clk_core registers lie
 from 2.844 to 3.347 ns; no clock pin is in the slow slew table
-(``clock_slew_slow.csv`` empty). The run's own ``make signoff`` steps
-repeat this with the same inputs; their lines follow if the run ends in
-this session.
+(``clock_slew_slow.csv`` empty). The run's own ``make figures-clocks`` step, after the sign-off
+command, gave the same lines (fast: insertion 1.581 ns, skew 0.344 ns).
+
+Own steps of the run that had ended by 20:37, each passing: bsdl-check,
+bsdl-bad, padlist, padlist-bad, handoff, handoff-bad, mbist-sim,
+mbist-bad, scan-sim, reset-sim, gate-bad, scan-capture, figures-clocks,
+figures-layout (8 chains of 1,116 and 1,117 flops, within 0.09%; hold
+buffers 0.28% of the cell area; TopMetal2 spacing clean; core utilization
+53.49%), scan-bad and chain-summary. figures-power and signal-layers were
+still running when this record was written.
 
 What it decided
 ---------------

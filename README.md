@@ -77,8 +77,8 @@ record.
 | crossings, structure | every crossing listed, no unlisted latch | pass | run 22 | closed |
 | setup, every mode and corner | no negative slack | func, bist and jtag +0.246 ns at slow, +1.615 ns at typical, +2.084 ns at fast; scan modes -0.373 ns at slow on rst_n's test-mode recovery bound (21 of 8,671 endpoints, 5.801 ns in all; run 22: -0.064 ns on 2) | run 24 | open |
 | hold, every mode and corner | no negative slack | +0.199 ns at slow, +0.043 ns at fast | run 24 | closed |
-| `clk_core` insertion, slow | 3.5 ns | 3.347 ns with sign-off's extraction (run 22: 3.343 ns) | run 24, `make figures-clocks` on its parasitics | closed |
-| `clk_core` register skew, slow | 0.6 ns | 0.503 ns over 8,595 registers, 2.844 to 3.347 ns (run 22: 0.718 ns) | run 24, `make figures-clocks` on its parasitics | closed |
+| `clk_core` insertion, slow | 3.5 ns | 3.347 ns with sign-off's extraction (run 22: 3.343 ns) | run 24, `make figures-clocks` | closed |
+| `clk_core` register skew, slow | 0.6 ns | 0.503 ns over 8,595 registers, 2.844 to 3.347 ns (run 22: 0.718 ns); 0.344 ns at fast | run 24, `make figures-clocks` | closed |
 | clock-pin slew, typical | 150 ps | 370.87 ps on 54 of 9,055 clock pins (run 22: 409.9 ps on 100) | run 24 | open |
 | slew, capacitance, fanout | Liberty and SDC limits | 1 capacitance pin over at slow (302.2 fF against 300 fF); no slew miss at any corner off the pads; two fanout counts over 8 only with antenna diodes counted (run 22: 318.7 fF) | run 24 | open |
 | scan chains | eight, within 1%, lockups at branch changes | 1,117 and 1,116 flops (0.09%), shift cycles equal to lengths, 125 lockup latches | run 22, `make chain-summary`, `make figures-layout` | closed |
