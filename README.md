@@ -29,12 +29,11 @@ clock-pin slew (409.9 ps on 100 pins) were worse.
 
 ![Routed chip](runs/cat_chip_final.png)
 
-The picture is the final database of run 22 (run 24's, with the same
-floorplan and tree, is `runs/24_final.png`): pads and bond pads in gold,
+The picture is the final database of run 24 (also `runs/24_final.png`): pads and bond pads in gold,
 the banks in teal, standard and filler cells in grey, TopMetal1 and
 TopMetal2 straps in red and blue, routed clock nets in light blue, and the
 `clk_core` trunk, branch roots and spines in magenta. The placed design of
-run 19, whose placement run 22 shares, is in `runs/cat_chip_placed.png`.
+run 19, whose placement runs 22 and 24 share, is in `runs/cat_chip_placed.png`.
 
 ## Status
 
