@@ -237,8 +237,14 @@ bsdl-bad, padlist, padlist-bad, handoff, handoff-bad, mbist-sim,
 mbist-bad, scan-sim, reset-sim, gate-bad, scan-capture, figures-clocks,
 figures-layout (8 chains of 1,116 and 1,117 flops, within 0.09%; hold
 buffers 0.28% of the cell area; TopMetal2 spacing clean; core utilization
-53.49%), scan-bad and chain-summary. figures-power and signal-layers were
-still running when this record was written.
+53.49%), scan-bad and chain-summary; then figures-power (MBIST 135.36 mW
+in the core against 128.58 mW in the search window; IR drop at most 1.24%
+on VDD in the search window) and signal-layers (53,066 nets, none above
+Metal5 in the core or the pad ring). The run ended at 21:00 with
+"signoff: 1 of 19 steps failed" (the sign-off command) and make's exit
+code 2: 7 h 31 min in all, with the trial and a CI rehearsal beside it.
+A second CI rehearsal on a clean clone of f3cadd6 (empty HOME) ended
+"ci: 8 passed, 0 failed", rc 0.
 
 What it decided
 ---------------
