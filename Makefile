@@ -12,7 +12,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
 
 .PHONY: flow synth units constraints floorplan place timing picture picture-final clean-flow
-.PHONY: cts route eco final chip density signal-layers
+.PHONY: cts route eco touchup final chip density signal-layers
 
 # Through placement, with the flow's own checks
 flow: timing
@@ -124,15 +124,34 @@ $(STAGES)/eco.done: $(STAGES)/eco.hash
 
 eco: $(STAGES)/eco.done
 
-# Final database, netlist and the flow's GDS
-FINAL_INPUTS := $(STAGES)/eco.done flow/config.mk
+# Touch-up on the ECO's result, fully extracted (flow/touchup.tcl says
+# why). It writes 6_1_fill.odb, the database that the flow's final report
+# reads, in place of the flow's density fill step, which this design does
+# not use (the sign-off GDS gets its fill in the chip stage).
+TOUCHUP_INPUTS := $(STAGES)/eco.done $(LAYOUT_SETTINGS) flow/eco_extract.tcl flow/lef_via_resistance.tcl \
+  flow/touchup.tcl flow/fanout_tree.tcl flow/repair_modes.tcl
 
-$(STAGES)/final.hash: stage-inputs | $(STAGES)/eco.done
+$(STAGES)/touchup.hash: stage-inputs | $(STAGES)/eco.done
+	$(STAGE_HASH) $(TOUCHUP_INPUTS)
+
+$(STAGES)/touchup.done: $(STAGES)/touchup.hash
+	rm -f $@
+	ECO_STEM=5_route $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_extract
+	ECO_STEM=5_route ECO_OUTPUT=6_1_fill ECO_REPORT=5_6_touchup \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/touchup.tcl RUN_LOG_NAME_STEM=5_6_touchup
+	sha256sum $(RESULTS)/6_1_fill.odb > $@
+
+touchup: $(STAGES)/touchup.done
+
+# Final database, netlist and the flow's GDS
+FINAL_INPUTS := $(STAGES)/touchup.done flow/config.mk
+
+$(STAGES)/final.hash: stage-inputs | $(STAGES)/touchup.done
 	$(STAGE_HASH) $(FINAL_INPUTS)
 
 $(STAGES)/final.done: $(STAGES)/final.hash
 	rm -f $@
-	$(ORFS) do-finish do-gds
+	$(ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report elapsed do-gds
 	sha256sum $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds > $@
 
 final: $(STAGES)/final.done

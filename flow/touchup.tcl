@@ -1,0 +1,567 @@
+# Post-ECO touch-up on the ECO's routed and fully extracted result
+#
+# The ECO's rounds (flow/eco.tcl) judge every net whose pins they change by
+# a placement estimate, and they take back any clock split that would come
+# later than 0.1 ns under the latest register by those estimates. Run 24,
+# the first full run of that ECO, left three kinds of miss on such nets:
+# - rst_n's 7.5 ns test-mode recovery bound in the scan modes, -0.373 ns
+#   behind fanout24300, an sg13g2_buf_2 that the second round put on the
+#   reset tree and that the router then gave 460 fF of wire over 700 um
+#   (1.38 ns of slew at slow);
+# - one capacitance pin, place22194 at 302.2 fF against 300 fF;
+# - clock-pin slew at typical over 150 ps on 54 of 9,055 pins, on leaf
+#   nets whose far registers lie up to 950 um from the leaf buffer, after
+#   the split guard had taken back 44 of 98 splits in round 1 and 18 of 23
+#   in round 2.
+# Here every net is extracted except the few that this stage changes, so
+# each of these is mended where it stands, and only the nets whose pins
+# change or move are routed again:
+# 1. Leaf clock nets with a register or bank clock pin over 0.15 ns of slew
+#    at slow get a buffer at each far group of loads, as in the ECO, but
+#    the split is judged on the extracted tree: it is kept where its
+#    registers stay under the insertion and skew budget and no setup or
+#    hold slack of the registers and banks behind it gets worse than its
+#    own margin.
+# 2. Drivers on a path within 0.1 ns of its bound in scan_shift or func
+#    whose load pin sees over 0.5 ns of slew at slow are sized up one
+#    step, for up to three rounds.
+# 3. Drivers within 5% of their Liberty capacitance limit, or within 10%
+#    of their slew limit, are sized up one step.
+#
+# ECO_STEM names the database that the stage reads (the ECO's 5_route),
+# with the SPEF files that flow/eco_extract.tcl wrote from it, ECO_OUTPUT
+# the database that it writes and ECO_REPORT the stem of its reports.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+set ::eco_stem $::env(RESULTS_DIR)/$::env(ECO_STEM)
+set ::eco_report $::env(REPORTS_DIR)/$::env(ECO_REPORT)
+read_db $::eco_stem.odb
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_sdc $::env(CAT_SDC_FILE)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set_dont_use [get_lib_cells */sg13g2_buf_1]
+source [file join $::env(FLOW_DIR) fanout_tree.tcl]
+source [file join $::env(FLOW_DIR) repair_modes.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc net_pins { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  lsort $pins
+}
+
+proc median { values } {
+  set sorted [lsort -integer $values]
+  lindex $sorted [expr { [llength $sorted] / 2 }]
+}
+
+# Connections, masters and places before the edits
+set before [dict create]
+foreach net [$block getNets] {
+  if { ![$net isSpecial] } {
+    dict set before [$net getName] [net_pins $net]
+  }
+}
+set masters [dict create]
+set places [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set places [$inst getName] [$inst getLocation]
+}
+
+# Extracted wires, and placement estimates for the nets whose pins this
+# stage changes (sized-up drivers keep their extracted wire until they are
+# routed again)
+proc touchup_parasitics { } {
+  estimate_parasitics -placement
+  read_spef -corner slow ${::eco_stem}_slow.spef
+  read_spef -corner fast ${::eco_stem}_fast.spef
+  set changed 0
+  foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if { [$net isSpecial] || ([dict exists $::before $name] && [dict get $::before $name] eq [net_pins $net]) } {
+      continue
+    }
+    est::estimate_parasitic_net [sta::find_net $name]
+    incr changed
+  }
+  utl::info FLW 901 "Touch-up: $changed changed nets estimated, the rest extracted."
+}
+set ::repair_parasitics touchup_parasitics
+
+remove_fillers
+global_route -start_incremental
+
+# clk_core arrival at each register clock pin in func, in seconds at slow;
+# banks and delay cells left out, as in the clock figures
+proc clk_core_arrivals { } {
+  sta::worst_slack_cmd max
+  set clock [sta::find_clock clk_core]
+  set arrivals [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if { [string match RM_IHPSG13_* $cell] || [string match sg13g2_dl* $cell] } {
+      continue
+    }
+    set arrival ""
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while { [$paths has_next] } {
+      set path [$paths next]
+      if { ![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> name mark] || $name ne "clk_core" } {
+        continue
+      }
+      set time [expr { [$path arrival] - [$clock time [expr { $mark eq "^" ? "rise" : "fall" }]] }]
+      if { $arrival eq "" || $time > $arrival } {
+        set arrival $time
+      }
+    }
+    $paths finish
+    if { $arrival ne "" } {
+      dict set arrivals [get_full_name $pin] $arrival
+    }
+  }
+  if { [dict size $arrivals] == 0 } {
+    utl::error FLW 902 "No register is clocked by clk_core."
+  }
+  return $arrivals
+}
+
+# Worst setup and hold slack over the pins of an instance, in ns
+proc instance_slacks { inst_name } {
+  set setup 1e30
+  set hold 1e30
+  foreach pin [get_pins -quiet -of_objects [sta::find_instance $inst_name]] {
+    foreach { property var } { slack_max setup slack_min hold } {
+      set slack [get_property $pin $property]
+      if { $slack ne "" && $slack < [set $var] } {
+        set $var $slack
+      }
+    }
+  }
+  list $setup $hold
+}
+
+proc split_groups { entries limit } {
+  set xs {}
+  set ys {}
+  foreach entry $entries {
+    lappend xs [lindex $entry 1]
+    lappend ys [lindex $entry 2]
+  }
+  set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  if { [llength $entries] < 2 || $width + $height <= $limit } {
+    return [list $entries]
+  }
+  set index [expr { $width >= $height ? 1 : 2 }]
+  set sorted [lsort -integer -index $index $entries]
+  set half [expr { [llength $sorted] / 2 }]
+  concat [split_groups [lrange $sorted 0 [expr { $half - 1 }]] $limit] \
+    [split_groups [lrange $sorted $half end] $limit]
+}
+
+proc undo_split { buffer } {
+  set block [ord::get_db_block]
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm X] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  odb::dbInst_destroy $buffer
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $output
+}
+
+# 1. Scattered leaf nets of the clock tree
+# The budget: clk_core insertion at most 3.5 ns and register skew at most
+# 0.6 ns at slow (specification, Clocks and resets). A split's registers
+# may come at most 3.42 ns after the pad and 0.54 ns after the earliest
+# register: in run 24 this extraction's reading of the ECO's tree came
+# within 0.02 ns of sign-off's (3.365 against 3.347 ns), and the margins
+# leave that four times over.
+read_mode func
+set arrivals [clk_core_arrivals]
+set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
+set bound [expr { min(3.42e-9, $earliest + 0.54e-9) }]
+utl::info FLW 903 [format "Touch-up: clk_core registers from %.3f to %.3f ns at slow in func; split registers held under %.3f ns." \
+  [expr { $earliest * 1e9 }] [expr { $latest * 1e9 }] [expr { $bound * 1e9 }]]
+
+set span_limit [expr { 150 * $dbu }]
+set near_limit [expr { 60 * $dbu }]
+set splits {}
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "CLOCK" } {
+    continue
+  }
+  set driver NULL
+  set entries {}
+  set leaf 1
+  set slew 0.0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+    } elseif { [string match clkload* [$inst getName]] } {
+      continue
+    } elseif { [string match sg13g2_buf_* $master] || [string match sg13g2_*lgcp* $master] } {
+      set leaf 0
+    } else {
+      set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if { $pin eq "" || $pin eq "NULL" } {
+        utl::error FLW 904 "Clock pin [$inst getName]/[[$iterm getMTerm] getName] is not in the timer."
+      }
+      lassign [iterm_location $iterm] x y
+      lappend entries [list $pin $x $y]
+      set pin_slew [get_property $pin slew_max]
+      if { $pin_slew ne "" && $pin_slew > $slew } {
+        set slew $pin_slew
+      }
+    }
+  }
+  if { !$leaf || $driver == "NULL" || [llength $entries] == 0 || $slew <= 0.15
+       || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] } {
+    continue
+  }
+  # Slacks of the registers and banks behind the net before the split
+  set slacks [dict create]
+  foreach entry $entries {
+    set inst_name [get_full_name [get_cells -of_objects [lindex $entry 0]]]
+    dict set slacks $inst_name [instance_slacks $inst_name]
+  }
+  lappend splits [list [$net getName] $driver $entries $slew $slacks]
+}
+
+set buffers {}
+foreach item $splits {
+  lassign $item net_name driver entries slew slacks
+  lassign [iterm_location $driver] dx dy
+  set added {}
+  foreach group [split_groups $entries $span_limit] {
+    set xs {}
+    set ys {}
+    set pins {}
+    foreach entry $group {
+      lappend pins [lindex $entry 0]
+      lappend xs [lindex $entry 1]
+      lappend ys [lindex $entry 2]
+    }
+    set mx [median $xs]
+    set my [median $ys]
+    if { abs($mx - $dx) + abs($my - $dy) <= $near_limit } {
+      continue
+    }
+    set name touchup_split_[llength $buffers]_[llength $added]
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
+      -location [list [expr { $mx / double($dbu) }] [expr { $my / double($dbu) }]] \
+      -buffer_name $name -net_name ${name}_net]
+    set buffer [sta::sta_to_db_inst $buffer]
+    [[$buffer findITerm X] getNet] setSigType CLOCK
+    lappend added $buffer
+  }
+  if { [llength $added] > 0 } {
+    lappend buffers [list $net_name $added $slacks $slew]
+  }
+}
+utl::info FLW 905 "Touch-up: [llength $splits] leaf clock nets with a clock pin over 0.15 ns of slew at slow, [llength $buffers] of them split."
+
+# A split is taken back where its registers come later than the bound, or
+# where a setup or hold slack behind it falls under both 0.05 ns and its
+# value before, in func (setup at slow, hold at fast) and then in
+# scan_shift (hold, which func's case analysis leaves out on the scan
+# inputs)
+proc judge_splits { buffers mode bound check_arrivals } {
+  read_mode $mode
+  set arrivals [expr { $check_arrivals ? [clk_core_arrivals] : [dict create] }]
+  set kept {}
+  set undone 0
+  foreach item $buffers {
+    lassign $item net_name added slacks slew
+    set bad ""
+    dict for {inst_name old} $slacks {
+      lassign $old old_setup old_hold
+      lassign [instance_slacks $inst_name] setup hold
+      if { $mode ne "func" } {
+        # scan_shift: hold only; its setup paths have 40 ns
+        set setup 1e30
+      }
+      if { $setup < min(0.05, $old_setup) || $hold < min(0.05, $old_hold) } {
+        set bad [format "%s setup %.3f hold %.3f ns" $inst_name $setup $hold]
+        break
+      }
+      foreach pin [get_pins -quiet -of_objects [sta::find_instance $inst_name] -filter "is_clock == 1"] {
+        set name [get_full_name $pin]
+        if { [dict exists $arrivals $name] && [dict get $arrivals $name] > $bound } {
+          set bad [format "%s at %.3f ns" $name [expr { [dict get $arrivals $name] * 1e9 }]]
+          break
+        }
+      }
+      if { $bad ne "" } {
+        break
+      }
+    }
+    if { $bad ne "" } {
+      foreach buffer $added {
+        undo_split $buffer
+      }
+      incr undone
+      utl::info FLW 906 "Touch-up: split of $net_name taken back in $mode ($bad)."
+    } else {
+      lappend kept $item
+    }
+  }
+  if { $undone > 0 } {
+    uplevel #0 $::repair_parasitics
+  }
+  return $kept
+}
+set buffers [judge_splits $buffers func $bound 1]
+set buffers [judge_splits $buffers scan_shift $bound 0]
+
+read_mode func
+set arrivals [clk_core_arrivals]
+utl::info FLW 907 [format "Touch-up: %d leaf clock nets split; clk_core registers from %.3f to %.3f ns at slow in func." \
+  [llength $buffers] [expr { [tcl::mathfunc::min {*}[dict values $arrivals]] * 1e9 }] \
+  [expr { [tcl::mathfunc::max {*}[dict values $arrivals]] * 1e9 }]]
+
+# One size up, or "" without a larger size
+proc next_size { cell } {
+  set name [get_property $cell ref_name]
+  if { ![regexp {^(sg13g2_.*_)([0-9]+)$} $name -> base size] } {
+    return ""
+  }
+  foreach larger {2 4 8 16} {
+    if { $larger > $size && [llength [get_lib_cells -quiet */$base$larger]] > 0 } {
+      return $base$larger
+    }
+  }
+  return ""
+}
+
+proc size_up { cell } {
+  set larger [next_size $cell]
+  set inst [sta::sta_to_db_inst $cell]
+  if { $larger eq "" || [$inst isDoNotTouch] || [string match sg13g2_IOPad* [get_property $cell ref_name]] } {
+    return 0
+  }
+  replace_cell $cell [lindex [get_lib_cells */$larger] 0]
+  return 1
+}
+
+# 2. Weak drivers on near-critical paths
+# A path within 0.1 ns of its bound whose load pin sees over 0.5 ns of slew
+# at slow has its driver sized up; fanout24300 in run 24 drove 1.38 ns.
+# scan_capture has scan_shift's reset bound, and bist shares func's data
+# paths, so those two modes are read here, each load taking minutes.
+set sized 0
+foreach mode { scan_shift func } {
+  for { set round 1 } { $round <= 3 } { incr round } {
+    read_mode $mode
+    set cells [dict create]
+    foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0.1 -group_path_count 200 -endpoint_path_count 1] {
+      set previous ""
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if { [get_property $pin direction] eq "output" } {
+          set previous $pin
+          continue
+        }
+        set slew [get_property $pin slew_max]
+        if { $previous ne "" && $slew ne "" && $slew > 0.5 } {
+          dict set cells [get_full_name [get_cells -of_objects $previous]] 1
+        }
+        set previous ""
+      }
+    }
+    set count 0
+    foreach name [dict keys $cells] {
+      incr count [size_up [sta::find_instance $name]]
+    }
+    utl::info FLW 908 "Touch-up: $mode round $round, [dict size $cells] drivers behind over 0.5 ns of slew on paths within 0.1 ns, $count sized up."
+    incr sized $count
+    if { $count == 0 } {
+      break
+    }
+    uplevel #0 $::repair_parasitics
+  }
+}
+
+# 3. Drivers close to their capacitance or slew limit
+# Sign-off extracts with its own rules; run 24's one capacitance pin was
+# 2.2 fF over 300 fF, so a margin of 5% on load and 10% on slew is kept.
+sta::clear_sta
+read_sdc $::env(CAT_SDC_FILE)
+set_propagated_clock [all_clocks]
+uplevel #0 $::repair_parasitics
+set cap_scale 0.95
+set slew_scale 0.90
+
+# Capacitance limits of the standard cells' outputs, from the slow Liberty
+# file (the timer keeps them, but does not hand them out)
+set cap_limits [dict create]
+set default_cap ""
+foreach lib_file $::env(SLOW_LIB_FILES) {
+  if { ![string match *sg13g2_stdcell* [file tail $lib_file]] } {
+    continue
+  }
+  set stream [open $lib_file]
+  set cell ""
+  set lib_pin ""
+  while { [gets $stream line] >= 0 } {
+    if { [regexp {^\s*default_max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value] } {
+      set default_cap $value
+    } elseif { [regexp {^\s*cell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $line -> cell] } {
+      set lib_pin ""
+    } elseif { [regexp {^\s*pin\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $line -> lib_pin] } {
+    } elseif { $lib_pin ne "" && [regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value] } {
+      dict set cap_limits $cell/$lib_pin $value
+    }
+  }
+  close $stream
+}
+if { $default_cap eq "" || [dict size $cap_limits] == 0 } {
+  utl::error FLW 912 "No capacitance limits read from the slow standard cell Liberty file."
+}
+
+set near [dict create]
+set slow_scene [sta::find_scene slow]
+foreach net [get_nets -hierarchical *] {
+  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if { [llength $drivers] != 1 } {
+    continue
+  }
+  set cell [get_cells -of_objects $drivers]
+  set ref [get_property $cell ref_name]
+  if { ![string match sg13g2_* $ref] || [string match sg13g2_IOPad* $ref] } {
+    continue
+  }
+  set key $ref/[get_property $drivers lib_pin_name]
+  set cap_limit [expr { [dict exists $cap_limits $key] ? [dict get $cap_limits $key] : $default_cap }]
+  set total [sta::capacitance_sta_ui [[sta::find_net [get_full_name $net]] capacitance $slow_scene max]]
+  if { $total > $cap_scale * $cap_limit } {
+    dict set near [get_full_name $cell] [format "%.1f of %.1f fF" [expr { $total * 1e3 }] [expr { $cap_limit * 1e3 }]]
+  }
+}
+# Every standard cell input has the Liberty file's 2.5074 ns; the design
+# limit holds them to 90% of that, and pad pins are left to sign-off's
+# configuration
+set_max_transition [expr { $slew_scale * 2.5074 }] [current_design]
+set report ${::eco_report}_slew.rpt
+report_check_types -max_slew -violators > $report
+set stream [open $report]
+while { [gets $stream line] >= 0 } {
+  if { ![regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+ \(VIOLATED\)} $line -> name] || [string match u_pad_* $name] } {
+    continue
+  }
+  set pin [sta::find_pin $name]
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    dict set near [get_full_name [get_cells -of_objects $driver]] "slew at $name"
+  }
+}
+close $stream
+set count 0
+dict for {name reason} $near {
+  set done [size_up [sta::find_instance $name]]
+  incr count $done
+  utl::info FLW 909 "Touch-up: $name near its limit ($reason), [expr { $done ? {sized up} : {left, no larger size} }]."
+}
+utl::info FLW 910 "Touch-up: [dict size $near] drivers near their load or slew limit, $count sized up; $sized sized up on near-critical paths."
+uplevel #0 $::repair_parasitics
+
+# New and resized cells move, the rest stay
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$inst getPlacementStatus] != "PLACED" || ![dict exists $masters $name] } {
+    continue
+  }
+  if { [dict get $masters $name] ne [[$inst getMaster] getName]
+       || [dict get $places $name] ne [$inst getLocation] } {
+    continue
+  }
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Nets whose pins changed or moved lose their wires and are routed again
+set moved [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $places $name] || [dict get $places $name] ne [$inst getLocation] \
+    || [dict get $masters $name] ne [[$inst getMaster] getName] } {
+    foreach iterm [$inst getITerms] {
+      if { [$iterm getNet] != "NULL" } {
+        dict set moved [[$iterm getNet] getName] 1
+      }
+    }
+  }
+}
+set rerouted 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] } {
+    continue
+  }
+  set name [$net getName]
+  if { [dict exists $before $name] && [dict get $before $name] eq [net_pins $net] \
+    && ![dict exists $moved $name] } {
+    continue
+  }
+  set wire [$net getWire]
+  if { $wire != "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+utl::info FLW 911 "Touch-up: $rerouted nets to route again."
+global_route -end_incremental -allow_congestion
+detailed_route -output_drc ${::eco_report}_drc.rpt -verbose 1
+
+# Antenna repair on the rerouted nets, jumpers first
+if { [check_antennas] } {
+  repair_antennas -jumper_only
+  detailed_route -output_drc ${::eco_report}_drc.rpt -verbose 1
+}
+for { set round 0 } { $round < 5 && [check_antennas] } { incr round } {
+  repair_antennas
+  detailed_route -output_drc ${::eco_report}_drc.rpt -verbose 1
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+# global_connect leaves dont_touch cells alone
+set power [$block findNet VDD]
+set ground [$block findNet VSS]
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getNet] != "NULL" } {
+      continue
+    }
+    switch [[$iterm getMTerm] getSigType] {
+      POWER { $iterm connect $power }
+      GROUND { $iterm connect $ground }
+    }
+  }
+}
+check_placement -verbose
+
+write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
