@@ -371,7 +371,16 @@ foreach mode { scan_shift func } {
   for { set round 1 } { $round <= 3 } { incr round } {
     read_mode $mode
     set cells [dict create]
-    foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0.1 -group_path_count 200 -endpoint_path_count 1] {
+    set paths [find_timing_paths -path_delay max -corner slow -slack_max 0.1 -group_path_count 200 -endpoint_path_count 1]
+    set worst ""
+    foreach path $paths {
+      set slack [get_property $path slack]
+      if { $worst eq "" || $slack < $worst } {
+        set worst $slack
+      }
+    }
+    utl::info FLW 913 "Touch-up: $mode round $round, [llength $paths] endpoints within 0.1 ns at slow, worst [expr { $worst eq {} ? {none} : [format %.3f $worst] }] ns."
+    foreach path $paths {
       set previous ""
       foreach point [get_property $path points] {
         set pin [get_property $point pin]
@@ -450,7 +459,7 @@ foreach net [get_nets -hierarchical *] {
   }
   set key $ref/[get_property $drivers lib_pin_name]
   set cap_limit [expr { [dict exists $cap_limits $key] ? [dict get $cap_limits $key] : $default_cap }]
-  set total [sta::capacitance_sta_ui [[sta::find_net [get_full_name $net]] capacitance $slow_scene max]]
+  set total [sta::capacitance_sta_ui [$net capacitance $slow_scene max]]
   if { $total > $cap_scale * $cap_limit } {
     dict set near [get_full_name $cell] [format "%.1f of %.1f fF" [expr { $total * 1e3 }] [expr { $cap_limit * 1e3 }]]
   }
