@@ -20,8 +20,8 @@
 #    at slow get a buffer at each far group of loads, as in the ECO, but
 #    the split is judged on the extracted tree: it is kept where its
 #    registers stay under the insertion and skew budget and no setup or
-#    hold slack of the registers and banks behind it gets worse than its
-#    own margin.
+#    hold slack of the registers and banks behind it falls under 0.05 ns
+#    in func, bist or scan_shift where it was not so before.
 # 2. Drivers on a path within 0.1 ns of its bound in scan_shift or func
 #    whose load pin sees over 0.5 ns of slew at slow are sized up one
 #    step, for up to three rounds.
@@ -280,10 +280,12 @@ utl::info FLW 905 "Touch-up: [llength $splits] leaf clock nets with a clock pin 
 
 # A split is taken back where its registers come later than the bound, or
 # where a setup or hold slack behind it falls under both 0.05 ns and its
-# value before, in func (setup at slow, hold at fast) and then in
-# scan_shift (hold, which func's case analysis leaves out on the scan
-# inputs)
-proc judge_splits { buffers mode bound check_arrivals } {
+# value before: in func (arrivals, setup at slow, hold at fast), in bist
+# (setup and hold: the MBIST registers' paths are live there and not in
+# func) and in scan_shift (hold, which func's case analysis leaves out on
+# the scan inputs; its setup paths have 40 ns). The slacks before the
+# split are func's; in the other modes a slack counts against 0.05 ns.
+proc judge_splits { buffers mode bound check_arrivals check_setup } {
   read_mode $mode
   set arrivals [expr { $check_arrivals ? [clk_core_arrivals] : [dict create] }]
   set kept {}
@@ -294,9 +296,12 @@ proc judge_splits { buffers mode bound check_arrivals } {
     dict for {inst_name old} $slacks {
       lassign $old old_setup old_hold
       lassign [instance_slacks $inst_name] setup hold
-      if { $mode ne "func" } {
-        # scan_shift: hold only; its setup paths have 40 ns
+      if { !$check_setup } {
         set setup 1e30
+      }
+      if { $mode ne "func" } {
+        set old_setup 1e30
+        set old_hold 1e30
       }
       if { $setup < min(0.05, $old_setup) || $hold < min(0.05, $old_hold) } {
         set bad [format "%s setup %.3f hold %.3f ns" $inst_name $setup $hold]
@@ -328,8 +333,9 @@ proc judge_splits { buffers mode bound check_arrivals } {
   }
   return $kept
 }
-set buffers [judge_splits $buffers func $bound 1]
-set buffers [judge_splits $buffers scan_shift $bound 0]
+set buffers [judge_splits $buffers func $bound 1 1]
+set buffers [judge_splits $buffers bist $bound 0 1]
+set buffers [judge_splits $buffers scan_shift $bound 0 0]
 
 read_mode func
 set arrivals [clk_core_arrivals]
