@@ -283,6 +283,7 @@ installs UrJTAG.
 | `make cts` | scan chains and chain map, the `clk_core` trunk, spines and taps, clock trees, balancing, and timing repair in each mode's own constraints |
 | `make route` | global and detailed routing, antenna repair, filler cells |
 | `make eco` | two rounds, each on the extraction of the routed database before it: repair of slew, load, setup and hold in each mode's own constraints, leaf clock buffers left where the tree step put them and a split clock buffer's copy beside it, in the first round a buffer tree for each BIST data register, in the second buffers in front of the early leaf nets of `clk_core`; each round reroutes only the nets it touches |
+| `make touchup` | on the ECO's routed result with every net extracted: scattered clock leaf nets split where the registers stay inside the insertion and skew budget and no slack behind them falls under 0.05 ns in func, bist or scan_shift; drivers sized up on near-critical scan_shift and func paths where a load sees over 0.5 ns of slew, and near their load or slew limit; the changed nets routed again; writes the database that the final stage reads |
 | `make final` | final database, netlist and the flow's GDS |
 | `make chip` | the sign-off GDS (`cat_chip.gds`) with seal ring and fill, and its check |
 | `make handoff` | the hand-off views and their manifest |
@@ -293,9 +294,14 @@ installs UrJTAG.
 | `make units` | cells per unit of the synthesized netlist |
 | `python3 tests/cases/gen_cases.py` | regenerates the bench's case files from the model |
 
-The layout stages cts, route, eco, final and chip each keep a hash of their
+The layout stages cts, route, eco, touchup, final and chip each keep a hash of their
 inputs (scripts, constraints, settings and the previous stage's results)
 under `RESULTS/stages/`, and run again only when that content changes.
+The hash names each input by its absolute path, so a build folder is
+reused only by a checkout at the same path; elsewhere every stage runs
+again. The steps up to placement are the flow's own and follow the files'
+dates, so a fresh checkout runs them again (8 minutes) and, their results
+being the same, the later stages stand.
 Build output goes to `build/`, which is not part of the repository.
 
 ## Layout of the repository
