@@ -537,8 +537,13 @@ foreach net [$block getNets] {
     continue
   }
   set name [$net getName]
+  # Nets on a non-default rule (the clk_core trunk and spines) are routed
+  # again whole, as in the ECO: run 25's touch-up left them to the router,
+  # whose incremental pass cut them where it worked near the new cells (the
+  # spine net under clk_core_spine_buf_coregates_1_1 kept 0.049 of run 24's
+  # 0.375 pF, and clk_core's registers came 0.3 to 0.5 ns early).
   if { [dict exists $before $name] && [dict get $before $name] eq [net_pins $net] \
-    && ![dict exists $moved $name] } {
+    && ![dict exists $moved $name] && [$net getNonDefaultRule] == "NULL" } {
     continue
   }
   set wire [$net getWire]
