@@ -57,8 +57,21 @@ the repairs, bank clock pins off the split): 4 h 58 min to the sealed GDS,
 then the sign-off command from 18:28. Nothing was changed in its clone
 while it ran. Its reports give the figures below marked run 24, and
 `runs/signoff.csv` is the one that its `--record` wrote (commit 72b9757,
-whose flow files main still carries). Run 22 (503cc50, 7 h 11 min in all) is described in its
+whose flow files up to the ECO main still carries). Run 22 (503cc50, 7 h 11 min in all) is described in its
 record.
+
+Since run 24 the flow has a touch-up stage after the ECO (`make touchup`,
+`flow/touchup.tcl`; the specification's clock section says what it does).
+Run 25 (commit 30515d4, `runs/25_touchup_first_run.rst`) was its first
+run and was stopped in sign-off: the stage had left the `clk_core` trunk
+and spine nets to the incremental router, which cut them, and
+`make figures-clocks` read a skew of 0.903 ns. Commit 150ab54 routes those
+nets again whole, and run 26 runs it. Both runs start from a clean clone
+at run 24's checkout path with `build/` linked to a copy of run 24's build
+folder, so that synthesis to placement runs again (with run 24's result)
+and the tree step, routing and ECO stand as run 24 left them; this is not
+a build from an empty folder. The pending rows for slack and electrical
+are out since 30515d4, as the touch-up aims at both.
 
 ## Targets
 
@@ -98,15 +111,22 @@ record.
 
 ## Open items
 
-Every miss stands in `signoff/pending` with its figure, its cause and the
+Rows in `signoff/pending`, each with its figure, its cause and the
 attempts made on it:
 
 | row | what is open |
 |---|---|
-| `cat_chip:slack` | scan modes -0.373 ns at slow on 21 endpoints of rst_n's test-mode recovery bound (run 24), through a second-round reset buffer whose net the round's antenna repair loaded with 9 diodes after its electrical repair |
 | `cat_chip:clocks` | clock-pin slew at typical 370.87 ps against 150 ps on 54 of 9,055 pins (run 24), on leaf nets whose registers lie far apart and whose split the insertion guard took back |
-| `cat_chip:electrical` | 1 capacitance pin over at slow, an ECO buffer at 302.2 fF against 300 fF (run 24) |
 | `cat_chip:routing:top_layer` | `tool:` the item counts the die's ports on the TopMetal2 bond pads; `make signal-layers` stands in |
+
+Misses of run 24, the last run with a verdict, that have no row since
+commit 30515d4, because the touch-up stage aims at them (a run whose
+sign-off still finds them fails on them):
+
+| item | run 24 |
+|---|---|
+| slack | scan modes -0.373 ns at slow on 21 endpoints of rst_n's test-mode recovery bound, through a second-round reset buffer (`sg13g2_buf_2`) on 493 fF, 460 fF of it wire |
+| electrical | 1 capacitance pin over at slow, an ECO buffer at 302.2 fF against 300 fF |
 
 What limits them, from runs 19 to 22. The ECO judges every net that a
 round changes by its placement estimate until it is routed, and sign-off's
@@ -164,9 +184,13 @@ the repairs. Its second round alone on run 22's first-round result read
 and insertion 3.347 ns, func setup +0.246 ns, one capacitance pin at
 302.2 fF, but rst_n's test-mode bound -0.373 ns behind a reset buffer
 whose net gained 9 antenna diodes after the round's electrical repair.
-The next step is a scripted stage after the ECO's antenna repair that
-sizes up or splits each driver whose net the diodes took past its limits,
-and routes those nets again.
+The touch-up stage (since b70aad2) is that next step, on the ECO's result
+with every net extracted. The reset buffer's 493 fF are mostly wire (the
+router gave its 700 um net 460 fF), not the diodes' load. Run 25's
+touch-up read the scan-mode bound at -0.373 ns before its sizing, as
+sign-off had, and no endpoint within 0.1 ns after three drivers were
+sized up; it kept 13 of 14 clock splits and sized up 4 drivers near their
+load limits. Sign-off has not yet judged a touch-up result.
 
 ## Checks of our own
 
@@ -252,6 +276,14 @@ wires that carry them, so they read about 0.7 ns high before routing.
 
 The bench's twelve runs take 36 to 39 s together (38.75 s in run 16); the
 sign-off command notes anything above 40 s, so the margin is small.
+
+In the flow, `flow/touchup.tcl` repeats five procedures and the
+legalize-and-route block of `flow/eco.tcl` (the `duplicates` listing pairs
+them); they can move to a shared file with the next change to the ECO,
+which any edit of `flow/eco.tcl` runs again (3.5 hours). The touch-up
+judges its clock splits on the trunk as routed before it, and then routes
+the trunk and spine nets again whole, so their arrivals can move after the
+judgement.
 
 ## Tools
 
