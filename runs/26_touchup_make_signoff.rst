@@ -1,0 +1,105 @@
+Touch-up stage with the trunk routed whole
+==========================================
+
+Run 26 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of
+commit 150ab54, with an empty HOME, at 8 threads and 12 sign-off jobs,
+started at 00:32. Commit 150ab54 is run 25's touch-up with one fix: the
+non-default-rule clock nets (the clk_core trunk and spines) are routed
+again whole, as the ECO routes them, since run 25's incremental routing
+cut them (``runs/25_touchup_first_run.rst``). Nothing is changed in the
+clone while it runs.
+
+As for run 25, the clone stands at run 24's checkout path with ``build/``
+linked to a copy of run 24's build folder (its sign-off and own-step
+outputs removed): synthesis to placement ran again and gave run 24's
+``3_place.odb`` (MD5 143e2fcf...), the tree step, routing and ECO stand as
+run 24 left them (their stage hashes did not change), and the touch-up,
+final stage, chip, sign-off and our own steps ran from the clone. It is not
+a build from an empty folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - synthesis to placement
+     - 00:32 to 00:41
+     - ``3_place.odb`` identical to run 24's
+   * - tree step, routing, ECO
+     - not run
+     - run 24's
+   * - touch-up extraction
+     - 00:42 to 00:54
+     - SPEF at slow and fast of the ECO's result
+   * - touch-up
+     - 00:54 to 01:44
+     - see below
+   * - final stage, GDS, seal ring and fill
+     - 01:44 to 01:53
+     - ``cat_chip.gds``
+
+The touch-up's lines (``5_6_touchup.log``) are run 25's up to the routing,
+since its inputs are the same:
+
+- ``FLW-0903``: clk_core registers from 2.844 to 3.347 ns at slow in func
+  by the stage's extraction (sign-off read the same for run 24); split
+  registers held under 3.384 ns.
+- ``FLW-0905`` to ``FLW-0907``: 21 leaf clock nets with a clock pin over
+  0.15 ns of slew at slow, 14 split, 1 taken back in func (beam 2's search
+  offset clock, a register at 3.479 ns), 13 kept; registers from 2.844 to
+  3.353 ns by the stage's reading after the split.
+- ``FLW-0913`` and ``FLW-0908``: scan_shift round 1, 21 endpoints within
+  0.1 ns, worst -0.373 ns; 4 drivers behind over 0.5 ns of slew, 3 sized
+  up; round 2, no endpoint within 0.1 ns; func, none.
+- ``FLW-0909`` and ``FLW-0910``: 7 drivers near their load or slew limit,
+  4 sized up (place22194 at 302.2 fF, two aligner registers at 298.2 and
+  287.9 fF, one gate near its slew limit); ``_0892_`` (299.8 fF) and two
+  gates near the slew limit have no larger size and stay.
+- ``FLW-0911``: 98 nets routed again (run 25: 66, now with the 32
+  trunk and spine nets); detailed routing and antenna repair ended with
+  0 violations.
+
+The trunk kept its wire: from the final database with sign-off's slow
+parasitics, the trunk and spine drivers on the path to beam 5's
+last_count_q[7] see 0.137, 0.224, 0.541 and 0.372 pF (run 24: 0.137,
+0.223, 0.537 and 0.375 pF; run 25: 0.033 to 0.305 pF).
+
+Clock figures
+-------------
+
+``make figures-clocks`` by hand, on the final database and sign-off's
+parasitics, once sign-off had extracted (the run's own step repeats it
+after sign-off)::
+
+  clk_core  max  flops    8595    2.854    3.478    0.624    2.964
+  clk_core insertion, pad to flop clock pins: 3.478 ns
+  clk_core flop skew: 0.624 ns over 8595 flops, earliest
+    u_core/u_beam_engine/g_lane[1].u_lane/current_q[229]$_DFF_PN0_/CLK,
+    latest u_core/u_beam_engine/u_search/g_beam[2].base_q[3]$_DFF_PN0_/CLK
+  FAIL clocks slow: skew 0.624 ns above 0.6 ns
+
+Run 24 read 2.844 to 3.347 ns. Insertion stays under 3.5 ns by 22 ps, and
+the skew is over its limit by 24 ps. The latest register sits behind a
+touch-up split on beam 2's search offset clock: the stage read its
+registers under 3.384 ns with the changed nets by their placement
+estimate, and sign-off's extraction put one at 3.478 ns. The ECO scales
+the estimates of the nets that it changes by 1.5 for this reason (run
+20's trial B: new nets came out at 1.37 times their estimate); the
+touch-up does not.
+
+Clock-pin slew at typical, by our query of the final database with
+sign-off's typical parasitics (func, every register and bank clock pin;
+the same query reads run 24 at 370.868 ps on 60 pins, where sign-off's
+item counted 54): 371.95 ps on 26 pins over 150 ps. The touch-up's
+splits took 34 pins under the limit, but not the worst: beam 1's search
+base_q registers (372 ps), the MBIST fail_q and mismatch_q registers
+(340 ps) and beam 4's search base_q[11] (334.5 ps) sit on leaf nets that
+also carry the ECO's skew-step delay buffers, and the stage takes a net
+with a buffer among its loads for an upper tree net and leaves it alone.
+
+Sign-off
+--------
+
+Sign-off started at 01:53. Its verdict and figures follow below when it
+has ended.

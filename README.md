@@ -89,9 +89,9 @@ are out since 30515d4, as the touch-up aims at both.
 | crossings, structure | every crossing listed, no unlisted latch | pass | run 22 | closed |
 | setup, every mode and corner | no negative slack | func, bist and jtag +0.246 ns at slow, +1.615 ns at typical, +2.084 ns at fast; scan modes -0.373 ns at slow on rst_n's test-mode recovery bound (21 of 8,671 endpoints, 5.801 ns in all; run 22: -0.064 ns on 2) | run 24 | open |
 | hold, every mode and corner | no negative slack | +0.199 ns at slow, +0.043 ns at fast | run 24 | closed |
-| `clk_core` insertion, slow | 3.5 ns | 3.347 ns with sign-off's extraction (run 22: 3.343 ns) | run 24, `make figures-clocks` | closed |
-| `clk_core` register skew, slow | 0.6 ns | 0.503 ns over 8,595 registers, 2.844 to 3.347 ns (run 22: 0.718 ns); 0.344 ns at fast | run 24, `make figures-clocks` | closed |
-| clock-pin slew, typical | 150 ps | 370.87 ps on 54 of 9,055 clock pins (run 22: 409.9 ps on 100) | run 24 | open |
+| `clk_core` insertion, slow | 3.5 ns | 3.478 ns with sign-off's extraction, the latest register behind a touch-up clock split (run 24, before the touch-up: 3.347 ns) | run 26, `make figures-clocks` | closed, 22 ps of margin |
+| `clk_core` register skew, slow | 0.6 ns | 0.624 ns over 8,595 registers, 2.854 to 3.478 ns, by the touch-up's split on beam 2's search offset clock (run 24, before the touch-up: 0.503 ns, met) | run 26, `make figures-clocks` | open (`clock_skew` row) |
+| clock-pin slew, typical | 150 ps | run 26 by our query with sign-off's typical parasitics: 371.95 ps on 26 pins (the same query reads run 24 at 370.87 ps on 60; sign-off's item counted 54) | run 26, run 24 | open |
 | slew, capacitance, fanout | Liberty and SDC limits | 1 capacitance pin over at slow (302.2 fF against 300 fF); no slew miss at any corner off the pads; two fanout counts over 8 only with antenna diodes counted (run 22: 318.7 fF) | run 24 | open |
 | scan chains | eight, within 1%, lockups at branch changes | 1,117 and 1,116 flops (0.09%), shift cycles equal to lengths, 125 lockup latches | run 22, `make chain-summary`, `make figures-layout` | closed |
 | scan shift and capture on the final netlist | every chain shifts and captures | 8 chains shift 18,390 bits with 0 mismatches; capture 8,106 bits compared, 0 mismatches, 824 excluded (768 read a bank) | run 22, `make scan-sim`, `make scan-capture` | closed |
@@ -118,6 +118,7 @@ attempts made on it:
 |---|---|
 | `cat_chip:clocks` | clock-pin slew at typical 370.87 ps against 150 ps on 54 of 9,055 pins (run 24), on leaf nets whose registers lie far apart and whose split the insertion guard took back |
 | `cat_chip:routing:top_layer` | `tool:` the item counts the die's ports on the TopMetal2 bond pads; `make signal-layers` stands in |
+| `clock_skew` | our own figure: register skew 0.624 ns against 0.6 ns (run 26, `make figures-clocks`), the latest register behind a touch-up clock split judged by unscaled placement estimates |
 
 Misses of run 24, the last run with a verdict, that have no row since
 commit 30515d4, because the touch-up stage aims at them (a run whose
