@@ -10,22 +10,28 @@ at 66.67 MHz. It is one flat level on IHP SG13G2 with its pad ring (71 pads),
 running at 133.33 MHz, with full scan, MBIST on every bank and a JTAG TAP.
 
 **The design is not signed off.** Release 1.0 is commit 3619dec (run 19).
-The latest full run is run 24 (`make signoff` from a clean clone of commit
-72b9757, main's flow; `runs/24_trial_f_make_signoff.rst`). It builds the
+The latest full run with a verdict is run 24 (`make signoff` from a clean
+clone of commit 72b9757; `runs/24_trial_f_make_signoff.rst`). It builds the
 sealed and filled GDS, and every item of the sign-off command that has
 nothing to do with timing passes, DRC and LVS among them; the top-layer
 routing item cannot serve a chip with bond pads and stays a `tool:` row.
 Setup is met in func, bist and jtag at every corner (+0.246 ns at slow)
-and hold in every mode (+0.043 ns at fast), and our own clock figures meet
-both limits for the first time: `clk_core` insertion 3.347 ns and register
-skew 0.503 ns with sign-off's extraction. Two misses remain in the
-sign-off reports: rst_n's 7.5 ns test-mode recovery bound in the scan
-modes (-0.373 ns on 21 endpoints, behind a reset buffer that the ECO's
-antenna repair loaded with 9 diodes) and one capacitance pin (302.2 fF
-against 300 fF). Their pending rows were out at 72b9757, so run 24's own
-verdict reads FAIL on them; they are back since. Run 22 (commit 503cc50)
-is the last run whose verdict read SIGNOFF OPEN; its skew (0.718 ns) and
-clock-pin slew (409.9 ps on 100 pins) were worse.
+and hold in every mode (+0.043 ns at fast), and our own clock figures met
+both limits there: `clk_core` insertion 3.347 ns and register skew
+0.503 ns with sign-off's extraction. Two misses remained in its sign-off
+reports: rst_n's 7.5 ns test-mode recovery bound in the scan modes
+(-0.373 ns on 21 endpoints, behind a reset buffer on 493 fF) and one
+capacitance pin (302.2 fF against 300 fF), with clock-pin slew at typical
+open (370.87 ps on 54 pins).
+
+Main's flow adds a touch-up stage after the ECO (since b70aad2) aimed at
+those three. Run 26 (commit 150ab54, `runs/26_touchup_make_signoff.rst`)
+runs it; its sign-off verdict is recorded there when it has ended. Before
+sign-off ended, `make figures-clocks` on its parasitics read insertion
+3.478 ns and skew 0.624 ns: the touch-up's clock splits broke the skew
+limit that run 24 met, and by our query of the typical parasitics they
+took the clock-pin slew misses from 60 pins to 26 without touching the
+worst (371.95 ps).
 
 ![Routed chip](runs/cat_chip_final.png)
 
