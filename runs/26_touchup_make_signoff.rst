@@ -103,3 +103,5 @@ Sign-off
 
 Sign-off started at 01:53. Its verdict and figures follow below when it
 has ended.
+
+Layout picture of run 26's final database (``flow/picture.py``): ``runs/26_final.png``.
