@@ -98,6 +98,27 @@ base_q registers (372 ps), the MBIST fail_q and mismatch_q registers
 also carry the ECO's skew-step delay buffers, and the stage takes a net
 with a buffer among its loads for an upper tree net and leaves it alone.
 
+Trial G beside run 26
+---------------------
+
+Beside run 26, a variant of the touch-up (not committed) ran at 4 threads
+on run 24's ECO result, with three changes at the causes above: the
+changed nets' estimates scaled by 1.5 as in the ECO, the split bound held
+at the latest register before the split (3.347 ns), and the ECO's
+skew-step delay buffers and split buffers counted as leaf loads, with the
+registers behind them judged. Its lines: 25 leaf nets with a clock pin
+over 0.15 ns of slew at slow, 18 split, 11 taken back in func, 7 kept; the
+bank nets' splits were taken back for hold at the banks (0.009 and
+0.011 ns at fast), and every split of the search unit's offset clocks for
+coming later than the bound, beam 1's base_q[6] behind its split at
+3.693 ns, beam 2's at up to 3.755 ns. So a split buffer in front of the
+far registers of those leaf nets costs 0.1 to 0.4 ns beyond the latest
+register by these estimates: the registers sit behind the whole leaf wire
+and then a buffer. The slew on them has to be mended where the tree is
+built (clustering the scattered offset registers of each beam, or feeding
+their far groups from the leaf's parent), not after routing. The trial's
+routed result was not measured.
+
 Sign-off
 --------
 
