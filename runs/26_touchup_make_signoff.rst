@@ -112,8 +112,8 @@ bank nets' splits were taken back for hold at the banks (0.009 and
 0.011 ns at fast), and every split of the search unit's offset clocks for
 coming later than the bound, beam 1's base_q[6] behind its split at
 3.693 ns, beam 2's at up to 3.755 ns. So a split buffer in front of the
-far registers of those leaf nets costs 0.1 to 0.4 ns beyond the latest
-register by these estimates: the registers sit behind the whole leaf wire
+far registers of those leaf nets puts them 0.06 to 0.41 ns past the
+latest register by these estimates: the registers sit behind the whole leaf wire
 and then a buffer. The slew on them has to be mended where the tree is
 built (clustering the scattered offset registers of each beam, or feeding
 their far groups from the leaf's parent), not after routing. The trial's
@@ -122,7 +122,72 @@ routed result was not measured.
 Sign-off
 --------
 
-Sign-off started at 01:53. Its verdict and figures follow below when it
-has ended.
+Sign-off started at 01:53. Its items, from the run's log: lock, frozen
+and rebuilt N/A (the clone has no lock to compare); design, size,
+structure, bench, equiv, coverage, crossings, antenna, gatesim, mutants,
+rtl, drc, placement, lvs, macros, grid, power, ir, parasitics,
+electrical, slack, corners, constrained, exceptions, sdc and goals pass;
+routing OPEN on the ``tool:`` row (signoff 1.6d still reads "47 nets
+above Metal5: clk_core on TopMetal2 at 415.000 105.000 um, ...", the
+die's ports on the bond pads, so ``make signal-layers`` stands in). The
+verdict, at 03:45 (1 h 52 min of sign-off)::
+
+  PASS  electrical   46 of 46 items passed
+  PASS  slack        99 of 99 items passed
+  OPEN  clocks       35 of 40 items passed
+    fail slew/func/typ_1p20V_25C: 371.95 ps (at most 150),
+      u_core/u_beam_engine/u_search/g_beam[1].base_q[6]$_DFF_PN0_/CLK;
+      25 of 9055 pins over   (every mode the same)
+  SIGNOFF OPEN cat_chip (not signed off): 26 passed; open: routing,
+    clocks; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+This is the first verdict with slack and electrical passing, and the
+first OPEN since run 22. Both of the touch-up's sizing steps did what
+they were for: rst_n's test-mode bound in the scan modes went from
+-0.373 ns (run 24) to a met scan-mode setup of +0.295 ns, and no pin is
+over its load or slew limit off the pads. Other figures of the report:
+58,661 placed cells, 1,098,282 um2 of cell area (54.21%), 4,904,223 um of
+wire, 147.1 mW, IR drop 1.01%, 0 router and 0 DRC violations, search
+4,142 cycles, 0 dropped events. ``runs/signoff.csv`` is the one that this
+run's ``--record`` wrote.
+
+Worst slack over every path group, from sign-off's figures, against run
+24:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup, run 26
+     - Setup, run 24
+     - Hold, run 26
+     - Hold, run 24
+   * - func and bist at slow
+     - +0.261 ns
+     - +0.246 ns
+     - +0.200 ns
+     - +0.199 ns
+   * - func and bist at typical, fast
+     - +1.615, +2.084 ns
+     - +1.615, +2.084 ns
+     - +0.125, +0.042 ns
+     - +0.124, +0.043 ns
+   * - scan_shift and scan_capture at slow
+     - +0.295 ns
+     - -0.373 ns on 21 endpoints
+     - +0.327 ns
+     - +0.327 ns
+   * - scan modes at typical, fast
+     - +3.301, +5.037 ns
+     - +2.903, +4.753 ns
+     - +0.179, +0.075 ns
+     - +0.179, +0.079 ns
+
+The clocks item stands on its pending row, with 25 register pins over
+150 ps at typical (run 24: 54), the worst unchanged; our own query above
+counted 26 with a bank pin among them. Our ``make figures-clocks`` fails
+on the skew (0.624 ns), which sign-off does not judge; a ``clock_skew``
+row in ``signoff/pending`` says so since this run (added on main after
+its commit; sign-off reads no such figure).
 
 Layout picture of run 26's final database (``flow/picture.py``): ``runs/26_final.png``.

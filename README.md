@@ -25,13 +25,15 @@ capacitance pin (302.2 fF against 300 fF), with clock-pin slew at typical
 open (370.87 ps on 54 pins).
 
 Main's flow adds a touch-up stage after the ECO (since b70aad2) aimed at
-those three. Run 26 (commit 150ab54, `runs/26_touchup_make_signoff.rst`)
-runs it; its sign-off verdict is recorded there when it has ended. Before
-sign-off ended, `make figures-clocks` on its parasitics read insertion
-3.478 ns and skew 0.624 ns: the touch-up's clock splits broke the skew
-limit that run 24 met, and by our query of the typical parasitics they
-took the clock-pin slew misses from 60 pins to 26 without touching the
-worst (371.95 ps).
+those three. Run 26 (commit 150ab54, main's flow;
+`runs/26_touchup_make_signoff.rst`) runs it and reads **SIGNOFF OPEN**:
+26 items pass, slack and electrical among them (scan modes +0.295 ns at
+slow, func +0.261 ns, hold +0.042 ns at fast, no pin over its limits), and
+only the routing `tool:` row and clocks stay open (clock-pin slew at
+typical 371.95 ps on 25 pins). Our own `make figures-clocks` on its
+parasitics reads insertion 3.478 ns (met) and skew 0.624 ns, over the
+0.6 ns limit that run 24 met: the touch-up's clock splits moved the
+latest register.
 
 ![Routed chip](runs/cat_chip_final.png)
 
@@ -61,10 +63,8 @@ registers delayed by place groups up to 0.50 ns before the latest, the
 slew split held 0.1 ns under the latest register, no `sg13g2_buf_1` from
 the repairs, bank clock pins off the split): 4 h 58 min to the sealed GDS,
 then the sign-off command from 18:28. Nothing was changed in its clone
-while it ran. Its reports give the figures below marked run 24, and
-`runs/signoff.csv` is the one that its `--record` wrote (commit 72b9757,
-whose flow files up to the ECO main still carries). Run 22 (503cc50, 7 h 11 min in all) is described in its
-record.
+while it ran. Main still carries its flow files up to the ECO. Run 22
+(503cc50, 7 h 11 min in all) is described in its record.
 
 Since run 24 the flow has a touch-up stage after the ECO (`make touchup`,
 `flow/touchup.tcl`; the specification's clock section says what it does).
@@ -77,13 +77,16 @@ at run 24's checkout path with `build/` linked to a copy of run 24's build
 folder, so that synthesis to placement runs again (with run 24's result)
 and the tree step, routing and ECO stand as run 24 left them; this is not
 a build from an empty folder. The pending rows for slack and electrical
-are out since 30515d4, as the touch-up aims at both.
+are out since 30515d4, as the touch-up aims at both. The figures below
+marked run 26 come from its sign-off reports and our queries of its final
+database, and `runs/signoff.csv` is the one that its `--record` wrote
+(commit 150ab54, whose flow files main carries).
 
 ## Targets
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | run 24: SIGNOFF FAIL, 24 checks pass; failed slack and electrical, whose pending rows were out at its commit (back since); open routing (`tool:` row) and clocks; run 22: SIGNOFF OPEN | run 24, run 22 | open |
+| sign-off verdict | SIGNOFF PASS | run 26: SIGNOFF OPEN, 26 checks pass (slack and electrical among them); open: routing (`tool:` row) and clocks (clock-pin slew at typical); run 24: SIGNOFF FAIL on slack and electrical | run 26 | open |
 | die and core | 53% outline, die 7.40 to 7.43 mm2 | die 2,725 um square (7,425,625 um2), core 2,021.76 x 2,022.30 um, 53.11% used by cells and banks (fillers aside) | run 22, `make figures-layout` | closed |
 | bench on the RTL | every run passes | 12 of 12 runs pass (17 of 17 items) | run 22 | closed |
 | bench on the synthesized and final netlists | every run passes from three random starts and from all ones | 24 of 24 | run 22 | closed |
@@ -93,12 +96,12 @@ are out since 30515d4, as the touch-up aims at both.
 | MBIST reports a failing bank | each bank shown failing alone, on the RTL and the final netlist | 12 of 12 banks, and a passing run after the fault is removed | run 22 (`bench`, `gatesim`, `make mbist-sim`) | closed |
 | final netlist against the synthesized one and the RTL | proved equal | passes | run 22 | closed |
 | crossings, structure | every crossing listed, no unlisted latch | pass | run 22 | closed |
-| setup, every mode and corner | no negative slack | func, bist and jtag +0.246 ns at slow, +1.615 ns at typical, +2.084 ns at fast; scan modes -0.373 ns at slow on rst_n's test-mode recovery bound (21 of 8,671 endpoints, 5.801 ns in all; run 22: -0.064 ns on 2) | run 24 | open |
-| hold, every mode and corner | no negative slack | +0.199 ns at slow, +0.043 ns at fast | run 24 | closed |
+| setup, every mode and corner | no negative slack | func, bist and jtag +0.261 ns at slow, +1.615 ns at typical (jtag +1.936), +2.084 ns at fast (jtag +2.246); scan modes +0.295 ns at slow, rst_n's test-mode recovery bound met (run 24: -0.373 ns on 21 endpoints) | run 26 | closed |
+| hold, every mode and corner | no negative slack | +0.200 ns at slow, +0.042 ns at fast (func, bist, jtag), +0.075 ns at fast in the scan modes | run 26 | closed |
 | `clk_core` insertion, slow | 3.5 ns | 3.478 ns with sign-off's extraction, the latest register behind a touch-up clock split (run 24, before the touch-up: 3.347 ns) | run 26, `make figures-clocks` | closed, 22 ps of margin |
 | `clk_core` register skew, slow | 0.6 ns | 0.624 ns over 8,595 registers, 2.854 to 3.478 ns, by the touch-up's split on beam 2's search offset clock (run 24, before the touch-up: 0.503 ns, met) | run 26, `make figures-clocks` | open (`clock_skew` row) |
-| clock-pin slew, typical | 150 ps | run 26 by our query with sign-off's typical parasitics: 371.95 ps on 26 pins (the same query reads run 24 at 370.87 ps on 60; sign-off's item counted 54) | run 26, run 24 | open |
-| slew, capacitance, fanout | Liberty and SDC limits | 1 capacitance pin over at slow (302.2 fF against 300 fF); no slew miss at any corner off the pads; two fanout counts over 8 only with antenna diodes counted (run 22: 318.7 fF) | run 24 | open |
+| clock-pin slew, typical | 150 ps | 371.95 ps on 25 of 9,055 clock pins, worst the search unit's g_beam[1].base_q[6] (run 24: 370.87 ps on 54) | run 26 | open |
+| slew, capacitance, fanout | Liberty and SDC limits | no pin over its slew or load limit off the pads at any corner (run 24: 1 capacitance pin at 302.2 fF); antenna diodes count as capacitance, not fanout | run 26 | closed |
 | scan chains | eight, within 1%, lockups at branch changes | 1,117 and 1,116 flops (0.09%), shift cycles equal to lengths, 125 lockup latches | run 22, `make chain-summary`, `make figures-layout` | closed |
 | scan shift and capture on the final netlist | every chain shifts and captures | 8 chains shift 18,390 bits with 0 mismatches; capture 8,106 bits compared, 0 mismatches, 824 excluded (768 read a bank) | run 22, `make scan-sim`, `make scan-capture` | closed |
 | BSDL and TAP on the final netlist | every boundary cell at its pad, every instruction | 41 of 41 cells at 0 and 1, 7 instructions with 17 opcodes; the MBIST and TAP runs pass | run 22, `make bsdl-check`, `make mbist-sim` | closed |
@@ -126,14 +129,8 @@ attempts made on it:
 | `cat_chip:routing:top_layer` | `tool:` the item counts the die's ports on the TopMetal2 bond pads; `make signal-layers` stands in |
 | `clock_skew` | our own figure: register skew 0.624 ns against 0.6 ns (run 26, `make figures-clocks`), the latest register behind a touch-up clock split judged by unscaled placement estimates |
 
-Misses of run 24, the last run with a verdict, that have no row since
-commit 30515d4, because the touch-up stage aims at them (a run whose
-sign-off still finds them fails on them):
-
-| item | run 24 |
-|---|---|
-| slack | scan modes -0.373 ns at slow on 21 endpoints of rst_n's test-mode recovery bound, through a second-round reset buffer (`sg13g2_buf_2`) on 493 fF, 460 fF of it wire |
-| electrical | 1 capacitance pin over at slow, an ECO buffer at 302.2 fF against 300 fF |
+Run 24's scan-mode recovery miss and capacitance pin, whose rows went out
+at commit 30515d4, pass in run 26 after the touch-up's sizing.
 
 What limits them, from runs 19 to 22. The ECO judges every net that a
 round changes by its placement estimate until it is routed, and sign-off's
