@@ -44,5 +44,5 @@ record,variant,input,stage_reached,result,wns_ns,tns_ns,hold_ns,overflow,drc,std
 24_trial_f_make_signoff,trialF,run 22 first-round result (5_4_eco_1); ECO 72b9757 second round alone (trial F),5_route and the ECO's own extraction,skew 0.598 ns by func arrivals on the ECO's extraction (2.811 to 3.409 ns); no sign-off run,,,,,,,,
 24_trial_f_make_signoff,main,clean clone of 72b9757 (trial F's ECO; make signoff SIGNOFF_FLAGS=--record),cat_chip.gds and the whole sign-off,sign-off reports: func setup +0.246 ns; SIGNOFF FAIL (24 pass; failed slack and electrical whose pending rows were out at its commit; open: routing tool row and clocks 370.87 ps on 54 pins); scan bound -0.373 ns on 21 endpoints; 1 capacitance pin (302.2 fF); own on its parasitics: insertion 3.347 ns and skew 0.503 ns pass; kept,-0.373,-5.801,0.043,0 (global route),0 (router and sign-off),,,
 25_touchup_first_run,main,clean clone of 30515d4 at run 24's checkout path with a copy of run 24's build (touch-up stage; make signoff SIGNOFF_FLAGS=--record),cat_chip.gds; sign-off stopped after 11 items,stopped: touch-up left the clk_core trunk and spine nets to the incremental router which cut them (spine net 0.049 pF against 0.375 pF); make figures-clocks on sign-off's parasitics: insertion 3.275 ns and skew 0.903 ns fail; touch-up's own reading: scan_shift no endpoint within 0.1 ns after 3 drivers sized up; not kept,,,,0 (global route),0 (router),,,
-26_touchup_make_signoff,main,clean clone of 150ab54 at run 24's checkout path with a copy of run 24's build (touch-up with the trunk routed whole; make signoff SIGNOFF_FLAGS=--record),cat_chip.gds and the whole sign-off,SIGNOFF OPEN (26 pass; open: routing tool row and clocks 371.95 ps on 25 pins); func setup +0.261 ns; scan modes +0.295 ns; no electrical miss; own make figures-clocks: insertion 3.478 ns met and skew 0.624 ns fails,kept,0.261,0,0.042,0 (global route),0 (router and sign-off),1098282,54.21,58661
+26_touchup_make_signoff,main,clean clone of 150ab54 at run 24's checkout path with a copy of run 24's build (touch-up with the trunk routed whole; make signoff SIGNOFF_FLAGS=--record),cat_chip.gds and the whole sign-off,SIGNOFF OPEN (26 pass; open: routing tool row and clocks 371.95 ps on 25 pins); func setup +0.261 ns; scan modes +0.295 ns; no electrical miss; own make figures-clocks: insertion 3.478 ns met and skew 0.624 ns fails; kept,0.261,0,0.042,0 (global route),0 (router and sign-off),1098282,54.21,58661
 26_touchup_make_signoff,trialG,run 24 ECO result (5_route); touch-up with 1.5 estimate scale and split bound at the latest register and delay-buffer nets as leaves (not committed),touch-up split judgement only (stopped while routing),7 of 18 splits kept; every search offset clock split taken back at 3.402 to 3.755 ns against 3.347 ns; bank splits taken back for hold (0.009 and 0.011 ns); not measured after routing,,,,,,,,
