@@ -37,11 +37,11 @@ latest register.
 
 ![Routed chip](runs/cat_chip_final.png)
 
-The picture is the final database of run 24 (also `runs/24_final.png`): pads and bond pads in gold,
+The picture is the final database of run 26 (also `runs/26_final.png`; run 24's is `runs/24_final.png`): pads and bond pads in gold,
 the banks in teal, standard and filler cells in grey, TopMetal1 and
 TopMetal2 straps in red and blue, routed clock nets in light blue, and the
 `clk_core` trunk, branch roots and spines in magenta. The placed design of
-run 19, whose placement runs 22 and 24 share, is in `runs/cat_chip_placed.png`.
+run 19, whose placement runs 22 to 26 share, is in `runs/cat_chip_placed.png`.
 
 ## Status
 
