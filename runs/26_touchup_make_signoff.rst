@@ -190,4 +190,26 @@ on the skew (0.624 ns), which sign-off does not judge; a ``clock_skew``
 row in ``signoff/pending`` says so since this run (added on main after
 its commit; sign-off reads no such figure).
 
+Our own steps
+-------------
+
+After sign-off, ``make signoff`` ran our own steps on the final database
+with sign-off's parasitics; the run ended at 04:12 with "signoff: 1 of 19
+steps failed" (3 h 40 min in all):
+
+- ``figures-clocks`` FAILED: insertion 3.478 ns, skew 0.624 ns (the same
+  figures as the run by hand above).
+- Passed: figures-layout (8 chains of 1,116 and 1,117 flops, within
+  0.09%; utilization 53.50%; hold buffers 185 cells, 0.28% of the
+  standard-cell area, 265 delay cells in all), figures-power (MBIST
+  135.57 mW in the core against 128.80 mW in the search window and
+  98.86 mW over the workload; IR drop at most 1.24% on VDD), signal-layers
+  (53,097 nets, none above Metal5), scan-sim (18,390 bits, 0 mismatches),
+  scan-capture (8,106 bits, 0 mismatches, 824 excluded), reset-sim (400
+  cycles, 0 unknown), mbist-sim (2 of 2 runs on the final netlist),
+  bsdl-check (41 cells, 7 instructions with 17 opcodes), padlist,
+  chain-summary, handoff (14 of 14 views), and every bad case (bsdl-bad,
+  padlist-bad, mbist-bad, gate-bad, scan-bad, handoff-bad) fails as it
+  must.
+
 Layout picture of run 26's final database (``flow/picture.py``): ``runs/26_final.png``.

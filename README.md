@@ -87,36 +87,36 @@ database, and `runs/signoff.csv` is the one that its `--record` wrote
 | target | specification | measured | run | state |
 |---|---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | run 26: SIGNOFF OPEN, 26 checks pass (slack and electrical among them); open: routing (`tool:` row) and clocks (clock-pin slew at typical); run 24: SIGNOFF FAIL on slack and electrical | run 26 | open |
-| die and core | 53% outline, die 7.40 to 7.43 mm2 | die 2,725 um square (7,425,625 um2), core 2,021.76 x 2,022.30 um, 53.11% used by cells and banks (fillers aside) | run 22, `make figures-layout` | closed |
-| bench on the RTL | every run passes | 12 of 12 runs pass (17 of 17 items) | run 22 | closed |
-| bench on the synthesized and final netlists | every run passes from three random starts and from all ones | 24 of 24 | run 22 | closed |
-| search cycles, marker to result | at most 4,160 | 4,142 | run 22 | closed |
-| dropped events, sustained workload | 0 | 0 | run 22 | closed |
-| coverage and mutants | 90% of lines and branches; 26 of 30, 14 of 20 | 99.1% and 98.6%; 28 of 30 and 19 of 20 | run 22 | closed; survivors listed below |
-| MBIST reports a failing bank | each bank shown failing alone, on the RTL and the final netlist | 12 of 12 banks, and a passing run after the fault is removed | run 22 (`bench`, `gatesim`, `make mbist-sim`) | closed |
-| final netlist against the synthesized one and the RTL | proved equal | passes | run 22 | closed |
-| crossings, structure | every crossing listed, no unlisted latch | pass | run 22 | closed |
+| die and core | 53% outline, die 7.40 to 7.43 mm2 | die 2,725 um square (7,425,625 um2), core 2,021.76 x 2,022.30 um, 53.50% used by cells and banks (fillers aside; run 22: 53.11%) | run 26, `make figures-layout` | closed |
+| bench on the RTL | every run passes | 12 of 12 runs pass (17 of 17 items) | run 26 | closed |
+| bench on the synthesized and final netlists | every run passes from three random starts and from all ones | 24 of 24 | run 26 | closed |
+| search cycles, marker to result | at most 4,160 | 4,142 | run 26 | closed |
+| dropped events, sustained workload | 0 | 0 | run 26 | closed |
+| coverage and mutants | 90% of lines and branches; 26 of 30, 14 of 20 | 99.1% and 98.6%; 28 of 30 and 19 of 20 | run 26 | closed; survivors listed below |
+| MBIST reports a failing bank | each bank shown failing alone, on the RTL and the final netlist | 12 of 12 banks, and a passing run after the fault is removed | run 26 (`bench`, `gatesim`, `make mbist-sim`) | closed |
+| final netlist against the synthesized one and the RTL | proved equal | passes | run 26 | closed |
+| crossings, structure | every crossing listed, no unlisted latch | pass | run 26 | closed |
 | setup, every mode and corner | no negative slack | func, bist and jtag +0.261 ns at slow, +1.615 ns at typical (jtag +1.936), +2.084 ns at fast (jtag +2.246); scan modes +0.295 ns at slow, rst_n's test-mode recovery bound met (run 24: -0.373 ns on 21 endpoints) | run 26 | closed |
 | hold, every mode and corner | no negative slack | +0.200 ns at slow, +0.042 ns at fast (func, bist, jtag), +0.075 ns at fast in the scan modes | run 26 | closed |
 | `clk_core` insertion, slow | 3.5 ns | 3.478 ns with sign-off's extraction, the latest register behind a touch-up clock split (run 24, before the touch-up: 3.347 ns) | run 26, `make figures-clocks` | closed, 22 ps of margin |
 | `clk_core` register skew, slow | 0.6 ns | 0.624 ns over 8,595 registers, 2.854 to 3.478 ns, by the touch-up's split on beam 2's search offset clock (run 24, before the touch-up: 0.503 ns, met) | run 26, `make figures-clocks` | open (`clock_skew` row) |
 | clock-pin slew, typical | 150 ps | 371.95 ps on 25 of 9,055 clock pins, worst the search unit's g_beam[1].base_q[6] (run 24: 370.87 ps on 54) | run 26 | open |
 | slew, capacitance, fanout | Liberty and SDC limits | no pin over its slew or load limit off the pads at any corner (run 24: 1 capacitance pin at 302.2 fF); antenna diodes count as capacitance, not fanout | run 26 | closed |
-| scan chains | eight, within 1%, lockups at branch changes | 1,117 and 1,116 flops (0.09%), shift cycles equal to lengths, 125 lockup latches | run 22, `make chain-summary`, `make figures-layout` | closed |
-| scan shift and capture on the final netlist | every chain shifts and captures | 8 chains shift 18,390 bits with 0 mismatches; capture 8,106 bits compared, 0 mismatches, 824 excluded (768 read a bank) | run 22, `make scan-sim`, `make scan-capture` | closed |
-| BSDL and TAP on the final netlist | every boundary cell at its pad, every instruction | 41 of 41 cells at 0 and 1, 7 instructions with 17 opcodes; the MBIST and TAP runs pass | run 22, `make bsdl-check`, `make mbist-sim` | closed |
-| no unknown output after reset | four-state | passes (400 cycles, 0 unknown) | run 22, `make reset-sim` | closed |
-| hold-buffer area | under 10% of cell area | 97 cells, 0.15% of the standard-cell area (175 delay cells in all) | run 22, `make figures-layout` | closed |
-| power and IR drop | 1.6% at the heavier load | 146.4 mW at the MBIST load, drop 1.02% | run 22 | closed |
-| drop at the other loads | 1.6% | MBIST 134.9 mW in the core against 127.3 mW in the search window and 97.6 mW over the workload; drop 1.23% (VDD) in the search window, 0.98% over the workload, 1.18% at MBIST | run 22, `make figures-power` | closed |
-| global route | no overflow | 0 overflows | run 22 | closed |
-| detailed route | no violation, no open | no open, no rule marker | run 22 | closed |
-| antenna | ratio 200 | passes | run 22 | closed |
-| signal layers | Metal1 to Metal5 | no signal or clock wire above Metal5 (52,275 nets) | run 22, `make signal-layers` | sign-off's item is a `tool:` row |
-| LVS | clean | passes (24 of 24 items) | run 22 | closed |
-| DRC and density | clean | passes (main deck and density; 988 bond-pad markers inside the kit's black boxes not counted; the kit's extra rules not run above 10,000 cells) | run 22 | closed |
-| GDS with seal ring and fill | present | `cat_chip.gds`, check passes | run 22 | closed |
-| hand-off views | GDS, netlist, LEF, SPEF, SDC, Liberty | 14 of 14 views of the final database with a manifest, the three Liberty models among them | run 22, `make handoff` | closed |
+| scan chains | eight, within 1%, lockups at branch changes | 1,117 and 1,116 flops (0.09%), shift cycles equal to lengths, 125 lockup latches | run 26, `make chain-summary`, `make figures-layout` | closed |
+| scan shift and capture on the final netlist | every chain shifts and captures | 8 chains shift 18,390 bits with 0 mismatches; capture 8,106 bits compared, 0 mismatches, 824 excluded (768 read a bank) | run 26, `make scan-sim`, `make scan-capture` | closed |
+| BSDL and TAP on the final netlist | every boundary cell at its pad, every instruction | 41 of 41 cells at 0 and 1, 7 instructions with 17 opcodes; the MBIST and TAP runs pass | run 26, `make bsdl-check`, `make mbist-sim` | closed |
+| no unknown output after reset | four-state | passes (400 cycles, 0 unknown) | run 26, `make reset-sim` | closed |
+| hold-buffer area | under 10% of cell area | 185 cells, 0.28% of the standard-cell area (265 delay cells in all) | run 26, `make figures-layout` | closed |
+| power and IR drop | 1.6% at the heavier load | 147.1 mW at the MBIST load, drop 1.01% | run 26 | closed |
+| drop at the other loads | 1.6% | MBIST 135.57 mW in the core against 128.80 mW in the search window and 98.86 mW over the workload; drop 1.24% (VDD) in the search window, 0.97% over the workload, 1.17% at MBIST | run 26, `make figures-power` | closed |
+| global route | no overflow | 0 overflows | run 24's route stage, which run 26 reuses | closed |
+| detailed route | no violation, no open | no open, no rule marker | run 26 | closed |
+| antenna | ratio 200 | passes | run 26 | closed |
+| signal layers | Metal1 to Metal5 | no signal or clock wire above Metal5 (53,097 nets) | run 26, `make signal-layers` | sign-off's item is a `tool:` row |
+| LVS | clean | passes (24 of 24 items) | run 26 | closed |
+| DRC and density | clean | passes (main deck and density; 988 bond-pad markers inside the kit's black boxes not counted; the kit's extra rules not run above 10,000 cells) | run 26 | closed |
+| GDS with seal ring and fill | present | `cat_chip.gds`, check passes | run 26 | closed |
+| hand-off views | GDS, netlist, LEF, SPEF, SDC, Liberty | 14 of 14 views of the final database with a manifest, the three Liberty models among them | run 26, `make handoff` | closed |
 
 ## Open items
 
