@@ -54,11 +54,6 @@ module cat_core (
   logic link_side_rst_n;
   logic fifo_rst_n;
   logic tap_rst_n;
-  logic link_reset_in_n;
-
-  // Either reset flushes both sides of the link FIFO.
-  assign link_reset_in_n = rst_n && link_rst_n;
-
   reset_sync u_core_reset_sync (
     .clk       (clk_core),
     .rst_n_in  (rst_n),
@@ -66,16 +61,19 @@ module cat_core (
     .rst_n_out (core_rst_n)
   );
 
+  // link_rst_n resets no flop. The link receiver samples it on both sides
+  // (link_rx), because the parser's strobes go to units that it must not
+  // reset, and an asynchronous clear would reach them in mid-cycle.
   reset_sync u_link_reset_sync (
     .clk       (link_clk_muxed),
-    .rst_n_in  (link_reset_in_n),
+    .rst_n_in  (rst_n),
     .test_mode (test_mode),
     .rst_n_out (link_side_rst_n)
   );
 
   reset_sync u_fifo_reset_sync (
     .clk       (clk_core),
-    .rst_n_in  (link_reset_in_n),
+    .rst_n_in  (rst_n),
     .test_mode (test_mode),
     .rst_n_out (fifo_rst_n)
   );
@@ -145,16 +143,19 @@ module cat_core (
   // Link receiver and parser
   logic        word_valid;
   logic [15:0] word;
+  logic        link_flush;
 
   link_rx u_link_rx (
     .link_clk        (link_clk_muxed),
     .link_side_rst_n (link_side_rst_n),
+    .link_rst_n      (link_rst_n),
     .link_valid      (link_valid),
     .link_data       (link_data),
     .clk             (clk_core),
     .rst_n           (fifo_rst_n),
     .word_valid      (word_valid),
-    .word            (word)
+    .word            (word),
+    .flush           (link_flush)
   );
 
   logic        accept_events;
@@ -178,6 +179,7 @@ module cat_core (
     .rst_n            (fifo_rst_n),
     .word_valid       (word_valid),
     .word             (word),
+    .flush            (link_flush),
     .accept_events    (accept_events),
     .marker_ready     (marker_ready),
     .mbist_starting   (mbist_starting),

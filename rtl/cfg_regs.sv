@@ -43,18 +43,20 @@ module cfg_regs (
   localparam logic [11:0] CHIP_ID            = 12'hCA7;
 
   // Gain clamp to -8..8
-  logic signed [11:0] write_value;
-  logic        [4:0]  gain_clamped;
+  // Only the field [4:0] is written; bits above it are ignored, so the field
+  // is sign-extended before the clamp.
+  logic signed [4:0] gain_field;
+  logic        [4:0] gain_clamped;
 
-  assign write_value = reg_write_data;
+  assign gain_field = reg_write_data[4:0];
 
   always_comb begin
-    if (write_value > 12'sd8) begin
+    if (gain_field > 5'sd8) begin
       gain_clamped = 5'd8;
-    end else if (write_value < -12'sd8) begin
+    end else if (gain_field < -5'sd8) begin
       gain_clamped = 5'h18;
     end else begin
-      gain_clamped = write_value[4:0];
+      gain_clamped = gain_field;
     end
   end
 

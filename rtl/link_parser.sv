@@ -4,13 +4,16 @@
 // cycle late, an event or marker is only sent when the engine will still
 // take it in that cycle, and each queue then takes or drops its events
 // itself. A write header is held for exactly one word, and anything but a
-// data word after it is an error.
+// data word after it is an error. A link reset reaches the parser as a
+// synchronous flush, which drops a pending header and nothing else, so the
+// output registers that other units read change only on a clock edge.
 module link_parser (
   input  logic        clk,
   input  logic        rst_n,
 
   input  logic        word_valid,
   input  logic [15:0] word,
+  input  logic        flush,
 
   // Beam engine
   input  logic        accept_events,
@@ -88,6 +91,8 @@ module link_parser (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      write_pending_q <= 1'b0;
+    end else if (flush) begin
       write_pending_q <= 1'b0;
     end else if (word_valid) begin
       write_pending_q <= is_write_header;

@@ -1,19 +1,43 @@
 // Link receiver: the pads are captured on link_clk in one cluster of
 // registers and written into an 8-deep FIFO, which the core drains one word
 // per core cycle. The write pointer crosses in Gray code through a two-flop
-// synchronizer. Both sides are reset from rst_n and link_rst_n together, so
-// either reset flushes the whole FIFO.
+// synchronizer. rst_n resets both sides. link_rst_n resets nothing here: it
+// is sampled on each side, where it stops the capture and makes the core
+// discard what the FIFO still holds, so every register that the core's
+// other units read changes only on a clock edge.
 module link_rx (
   input  logic        link_clk,
   input  logic        link_side_rst_n,
+  input  logic        link_rst_n,
   input  logic        link_valid,
   input  logic [15:0] link_data,
 
   input  logic        clk,
   input  logic        rst_n,
   output logic        word_valid,
-  output logic [15:0] word
+  output logic [15:0] word,
+  output logic        flush
 );
+
+  // Link reset on each side
+  logic capture_enable;
+  logic read_enable;
+
+  sync_2ff u_capture_enable_sync (
+    .clk   (link_clk),
+    .rst_n (link_side_rst_n),
+    .d     (link_rst_n),
+    .q     (capture_enable)
+  );
+
+  sync_2ff u_read_enable_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (link_rst_n),
+    .q     (read_enable)
+  );
+
+  assign flush = !read_enable;
 
   // Capture cluster
   logic        capture_valid_q;
@@ -23,7 +47,7 @@ module link_rx (
     if (!link_side_rst_n) begin
       capture_valid_q <= 1'b0;
     end else begin
-      capture_valid_q <= link_valid;
+      capture_valid_q <= link_valid && capture_enable;
     end
   end
 
@@ -70,6 +94,8 @@ module link_rx (
   );
 
   // Read side
+  // While the link is in reset, words still in the FIFO are read and
+  // dropped, so the pointers stay equal without a reset of either.
   logic [3:0] read_pointer_q;
   logic [3:0] read_gray;
   logic       fifo_empty;
@@ -82,7 +108,7 @@ module link_rx (
       read_pointer_q <= '0;
       word_valid     <= 1'b0;
     end else begin
-      word_valid <= !fifo_empty;
+      word_valid <= !fifo_empty && read_enable;
       if (!fifo_empty) begin
         read_pointer_q <= read_pointer_q + 4'd1;
       end

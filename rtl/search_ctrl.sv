@@ -620,7 +620,10 @@ module search_ctrl
     end
   end
 
-  assign frame_number = frame_q;
+  // frame_q counts a marker one cycle after the parser pushed it, which is
+  // when a read of the next link word is answered, so that read gets the
+  // count of the marker ahead of it here.
+  assign frame_number = frame_q + 12'(accepted_q);
 
   // Ridge move and its threshold, ready before the window pass
   always_ff @(posedge clk or negedge rst_n) begin
