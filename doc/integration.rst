@@ -169,7 +169,8 @@ Clocks
 
 The constraints assume a 50% duty cycle for every clock. ``out_clk`` is the
 core clock divided by two and forwarded with the output data. Every clock
-must run while any reset is low.
+must run during a reset, except ``tck``, which may stop while ``trst_n`` is
+low.
 
 Resets and start-up
 -------------------

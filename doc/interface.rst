@@ -47,7 +47,9 @@ outputs ``sg13g2_IOPadOut30mA`` and ``tdo`` the tri-state
    * - ``out_clk``
      - out
      - 
-     - Forwarded output clock, 66.67 MHz (core clock divided by 2)
+     - Forwarded output clock, 66.67 MHz (core clock divided by 2). It
+       stays low while ``rst_n`` is low and toggles from the fourth
+       ``clk_core`` cycle after release
    * - ``out_valid``
      - out
      - ``out_clk``
@@ -60,7 +62,8 @@ outputs ``sg13g2_IOPadOut30mA`` and ``tdo`` the tri-state
      - out
      - ``out_clk``
      - Error flag, high while ``DROPPED``, ``OVERRUNS`` or ``CFG_ERRORS``
-       is not zero
+       is not zero. It follows a counter within 16 core cycles of the link
+       word that changes it
    * - ``test_mode``
      - in
      - static
@@ -195,13 +198,14 @@ When a marker is accepted, the frame it ends is frozen and searched, and a new
 frame starts with cleared histograms. The search of frame ``n`` runs while
 frame ``n+1`` is collected. Its result packet goes out when the search ends.
 
-A marker is accepted only when the search and bank clear of the previous
-frame have finished and no earlier marker is still waiting in a beam queue.
-Otherwise the marker is refused: it is counted in ``OVERRUNS``, the frame
-goes on collecting (the two frames merge), and the result of the merged
-frame has its ``merged`` bit set. In normal operation a frame must therefore
-last at least the search (see Search time), the bank clear and about 40
-cycles more::
+A marker is accepted only when the search and bank clear of the previous frame
+have finished and no earlier marker is still waiting in a beam queue.
+Otherwise the marker is refused: it is counted in ``OVERRUNS``, the frame goes
+on collecting (the two frames merge), and the result of the merged frame has
+its ``merged`` bit set. Every refused marker sets ``merged`` on the frame
+being collected, also one refused during the clear after ``rst_n`` or during
+an MBIST run and its clear. In normal operation a frame must therefore last at
+least the search (see Search time), the bank clear and about 40 cycles more::
 
     ceil(64/LANES) x 256 + 256 + 40 core clock cycles
 
@@ -259,14 +263,15 @@ window of the next frame is kept.
 Search time
 ~~~~~~~~~~~
 
-``LANES`` is the number of tilt lanes, which may be 4 to 7. The chip is
-built with four. A search takes ``ceil(64/LANES) x 256`` cycles of bank
-reads, which is 16 x 256 = 4,096 cycles at four lanes. From a marker at the
-link pads to the first word of its result at the output pads the chip takes
-at most ``ceil(64/LANES) x 256 + 64`` core cycles (4,160 at four lanes), when
-the marker finds no more than 8 events ahead of it in any beam queue. Each
-further queued event adds up to 2 cycles. After the search the frozen banks
-are cleared in 256 cycles.
+``LANES`` is the number of tilt lanes, which may be 4 to 7. The chip is built
+with four. A search takes ``ceil(64/LANES) x 256`` cycles of bank reads, which
+is 16 x 256 = 4,096 cycles at four lanes. From a marker at the link pads to
+the first word of its result at the output pads the chip takes at most
+``ceil(64/LANES) x 256 + 64`` core cycles (4,160 at four lanes), when the
+marker finds no more than 8 events ahead of it in any beam queue and no read
+response goes out ahead of the result. Each read response ahead of it adds up
+to 6 cycles, and at most four can be ahead. Each further queued event adds up
+to 2 cycles. After the search the frozen banks are cleared in 256 cycles.
 
 Events and queues
 ~~~~~~~~~~~~~~~~~
@@ -344,10 +349,12 @@ Read response (2 words)
      - [15:12] = 0, [11:0]
      - register value
 
-Read responses wait in a 4-entry buffer. A read that finds it full is dropped
-and counted in ``CFG_ERRORS``. A packet is never interrupted. Packets go out
-in the order in which they became ready, and a result packet goes first when
-both become ready in the same core cycle.
+A response starts within 12 core cycles of its read header at the link pads,
+plus 2 core cycles for every output word still ahead of it, idle words between
+packets included. Read responses wait in a 4-entry buffer. A read that finds
+it full is dropped and counted in ``CFG_ERRORS``. A packet is never
+interrupted. Packets go out in the order in which they became ready, and a
+result packet goes first when both become ready in the same core cycle.
 
 Configuration registers
 -----------------------
@@ -403,7 +410,9 @@ Unmapped addresses read 0 and ignore writes.
      - STATUS
      - read
      - 0
-     - [0] search running, [1] bank clear running, [2] MBIST running
+     - [0] search running, from an accepted marker until its result is
+       ready. [1] bank clear running or waiting, which includes a whole
+       MBIST run. [2] MBIST running
    * - 0x1F
      - ID
      - read
@@ -426,7 +435,8 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released through a synchronizer in
-each clock domain it acts on. Every clock must run during a reset.
+each clock domain it acts on. Every clock must run during a reset, except
+``tck``, which may stop while ``trst_n`` is low.
 
 .. list-table::
    :header-rows: 1
@@ -455,7 +465,11 @@ rising edges of ``tck`` and samples ``tms`` from the third one on.
 Words that arrive while ``rst_n`` or ``link_rst_n`` is low are discarded
 without being counted. After ``link_rst_n`` rises, the words on the first two
 rising edges of ``link_clk`` are discarded without being counted, and the
-word on the third edge is accepted. After ``rst_n`` rises, words are read by
+word on the third edge is accepted. After ``rst_n`` rises, as after
+``link_rst_n``, the words on the first two rising edges of ``link_clk`` are
+discarded without being counted. Words sampled at the link pads less than
+60 ns before ``link_rst_n`` falls may be discarded without being counted,
+and older words are processed. After ``rst_n`` rises, words are read by
 the core from its fourth ``clk_core`` cycle on, and until the bank clear ends
 (at most 300 ``clk_core`` cycles after release) events are dropped and
 counted in ``DROPPED``, markers are refused and counted in ``OVERRUNS``, and
@@ -476,14 +490,19 @@ with all-zero and all-one words, 2,560 accesses to every bank. Bank ``2b`` and
 A run starts when the TAP holds ``MBIST_RUN`` in its IR and passes through
 Run-Test/Idle. A start while a run is going on is ignored. When a run starts,
 any search in progress is abandoned without a result, the queues and
-accumulator pipelines are emptied, and link events and markers are dropped
-and counted as during the clear after reset. After the run, or when it is
-aborted by ``trst_n``, Test-Logic-Reset or ``rst_n``, all twelve banks are
-cleared before the link is accepted again. Window starts, registers and
-counters are kept. The frame that was being collected when the run started
-goes on after that clear, with only the events that arrive after it. A run
-started during the bank clear after ``rst_n`` takes over the banks, and the
-clear is done again after the run.
+accumulator pipelines are emptied, and link events and markers are dropped and
+counted as during the clear after reset. After the run, or when it is aborted
+by ``trst_n``, Test-Logic-Reset or ``rst_n``, all twelve banks are cleared
+before the link is accepted again. Window starts, registers and counters are
+kept. Events and markers sampled at the link pads from 10 core cycles before
+the start to 12 after it may be taken or dropped, and later ones are dropped
+until the clear after the run ends. The link is accepted again at most 2,900
+core cycles after the start of a run that finishes, and at most 300 core
+cycles after ``trst_n`` falls or the TAP enters Test-Logic-Reset during a run.
+The frame that was being collected when the run started goes on after that
+clear, with only the events that arrive after it. A run started during the
+bank clear after ``rst_n`` takes over the banks, and the clear is done again
+after the run.
 
 A run is timed from its start, the rising edge of ``tck`` on which the TAP
 enters Run-Test/Idle with ``MBIST_RUN``, and done rises about 2,590 core clock
@@ -530,7 +549,8 @@ field 0x000 (to be assigned before release) and bit 0 set.
 
 The MBIST status register captures, in Capture-DR, bit 12 = ``done`` (the
 last run finished) and bits 11 to 0 = ``fail`` per bank (bit ``i`` for bank
-``i``). Both are 0 after ``rst_n`` or ``trst_n`` and while a run is going on.
+``i``). Both are 0 after ``rst_n``, ``trst_n`` or Test-Logic-Reset and while a
+run is going on.
 Shift registers shift towards bit 0, which is next on ``tdo``.
 
 TDO launch edge
@@ -551,7 +571,8 @@ Every signal pad has a cell except the five TAP pads and ``test_mode``. Input
 cells are observe-only (BC_4): they capture the pad in Capture-DR and drive
 nothing.
 Output cells capture the core's value and, under EXTEST, drive the pad from
-their update stage (BC_1). Bit 0 is next to ``tdo``.
+their update stage (BC_1). ``trst_n`` clears the update stage of the output
+cells to 0, and Test-Logic-Reset keeps it. Bit 0 is next to ``tdo``.
 
 .. list-table::
    :header-rows: 1
@@ -609,6 +630,8 @@ Order where requests meet
        drop by a queue, or a lone write header and the read behind it
        finding the read buffer full)
      - both are counted
+   * - A lone write header and a read of ``CFG_ERRORS`` as the next word
+     - the read returns the count without that header's error
    * - A dropped event and a read of ``DROPPED`` one or two words behind it
      - the drop may be counted after the read
    * - A result packet and a read response
