@@ -61,9 +61,6 @@ module cat_core (
     .rst_n_out (core_rst_n)
   );
 
-  // link_rst_n resets no flop. The link receiver samples it on both sides
-  // (link_rx), because the parser's strobes go to units that it must not
-  // reset, and an asynchronous clear would reach them in mid-cycle.
   reset_sync u_link_reset_sync (
     .clk       (link_clk_muxed),
     .rst_n_in  (rst_n),
@@ -76,6 +73,27 @@ module cat_core (
     .rst_n_in  (rst_n),
     .test_mode (test_mode),
     .rst_n_out (fifo_rst_n)
+  );
+
+  // link_rst_n resets no register of the link path. Its synchronized levels
+  // stop the capture and make the core side drop the FIFO's words, because
+  // the parser's strobes go to units that it must not reset, and a clear of
+  // the parser would reach them in mid-cycle.
+  logic link_capture_enable;
+  logic link_read_enable;
+
+  reset_sync u_link_capture_sync (
+    .clk       (link_clk_muxed),
+    .rst_n_in  (link_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (link_capture_enable)
+  );
+
+  reset_sync u_link_read_sync (
+    .clk       (clk_core),
+    .rst_n_in  (link_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (link_read_enable)
   );
 
   reset_sync u_tck_reset_sync (
@@ -148,11 +166,12 @@ module cat_core (
   link_rx u_link_rx (
     .link_clk        (link_clk_muxed),
     .link_side_rst_n (link_side_rst_n),
-    .link_rst_n      (link_rst_n),
+    .capture_enable  (link_capture_enable),
     .link_valid      (link_valid),
     .link_data       (link_data),
     .clk             (clk_core),
     .rst_n           (fifo_rst_n),
+    .read_enable     (link_read_enable),
     .word_valid      (word_valid),
     .word            (word),
     .flush           (link_flush)

@@ -1,41 +1,24 @@
 // Link receiver: the pads are captured on link_clk in one cluster of
 // registers and written into an 8-deep FIFO, which the core drains one word
 // per core cycle. The write pointer crosses in Gray code through a two-flop
-// synchronizer. rst_n resets both sides. link_rst_n resets nothing here: it
-// is sampled on each side, where it stops the capture and makes the core
-// discard what the FIFO still holds, so every register that the core's
-// other units read changes only on a clock edge.
+// synchronizer. rst_n resets both sides. A link reset resets no flop here:
+// its synchronized level stops the capture on the link side and makes the
+// core side drop what the FIFO still holds, so the pointers stay equal and
+// the registers that the parser reads change only on a clock edge.
 module link_rx (
   input  logic        link_clk,
   input  logic        link_side_rst_n,
-  input  logic        link_rst_n,
+  input  logic        capture_enable,
   input  logic        link_valid,
   input  logic [15:0] link_data,
 
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        read_enable,
   output logic        word_valid,
   output logic [15:0] word,
   output logic        flush
 );
-
-  // Link reset on each side
-  logic capture_enable;
-  logic read_enable;
-
-  sync_2ff u_capture_enable_sync (
-    .clk   (link_clk),
-    .rst_n (link_side_rst_n),
-    .d     (link_rst_n),
-    .q     (capture_enable)
-  );
-
-  sync_2ff u_read_enable_sync (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     (link_rst_n),
-    .q     (read_enable)
-  );
 
   assign flush = !read_enable;
 

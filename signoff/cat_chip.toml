@@ -124,7 +124,7 @@ reason = "MBIST status into tck; it is static while the TAP captures it after a 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "link_rst_n", "trst_n"]
-to = ["u_core.u_core_reset_sync.stage*", "u_core.u_fifo_reset_sync.stage*", "u_core.u_link_reset_sync.stage*", "u_core.u_tck_reset_sync.stage*"]
+to = ["u_core.u_core_reset_sync.stage*", "u_core.u_fifo_reset_sync.stage*", "u_core.u_link_reset_sync.stage*", "u_core.u_link_capture_sync.stage*", "u_core.u_link_read_sync.stage*", "u_core.u_tck_reset_sync.stage*"]
 modes = ["func", "bist", "jtag"]
 reason = "reset pads, asserted asynchronously and released through a synchronizer in each domain"
 
