@@ -33,7 +33,6 @@ TYPE_CONFIG = 7
 
 # Case-file timing rules, in link cycles
 RESET_IDLE = 400
-FRAME_SETTLED_AFTER = 100
 COUNTER_SETTLED_AFTER = 8
 READ_SLOT = 8
 READ_BUFFER_USE = 3
@@ -354,6 +353,11 @@ class CatModel:
     def _since_marker(self):
         return None if self.last_marker is None else self.time - self.last_marker
 
+    def _searching(self):
+        """STATUS bit 0, from the accepted marker to the refused limit."""
+        elapsed = self._since_marker()
+        return elapsed is not None and elapsed < self.timing.marker_refused_before
+
     def _count(self, address):
         self.counters[address] = min(COUNTER_MAX, self.counters[address] + 1)
         self.counter_time[address] = self.time
@@ -416,7 +420,7 @@ class CatModel:
         if ALIGN0 <= address < ALIGN0 + BEAMS:
             self.staged["align"][address - ALIGN0] = to_signed(value, 11)
         elif GAIN0 <= address < GAIN0 + BEAMS:
-            self.staged["gain"][address - GAIN0] = clamp(to_signed(value, 12), -8, 8)
+            self.staged["gain"][address - GAIN0] = clamp(to_signed(value, 5), -8, 8)
         elif address == RIDGE_MIN:
             self.staged["ridge_min"] = value
         elif address in COUNTERS:
@@ -433,6 +437,8 @@ class CatModel:
             return self.counters[address]
         if address == FRAME:
             return self.frame & 0xFFF
+        if address == STATUS:
+            return int(self._searching())
         if address == ID:
             return CHIP_ID
         return 0
@@ -443,11 +449,12 @@ class CatModel:
             band = self.timing.read_band
             if band[0] <= elapsed <= band[1]:
                 self._fail(f"read {elapsed} cycles after a marker, inside the result band")
-            if address == STATUS and elapsed < self.timing.status_idle_from:
-                self._fail(f"STATUS read {elapsed} cycles after a marker, chip may be busy")
-            if address == FRAME and elapsed < FRAME_SETTLED_AFTER:
-                self._fail(f"FRAME read {elapsed} cycles after a marker")
-        if address in COUNTERS and self.counter_time[address] is not None:
+            if address == STATUS and not self._searching() and elapsed < self.timing.status_idle_from:
+                self._fail(f"STATUS read {elapsed} cycles after a marker, at the end of the search")
+
+        # A queue's drop, or the error of a header cut off by this read, may
+        # be counted just after the read. A refused marker never is.
+        if address in COUNTERS and address != OVERRUNS and self.counter_time[address] is not None:
             if self.time - self.counter_time[address] < COUNTER_SETTLED_AFTER:
                 self._fail(f"counter 0x{address:02X} read right after it counted")
 

@@ -207,15 +207,33 @@ def test_reset_values():
 def test_staged_writes_and_clamp():
     link = Link()
     cases = [(ALIGN0, 0x3FF, 0x3FF), (ALIGN0 + 1, 0x400, 0xC00), (ALIGN0 + 2, 0x805, 0x005),
+             (ALIGN0 + 3, 0x7FC, 0xFFC),
              (GAIN0, 0x00C, 0x008), (GAIN0 + 1, 0xFF3, 0xFF8), (GAIN0 + 2, 0xFF8, 0xFF8),
-             (GAIN0 + 3, 0x007, 0x007), (GAIN0 + 4, 0x010, 0x008), (GAIN0 + 5, 0x800, 0xFF8),
+             (GAIN0 + 3, 0x007, 0x007), (GAIN0 + 4, 0x010, 0xFF8), (GAIN0 + 5, 0x800, 0x000),
+             (GAIN0, 0x7FF, 0xFFF), (GAIN0 + 1, 0xAA9, 0x008),
              (RIDGE_MIN, 0xABC, 0xABC), (0x07, 0x123, 0x000),
              (ID, 0x000, 0xCA7), (FRAME, 0x555, 0x000)]
     for address, value, readback in cases:
         link.write(address, value, idle=10)
         assert link.read(address, idle=0) == readback
-    assert link.model.staged["align"][:3] == [1023, -1024, 5]
-    assert link.model.committed["align"][:3] == [0, 0, 0]
+    assert link.model.staged["align"][:4] == [1023, -1024, 5, -4]
+    assert link.model.committed["align"][:4] == [0, 0, 0, 0]
+
+
+def test_gain_keeps_its_field():
+    # Every 5-bit field under every pattern of bits [11:5], against the
+    # interface's range, and the integration notes' example, committed.
+    link = Link()
+    for value in range(0x1000):
+        link.model._write(GAIN0 + 2, value)
+        field = value & 0x1F
+        field = field - 32 if field >= 16 else field
+        assert link.model.staged["gain"][2] == max(-8, min(8, field)), hex(value)
+    for word in (0xF00A, 0xE01D, 0xF80A):
+        link.send(word, idle=10)
+    assert link.model.outputs[-1].words == [0x200A, 0x0FFD]
+    link.send(marker_word())
+    assert link.model.committed["gain"][2] == -3
 
 
 def test_configuration_errors():
@@ -265,6 +283,19 @@ def test_read_of_counter_right_after_a_count_is_refused():
     except CaseTimingError:
         return
     raise AssertionError("read was not refused")
+
+
+def test_reads_right_behind_a_marker_count_it():
+    link = Link()
+    link.send(marker_word())
+    assert link.read(FRAME, idle=0) == 1
+    link.send(marker_word(), idle=10)
+    assert link.read(OVERRUNS, idle=0) == 1
+    assert link.read(FRAME, idle=0) == 1
+    assert link.read(STATUS, idle=10) == 1
+    link.wait_marker(ACCEPTED)
+    assert link.read(STATUS, idle=0) == 1
+    assert link.read(FRAME, idle=10) == 2
 
 
 # Frames, markers and windows
@@ -397,14 +428,17 @@ def test_outputs_follow_readiness():
         raise AssertionError("read inside the result band was taken")
 
 
-def test_status_read_while_busy_is_refused():
+def test_status_read_at_the_end_of_a_search_is_refused():
     link = Link()
     link.send(marker_word())
+    assert link.read(STATUS, idle=TIMING.marker_refused_before - 2) == 1
     try:
-        link.read(STATUS, idle=TIMING.read_band[1] + 10)
+        link.read(STATUS, idle=TIMING.read_band[1] - TIMING.marker_refused_before + 10)
     except CaseTimingError:
-        return
-    raise AssertionError("STATUS read during a search was taken")
+        pass
+    else:
+        raise AssertionError("STATUS read at the end of a search was taken")
+    assert link.read(STATUS, idle=TIMING.status_idle_from) == 0
 
 
 # Case files

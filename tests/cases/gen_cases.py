@@ -33,7 +33,8 @@ LANES = 4
 # and is refused, never in between. The testbench relies on this when it
 # takes the first marker after a result as the accepted one. Read headers
 # stay out of TIMING.read_band, which is 200 link cycles either side of the
-# expected result, and a STATUS read waits for the clear. At four lanes a
+# expected result. A STATUS read comes before the refused limit, while the
+# search certainly runs, or once the clear is over. At four lanes a
 # marker is accepted from 3,500 link cycles and refused below 2,800, and
 # the band runs from 2,920 to 3,320. Outside the overflow
 # bursts no beam gets more than 30 of any 45 link cycles, which is what its
@@ -294,9 +295,9 @@ def case_config():
     case.reads(STAGED + [DROPPED, OVERRUNS, CFG_ERRORS, FRAME, STATUS, ID] + unmapped)
 
     # Every staged register is written and read back as the very next word.
-    # GAIN clamps the 12-bit signed write value to -8..8, so 0x010 gives 8
-    # and 0x800 gives -8. The ALIGN write of 0x805 has bit 11 set, which is
-    # not part of the field.
+    # GAIN takes the signed field [4:0] and clamps it to -8..8, so 0x010
+    # gives -8, 0x800 gives 0 and 0x7FF gives -1. The ALIGN write of 0x805
+    # has bit 11 set, which is not part of the field.
     writes = [(0x00, 0x3FF, 0), (0x01, 0xC00, 0x1F), (0x02, 0x805, 0), (0x03, 0xFF6, 0x0A),
               (0x04, 0x123, 0), (0x05, 0x400, 0),
               (0x08, 0x007, 0), (0x09, 0xFF8, 0x15), (0x0A, 0x00C, 0), (0x0B, 0xFF3, 0),
