@@ -405,22 +405,71 @@ def case_config():
           "config: frame 1 must stay below RIDGE_MIN 4,095 only")
     case.differs_with(1, align=align_third, gain=gain_third)
 
-    # Frame 2 is merged by a refused marker, OVERRUNS counts and clears.
+    # Frame 2 is merged by a refused marker, OVERRUNS counts and clears. A
+    # read as the very next word behind either marker must see it counted.
     words = case.ridge(50, 600, [9] * BEAMS) + case.noise(150)
     case.random.shuffle(words)
     first_marker = case.model.last_marker
     case.spread(words[:100], first_marker + 990)
     case.marker_at(first_marker + 1000, spare=0x1FFF)
+    case.read(OVERRUNS)
     case.pause(20)
     case.reads([OVERRUNS])
     case.write(OVERRUNS, 0x001)
     case.reads([OVERRUNS, FRAME])
     case.spread(words[100:], first_marker + FRAME_CYCLES - 20)
     case.marker_at(first_marker + FRAME_CYCLES)
+    case.read(STATUS)
     check(case.result(2)["merged"] == 1, "config: frame 2 must be merged")
+    case.pause(READ_SPACING)
+    config_gain_field(case)
 
     # idle chip: STATUS, FRAME and the committed values
     case.finish([STATUS, FRAME] + STAGED + [DROPPED, OVERRUNS, CFG_ERRORS])
+
+
+def config_gain_field(case):
+    # GAIN keeps the signed field [4:0] of its data word and clamps it to
+    # -8..8. Bits [11:5] are ignored, and each field value goes with upper
+    # bits that would give another value if the whole word were clamped.
+    fields = ((-16, 0x00, -8), (-9, 0x00, -8), (-8, 0x3F, -8), (-1, 0x00, -1), (0, 0x40, 0),
+              (8, 0x7C, 8), (9, 0x55, 8), (15, 0x60, 8))
+    for index, (field, upper, stored) in enumerate(fields):
+        address = GAIN0 + index % BEAMS
+        case.write(address, upper << 5 | field & 0x1F)
+        case.read(address)
+        check(case.model.outputs[-1].words == [0x2000 | address, stored & 0xFFF],
+              f"config: GAIN field {field}")
+        case.pause(READ_SPACING)
+
+    # Frame 3 is searched with gains from such words and GAIN2 written last
+    # as in the integration notes. ALIGN1, ALIGN2 and ALIGN5 have bit 11
+    # opposite to the field's sign.
+    align_words = (0x000, 0x805, 0x7FC, 0x009, 0xFF9, 0x803)
+    gain_words = (0x000, 0x010, 0x000, 0xF88, 0x01F, 0xC0F)
+    for beam in range(BEAMS):
+        case.write(ALIGN0 + beam, align_words[beam])
+        if beam != 2:
+            case.write(GAIN0 + beam, gain_words[beam])
+    for word in (0xF00A, 0xE01D, 0xF80A):
+        case.send(word)
+    check(case.model.outputs[-1].words == [0x200A, 0x0FFD], "config: GAIN2 of the notes")
+    check(case.model.staged["align"] == [0, 5, -4, 9, -7, 3], "config: ALIGN fields")
+    check(case.model.staged["gain"] == [0, -8, -3, 8, -1, 8], "config: GAIN fields")
+
+    # The FRAME read right behind the marker must count it.
+    words = case.ridge(45, 420, [8] * BEAMS) + case.noise(150)
+    case.random.shuffle(words)
+    case.spread(words, case.model.last_marker + FRAME_CYCLES - 20)
+    case.marker_at(case.model.last_marker + FRAME_CYCLES)
+    case.read(FRAME)
+    result = case.result(3)
+    check((result["tilt"], result["position"], result["sum"]) == (45, 420, 48) and result["moved"],
+          "config: frame 3")
+    # GAIN2 at +8 alone, or every word clamped whole, gives another result
+    case.differs_with(3, gain=(0, -8, 8, 8, -1, 8))
+    case.differs_with(3, gain=(0, 8, 8, -8, 8, -8))
+    case.differs_with(3, align=[to_signed(word, 12) for word in align_words])
 
 
 def case_hazards():
