@@ -58,6 +58,7 @@ class CaseWriter:
         self.gap = RESET_IDLE
         self.snapshots = {}
         self.configs = {}
+        self.read_frame_after_marker = False
 
     # Timing
 
@@ -141,6 +142,8 @@ class CaseWriter:
         start = self.now if self.model.last_marker is None else self.model.last_marker
         self.spread(words, start + cycles - tail)
         self.marker_at(start + cycles)
+        if self.read_frame_after_marker:
+            self.read(FRAME)
 
     def offsets(self):
         """o(k,b) that the frame now being collected will be searched with."""
@@ -662,6 +665,12 @@ def case_search():
     # Ridge search corner cases. RIDGE_MIN stays at 4,095 until frame 6, so
     # windows stay at 0 and every offset is align + t(k,b).
     case = CaseWriter("search", 15)
+
+    # Each of the 35 markers is followed by a FRAME read as the very next
+    # link word, which must return the new frame's number. The link and core
+    # clocks meet in the same phase every third link cycle, and the markers
+    # are 3,520 link cycles apart, so they take the three phases in turn.
+    case.read_frame_after_marker = True
     zero = (0,) * BEAMS
     top_counts = {1010 + index: 5 + index for index in range(12)}
 
