@@ -23,7 +23,9 @@
     for (int i = 0; i < 10; i++) begin
       send_event(i % BEAMS, 1000, EVENT_LOST);
     end
+    register_expect(ADDRESS_DROPPED, 10, "DROPPED read right behind events dropped during MBIST");
     send_marker_refused();
+    register_expect(ADDRESS_OVERRUNS, 1, "OVERRUNS read right behind a marker refused during MBIST");
     register_write(ADDRESS_RIDGE_MIN, 2);
     register_expect(ADDRESS_RIDGE_MIN, 2, "write during MBIST");
     wait_until(mbist_start_ns + 10000.0);
