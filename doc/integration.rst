@@ -273,12 +273,19 @@ Configuration registers).
    * - write GAIN2 to -3
      - ``0xF00A``, ``0xE01D``
      - staged, committed by the next accepted marker
+   * - read GAIN2 back
+     - ``0xF80A``
+     - read response ``0x200A``, ``0x0FFD``
    * - clear DROPPED
      - ``0xF018``, ``0xE000``
      - counter at 0, whatever the data
    * - end a frame
      - ``0xC000``
      - frame marker, commits the staged values
+   * - check that the marker was accepted
+     - ``0xF81B``, right behind the marker
+     - ``FRAME`` reads the new frame's number, or the old one if the
+       marker was refused
 
 A write is a header and its data word as the very next link word. The usual
 sequence after start-up is to read the ID, write ALIGN0 to ALIGN5, GAIN0 to

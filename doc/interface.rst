@@ -353,7 +353,8 @@ Configuration registers
 -----------------------
 
 Signed fields are two's complement and read back sign-extended to 12 bits.
-Unmapped addresses read 0 and ignore writes.
+A write takes the field's bits from the data word and ignores the bits
+above them. Unmapped addresses read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -372,8 +373,8 @@ Unmapped addresses read 0 and ignore writes.
      - GAIN0 to GAIN5
      - staged
      - 0
-     - [4:0] ``gain_b``, signed, -8 to 8. A written value outside that range
-       is stored as -8 or 8
+     - [4:0] ``gain_b``, signed, -8 to 8. A written field of -16 to -9 is
+       stored as -8, and one of 9 to 15 as 8
    * - 0x10
      - RIDGE_MIN
      - staged
@@ -603,6 +604,11 @@ Order where requests meet
      - link order decides the frame (see Frames)
    * - A write and a read of one register
      - link order: a read returns every write before it on the link
+   * - A marker and a read of ``FRAME``, ``STATUS`` or ``OVERRUNS``
+       behind it, also as the very next word
+     - link order: after an accepted marker ``FRAME`` reads the new frame's
+       number and ``STATUS`` shows the search running, and a refused one
+       is counted in ``OVERRUNS``
    * - A counter clear and a count in the same cycle
      - the count is kept (reads 1)
    * - Two counts for one counter in one cycle (a drop as MBIST starts and a
@@ -610,7 +616,8 @@ Order where requests meet
        finding the read buffer full)
      - both are counted
    * - A dropped event and a read of ``DROPPED`` one or two words behind it
-     - the drop may be counted after the read
+     - a drop by a queue may be counted after the read. An event dropped
+       during a bank clear or an MBIST run is counted before it
    * - A result packet and a read response
      - order of readiness, the result first when ready together
    * - MBIST_RUN during a search
