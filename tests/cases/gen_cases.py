@@ -33,7 +33,8 @@ LANES = 4
 # and is refused, never in between. The testbench relies on this when it
 # takes the first marker after a result as the accepted one. Read headers
 # stay out of TIMING.read_band, which is 200 link cycles either side of the
-# expected result, and a STATUS read waits for the clear. At four lanes a
+# expected result. A STATUS read comes before the refused limit, while the
+# search certainly runs, or once the clear is over. At four lanes a
 # marker is accepted from 3,500 link cycles and refused below 2,800, and
 # the band runs from 2,920 to 3,320. Outside the overflow
 # bursts no beam gets more than 30 of any 45 link cycles, which is what its
@@ -57,6 +58,7 @@ class CaseWriter:
         self.gap = RESET_IDLE
         self.snapshots = {}
         self.configs = {}
+        self.read_frame_after_marker = False
 
     # Timing
 
@@ -140,6 +142,8 @@ class CaseWriter:
         start = self.now if self.model.last_marker is None else self.model.last_marker
         self.spread(words, start + cycles - tail)
         self.marker_at(start + cycles)
+        if self.read_frame_after_marker:
+            self.read(FRAME)
 
     def offsets(self):
         """o(k,b) that the frame now being collected will be searched with."""
@@ -294,9 +298,9 @@ def case_config():
     case.reads(STAGED + [DROPPED, OVERRUNS, CFG_ERRORS, FRAME, STATUS, ID] + unmapped)
 
     # Every staged register is written and read back as the very next word.
-    # GAIN clamps the 12-bit signed write value to -8..8, so 0x010 gives 8
-    # and 0x800 gives -8. The ALIGN write of 0x805 has bit 11 set, which is
-    # not part of the field.
+    # GAIN takes the signed field [4:0] and clamps it to -8..8, so 0x010
+    # gives -8, 0x800 gives 0 and 0x7FF gives -1. The ALIGN write of 0x805
+    # has bit 11 set, which is not part of the field.
     writes = [(0x00, 0x3FF, 0), (0x01, 0xC00, 0x1F), (0x02, 0x805, 0), (0x03, 0xFF6, 0x0A),
               (0x04, 0x123, 0), (0x05, 0x400, 0),
               (0x08, 0x007, 0), (0x09, 0xFF8, 0x15), (0x0A, 0x00C, 0), (0x0B, 0xFF3, 0),
@@ -404,22 +408,71 @@ def case_config():
           "config: frame 1 must stay below RIDGE_MIN 4,095 only")
     case.differs_with(1, align=align_third, gain=gain_third)
 
-    # Frame 2 is merged by a refused marker, OVERRUNS counts and clears.
+    # Frame 2 is merged by a refused marker, OVERRUNS counts and clears. A
+    # read as the very next word behind either marker must see it counted.
     words = case.ridge(50, 600, [9] * BEAMS) + case.noise(150)
     case.random.shuffle(words)
     first_marker = case.model.last_marker
     case.spread(words[:100], first_marker + 990)
     case.marker_at(first_marker + 1000, spare=0x1FFF)
+    case.read(OVERRUNS)
     case.pause(20)
     case.reads([OVERRUNS])
     case.write(OVERRUNS, 0x001)
     case.reads([OVERRUNS, FRAME])
     case.spread(words[100:], first_marker + FRAME_CYCLES - 20)
     case.marker_at(first_marker + FRAME_CYCLES)
+    case.read(STATUS)
     check(case.result(2)["merged"] == 1, "config: frame 2 must be merged")
+    case.pause(READ_SPACING)
+    config_gain_field(case)
 
     # idle chip: STATUS, FRAME and the committed values
     case.finish([STATUS, FRAME] + STAGED + [DROPPED, OVERRUNS, CFG_ERRORS])
+
+
+def config_gain_field(case):
+    # GAIN keeps the signed field [4:0] of its data word and clamps it to
+    # -8..8. Bits [11:5] are ignored, and each field value goes with upper
+    # bits that would give another value if the whole word were clamped.
+    fields = ((-16, 0x00, -8), (-9, 0x00, -8), (-8, 0x3F, -8), (-1, 0x00, -1), (0, 0x40, 0),
+              (8, 0x7C, 8), (9, 0x55, 8), (15, 0x60, 8))
+    for index, (field, upper, stored) in enumerate(fields):
+        address = GAIN0 + index % BEAMS
+        case.write(address, upper << 5 | field & 0x1F)
+        case.read(address)
+        check(case.model.outputs[-1].words == [0x2000 | address, stored & 0xFFF],
+              f"config: GAIN field {field}")
+        case.pause(READ_SPACING)
+
+    # Frame 3 is searched with gains from such words and GAIN2 written last
+    # as in the integration notes. ALIGN1, ALIGN2 and ALIGN5 have bit 11
+    # opposite to the field's sign.
+    align_words = (0x000, 0x805, 0x7FC, 0x009, 0xFF9, 0x803)
+    gain_words = (0x000, 0x010, 0x000, 0xF88, 0x01F, 0xC0F)
+    for beam in range(BEAMS):
+        case.write(ALIGN0 + beam, align_words[beam])
+        if beam != 2:
+            case.write(GAIN0 + beam, gain_words[beam])
+    for word in (0xF00A, 0xE01D, 0xF80A):
+        case.send(word)
+    check(case.model.outputs[-1].words == [0x200A, 0x0FFD], "config: GAIN2 of the notes")
+    check(case.model.staged["align"] == [0, 5, -4, 9, -7, 3], "config: ALIGN fields")
+    check(case.model.staged["gain"] == [0, -8, -3, 8, -1, 8], "config: GAIN fields")
+
+    # The FRAME read right behind the marker must count it.
+    words = case.ridge(45, 420, [8] * BEAMS) + case.noise(150)
+    case.random.shuffle(words)
+    case.spread(words, case.model.last_marker + FRAME_CYCLES - 20)
+    case.marker_at(case.model.last_marker + FRAME_CYCLES)
+    case.read(FRAME)
+    result = case.result(3)
+    check((result["tilt"], result["position"], result["sum"]) == (45, 420, 48) and result["moved"],
+          "config: frame 3")
+    # GAIN2 at +8 alone, or every word clamped whole, gives another result
+    case.differs_with(3, gain=(0, -8, 8, 8, -1, 8))
+    case.differs_with(3, gain=(0, 8, 8, -8, 8, -8))
+    case.differs_with(3, align=[to_signed(word, 12) for word in align_words])
 
 
 def case_hazards():
@@ -612,6 +665,12 @@ def case_search():
     # Ridge search corner cases. RIDGE_MIN stays at 4,095 until frame 6, so
     # windows stay at 0 and every offset is align + t(k,b).
     case = CaseWriter("search", 15)
+
+    # Each of the 35 markers is followed by a FRAME read as the very next
+    # link word, which must return the new frame's number. The link and core
+    # clocks meet in the same phase every third link cycle, and the markers
+    # are 3,520 link cycles apart, so they take the three phases in turn.
+    case.read_frame_after_marker = True
     zero = (0,) * BEAMS
     top_counts = {1010 + index: 5 + index for index in range(12)}
 
