@@ -196,6 +196,27 @@ module cat_core (
     .config_error     (config_error)
   );
 
+  // Strobes only on clock edges
+  // The queues, the search unit, the registers and out_tx sample these
+  // strobes and are kept across a link reset. A strobe that moves in the
+  // low phase of clk_core, other than in a core reset, would reach them in
+  // mid-cycle. One edge per process, so that synthesis reads each as an
+  // empty clocked process once the assertions are dropped.
+  logic [7:0] parser_strobes;
+
+  assign parser_strobes = {word_valid, event_valid, marker_push, marker_refused, reg_write, reg_read,
+                           event_dropped, config_error};
+
+  for (genvar i = 0; i < 8; i++) begin : g_strobe_check
+    always @(posedge parser_strobes[i]) begin
+      rise_on_clock_edge: assert (clk_core || !rst_n || test_mode);
+    end
+
+    always @(negedge parser_strobes[i]) begin
+      fall_on_clock_edge: assert (clk_core || !rst_n || test_mode);
+    end
+  end
+
   // Configuration registers
   logic [11:0]     reg_read_data;
   logic            response_dropped;
