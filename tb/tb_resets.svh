@@ -107,10 +107,133 @@
     register_expect('h3F, 0, {label, ", unmapped register"});
   endtask
 
+  // Rising clk_core edges, to place a link reset inside a core cycle
+  real core_rise_ns = 0.0;
+
+  always @(posedge clk_core) begin
+    core_rise_ns = $realtime;
+  end
+
+  // Returns 1 ns after a link edge that follows a rising clk_core edge by
+  // less than a third of its period, so that the next word is sampled at
+  // one fixed phase of clk_core. At that phase a word reaches the parser's
+  // outputs on the fifth rising clk_core edge after it is sampled.
+  localparam int STROBE_EDGE = 5;
+
+  task automatic link_align_core();
+    real phase;
+    phase = core_period_ns;
+    while (phase >= core_period_ns / 3.0) begin
+      link_align();
+      phase = $realtime - 1.0 - core_rise_ns;
+      if (phase < 0.0) begin
+        phase += core_period_ns;
+      end
+    end
+  endtask
+
+  // Start of the core cycle in which the word on the next link edge leaves
+  // the parser, for a call 1 ns after a link edge
+  function automatic real strobe_cycle_ns();
+    real word_edge_ns;
+    real edge_ns;
+    word_edge_ns = $realtime - 1.0 + LINK_PERIOD_NS;
+    edge_ns = core_rise_ns;
+    while (edge_ns <= word_edge_ns) begin
+      edge_ns += core_period_ns;
+    end
+    return edge_ns + real'(STROBE_EDGE - 1) * core_period_ns;
+  endfunction
+
+  // link_rst_n at its minimum length, falling at the given time
+  task automatic link_reset_at(input real fall_ns);
+    #(fall_ns - $realtime);
+    link_rst_n = 1'b0;
+    #(link_rst_minimum_ns());
+    link_rst_n = 1'b1;
+  endtask
+
+  // A read of RIDGE_MIN in mid-traffic, with link_rst_n falling offset_ns
+  // after the start of the core cycle in which the read leaves the parser.
+  // The read is answered once or not at all, and the next read gets exactly
+  // its own answer.
+  task automatic read_reset_point(input real offset_ns);
+    string label;
+    logic [31:0] response;
+    label = $sformatf("link_rst_n %.2f ns into a read's core cycle", offset_ns);
+    link_align_core();
+    fork
+      begin
+        link_word(read_header(ADDRESS_RIDGE_MIN));
+        send_background(4, EVENT_MAYBE);
+      end
+      link_reset_at(strobe_cycle_ns() + offset_ns);
+    join
+    core_cycles(40);
+    if (response_queue.size() > 1) begin
+      fail($sformatf("%s: %0d read responses for one read", label, response_queue.size()));
+    end
+    while (response_queue.size() != 0) begin
+      response = response_queue.pop_front();
+      if (response !== {16'h2000 | 16'(ADDRESS_RIDGE_MIN), 4'h0, 12'(staged_ridge_min)}) begin
+        fail($sformatf("%s: read response %08h", label, response));
+      end
+    end
+    register_expect(ADDRESS_ID, 'hCA7, {label, ", next read"});
+  endtask
+
+  // A frame ended by a marker in mid-traffic, with link_rst_n falling
+  // offset_ns after the start of the core cycle in which the marker leaves
+  // the parser. Every beam takes the marker or none does: FRAME, STATUS and
+  // the counters show one of the two, and a taken marker gives the frame's
+  // result while the reads run. A lost marker leaves the frame open.
+  task automatic marker_reset_point(input real offset_ns, input int ridge_bin, input int reads,
+                                    inout int read_point, output bit taken);
+    string label;
+    int frame;
+    int status;
+    label = $sformatf("link_rst_n %.2f ns into a marker's core cycle", offset_ns);
+    send_background(12, EVENT_COUNTED);
+    send_ridge(ridge_bin, 3);
+    link_idle(4);
+    link_align_core();
+    fork
+      begin
+        link_word(marker_word());
+        send_background(8, EVENT_MAYBE);
+      end
+      link_reset_at(strobe_cycle_ns() + offset_ns);
+    join
+    link_idle(2);
+    register_read(ADDRESS_FRAME, frame);
+    register_read(ADDRESS_STATUS, status);
+    taken = frame == (frame_number + 1) % 4096;
+    if (!taken && frame != frame_number) begin
+      fail($sformatf("%s: FRAME reads %0d, expected %0d or %0d", label, frame, frame_number,
+                     (frame_number + 1) % 4096));
+    end
+    if (status < 0 || status[0] !== taken) begin
+      fail($sformatf("%s: STATUS reads %03h with FRAME at %0d", label, status, frame));
+    end
+    expect_counters(0, 0, 0, label);
+    if (taken) begin
+      reference_marker_accepted();
+      repeat (reads) begin
+        read_reset_point(-core_period_ns + real'(read_point) * core_period_ns / 8.0);
+        read_point++;
+      end
+      expect_result(label);
+      core_cycles(RESULT_CLEAR_CYCLES);
+    end
+  endtask
+
   task automatic run_resets();
     int value;
     logic unused;
     real release_ns;
+    int read_point;
+    bit taken;
+    real marker_offsets [8] = '{-3.5, -0.5, 0.0, 1.0 / 6.0, 2.0 / 6.0, 3.0 / 6.0, 4.0 / 6.0, 5.0 / 6.0};
     watchdog_ns = 700000.0;
     power_on_reset(RESET_LONG_NS, RESET_LONG_NS, RESET_LONG_NS);
 
@@ -274,6 +397,24 @@
     expect_counters(0, 0, 0, "MBIST aborted by trst_n");
     checked_frame(930, 2, "frame 4 after trst_n aborted MBIST");
     checked_frame(1015, 2, "frame 5 after trst_n aborted MBIST");
+
+    // link_rst_n falling early enough to lose a marker, in the low phase of
+    // the cycle before the marker's, at six points of the marker's own core
+    // cycle and at sixteen points of a read's cycle and the one before it
+    read_point = 0;
+    foreach (marker_offsets[i]) begin
+      marker_reset_point(marker_offsets[i] * core_period_ns, 830 + 11 * i, 2, read_point, taken);
+    end
+    while (read_point < 16) begin
+      read_reset_point(-core_period_ns + real'(read_point) * core_period_ns / 8.0);
+      read_point++;
+    end
+    if (!taken) begin
+      send_marker_accepted();
+      expect_result("frame after the last marker lost to link_rst_n");
+      core_cycles(RESULT_CLEAR_CYCLES);
+    end
+    checked_frame(1005, 2, "frame after link_rst_n in markers and reads");
   endtask
 
   // One point of the sweep: a read of ID is sampled on a link edge, and a
