@@ -123,16 +123,30 @@ reason = "MBIST status into tck; it is static while the TAP captures it after a 
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "link_rst_n", "trst_n"]
-to = ["u_core.u_core_reset_sync.stage*", "u_core.u_fifo_reset_sync.stage*", "u_core.u_link_reset_sync.stage*", "u_core.u_tck_reset_sync.stage*"]
+from = ["rst_n"]
+to = ["u_core.u_core_reset_sync.stage*", "u_core.u_fifo_reset_sync.stage*", "u_core.u_link_reset_sync.stage*"]
 modes = ["func", "bist", "jtag"]
-reason = "reset pads, asserted asynchronously and released through a synchronizer in each domain"
+reason = "core reset pad, asserted asynchronously and released through a synchronizer on clk_core for the core and the FIFO's read side and on link_clk for the capture and write side"
+
+[[crossing]]
+scheme = "reset"
+from = ["trst_n"]
+to = ["u_core.u_tck_reset_sync.stage*"]
+modes = ["func", "bist", "jtag"]
+reason = "TAP reset pad, asserted asynchronously and released through a synchronizer on tck"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["link_rst_n"]
+to = ["u_core.u_link_rx.u_capture_enable_sync.stage1_q", "u_core.u_link_rx.u_read_enable_sync.stage1_q"]
+modes = ["func", "bist", "jtag"]
+reason = "link reset pad, which clears no flop: it is sampled as a level on link_clk, where it stops the capture, and on clk_core, where the read side drops the FIFO's words and the parser drops a pending header, so the parser's strobes change only on clk_core edges"
 
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "link_rst_n", "trst_n"]
 modes = ["scan_shift", "scan_capture"]
-reason = "test mode bypasses the reset synchronizers, and the tester holds the reset pads while the chains shift and capture"
+reason = "test mode bypasses the synchronizers of rst_n and trst_n, link_rst_n only feeds the two scan flops that sample it, and the tester holds the reset pads while the chains shift and capture"
 
 [[crossing]]
 scheme = "static"
