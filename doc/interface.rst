@@ -425,8 +425,11 @@ or two words ahead may be counted just after the read.
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a synchronizer in
-each clock domain it acts on. Every clock must run during a reset.
+``rst_n`` and ``trst_n`` are asserted asynchronously and released through a
+synchronizer in each clock domain they act on. ``link_rst_n`` resets no
+flip-flop. It is sampled through a synchronizer in the ``link_clk`` and the
+``clk_core`` domains, so it may fall and rise at any time, also in
+mid-traffic. Every clock must run during a reset.
 
 .. list-table::
    :header-rows: 1
@@ -441,8 +444,8 @@ each clock domain it acts on. Every clock must run during a reset.
        all twelve banks are cleared (256 cycles).
      - 8 ``clk_core`` cycles and 4 ``link_clk`` cycles (100 ns)
    * - ``link_rst_n``
-     - Link capture registers and the link FIFO flushed, pending header
-       cleared. Registers, counters, banks and the search are kept.
+     - Link capture stopped, words left in the link FIFO discarded, pending
+       header cleared. Registers, counters, banks and the search are kept.
      - 4 ``link_clk`` cycles and 4 ``clk_core`` cycles (70 ns)
    * - ``trst_n``
      - TAP to Test-Logic-Reset, IR to IDCODE, boundary cells to functional
@@ -453,14 +456,17 @@ After ``trst_n`` rises, the TAP stays in Test-Logic-Reset over the next two
 rising edges of ``tck`` and samples ``tms`` from the third one on.
 
 Words that arrive while ``rst_n`` or ``link_rst_n`` is low are discarded
-without being counted. After ``link_rst_n`` rises, the words on the first two
-rising edges of ``link_clk`` are discarded without being counted, and the
-word on the third edge is accepted. After ``rst_n`` rises, words are read by
-the core from its fourth ``clk_core`` cycle on, and until the bank clear ends
-(at most 300 ``clk_core`` cycles after release) events are dropped and
-counted in ``DROPPED``, markers are refused and counted in ``OVERRUNS``, and
-configuration words are processed. Words that the core reads in its first
-three cycles after release may be discarded without being counted.
+without being counted. A word sampled less than one ``link_clk`` and two
+``clk_core`` cycles (25 ns) before ``link_rst_n`` falls may be discarded as
+well. A marker or register access is either processed in full or
+discarded. After ``link_rst_n`` rises, the words on the first two rising
+edges of ``link_clk`` are discarded without being counted, and the word on
+the third edge is accepted. After ``rst_n`` rises, the words on the first
+four rising edges of ``link_clk`` are discarded without being counted, and
+the word on the fifth edge is accepted. Until the bank clear ends (at most
+300 ``clk_core`` cycles after release) events are dropped and counted in
+``DROPPED``, markers are refused and counted in ``OVERRUNS``, and
+configuration words are processed.
 
 MBIST
 -----
@@ -574,8 +580,8 @@ Scan test
 ---------
 
 With ``test_mode`` at 1 every flip-flop is clocked from ``clk_core``, the
-reset synchronizers are bypassed so that ``rst_n``, ``link_rst_n`` and
-``trst_n`` reset their domains directly, and clock gates are opened by
+reset synchronizers are bypassed so that ``rst_n`` and ``trst_n`` reset their
+domains directly, ``link_rst_n`` resets nothing, and clock gates are opened by
 ``scan_en``. The eight chains run from ``link_data[i]`` to ``out_data[i]``
 (``i`` = 0 to 7), shifting while ``scan_en`` is 1. While ``test_mode`` is 1,
 ``out_data[i]`` shows the last flip-flop of chain ``i`` and the boundary
