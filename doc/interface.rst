@@ -436,8 +436,11 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released through a synchronizer in
-each clock domain it acts on. Every clock must run during a reset, except
-``tck``, which may stop while ``trst_n`` is low.
+each clock domain it acts on. ``link_rst_n`` resets no flip-flop of the link
+path. Its synchronized level stops the capture and makes the core drop the
+words still in the link FIFO, so it may fall and rise at any time, also in
+mid-traffic. Every clock must run during a reset, except ``tck``, which may
+stop while ``trst_n`` is low.
 
 .. list-table::
    :header-rows: 1
@@ -452,8 +455,8 @@ each clock domain it acts on. Every clock must run during a reset, except
        all twelve banks are cleared (256 cycles).
      - 8 ``clk_core`` cycles and 4 ``link_clk`` cycles (100 ns)
    * - ``link_rst_n``
-     - Link capture registers and the link FIFO flushed, pending header
-       cleared. Registers, counters, banks and the search are kept.
+     - Link capture stopped, words left in the link FIFO discarded, pending
+       header cleared. Registers, counters, banks and the search are kept.
      - 4 ``link_clk`` cycles and 4 ``clk_core`` cycles (70 ns)
    * - ``trst_n``
      - TAP to Test-Logic-Reset, IR to IDCODE, boundary cells to functional
@@ -470,7 +473,8 @@ word on the third edge is accepted. After ``rst_n`` rises, as after
 ``link_rst_n``, the words on the first two rising edges of ``link_clk`` are
 discarded without being counted. Words sampled at the link pads less than
 60 ns before ``link_rst_n`` falls may be discarded without being counted,
-and older words are processed. After ``rst_n`` rises, words are read by
+and older words are processed. A marker or register access is either
+processed in full or discarded. After ``rst_n`` rises, words are read by
 the core from its fourth ``clk_core`` cycle on, and until the bank clear ends
 (at most 300 ``clk_core`` cycles after release) events are dropped and
 counted in ``DROPPED``, markers are refused and counted in ``OVERRUNS``, and
@@ -596,8 +600,8 @@ Scan test
 ---------
 
 With ``test_mode`` at 1 every flip-flop is clocked from ``clk_core``, the
-reset synchronizers are bypassed so that ``rst_n``, ``link_rst_n`` and
-``trst_n`` reset their domains directly, and clock gates are opened by
+reset synchronizers are bypassed so that ``rst_n`` and ``trst_n`` reset their
+domains directly, ``link_rst_n`` resets nothing, and clock gates are opened by
 ``scan_en``. The eight chains run from ``link_data[i]`` to ``out_data[i]``
 (``i`` = 0 to 7), shifting while ``scan_en`` is 1. While ``test_mode`` is 1,
 ``out_data[i]`` shows the last flip-flop of chain ``i`` and the boundary

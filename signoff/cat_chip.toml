@@ -123,10 +123,24 @@ reason = "MBIST status into tck; it is static while the TAP captures it after a 
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "link_rst_n", "trst_n"]
-to = ["u_core.u_core_reset_sync.stage*", "u_core.u_fifo_reset_sync.stage*", "u_core.u_link_reset_sync.stage*", "u_core.u_link_capture_sync.stage*", "u_core.u_link_read_sync.stage*", "u_core.u_tck_reset_sync.stage*"]
+from = ["rst_n"]
+to = ["u_core.u_core_reset_sync.stage*", "u_core.u_fifo_reset_sync.stage*", "u_core.u_link_reset_sync.stage*"]
 modes = ["func", "bist", "jtag"]
-reason = "reset pads, asserted asynchronously and released through a synchronizer in each domain"
+reason = "core reset pad, asserted asynchronously and released through a synchronizer on clk_core for the core and the FIFO's read side and on link_clk for the capture and write side"
+
+[[crossing]]
+scheme = "reset"
+from = ["trst_n"]
+to = ["u_core.u_tck_reset_sync.stage*"]
+modes = ["func", "bist", "jtag"]
+reason = "TAP reset pad, asserted asynchronously and released through a synchronizer on tck"
+
+[[crossing]]
+scheme = "reset"
+from = ["link_rst_n"]
+to = ["u_core.u_link_capture_sync.stage*", "u_core.u_link_read_sync.stage*"]
+modes = ["func", "bist", "jtag"]
+reason = "link reset pad, asserted asynchronously and released through a synchronizer on link_clk and one on clk_core; their levels reset no flop but stop the capture and make the read side drop the FIFO's words, so the parser's strobes change only on clk_core edges"
 
 [[crossing]]
 scheme = "other"
