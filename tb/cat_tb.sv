@@ -10,6 +10,9 @@ module cat_tb;
 
   real core_period_ns = 7.5;
 
+  // The overflow run moves the link clock off its nominal period
+  real link_period_ns = LINK_PERIOD_NS;
+
   logic clk_core = 1'b0;
   logic link_clk = 1'b0;
   logic tck = 1'b0;
@@ -29,13 +32,18 @@ module cat_tb;
     end
   end
 
+  // The high phase is cut to whole picoseconds and the low phase takes the
+  // rest, so that a period such as 9.999 ns is kept exactly. A period changed
+  // during the high phase sets the length of that cycle.
   initial begin
+    real high_ns;
     #3.1;
     forever begin
+      high_ns = $floor(link_period_ns * 500.0) / 1000.0;
       link_clk = 1'b1;
-      #(LINK_PERIOD_NS / 2.0);
+      #(high_ns);
       link_clk = 1'b0;
-      #(LINK_PERIOD_NS / 2.0);
+      #(link_period_ns - high_ns);
     end
   end
 

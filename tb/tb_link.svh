@@ -51,7 +51,7 @@
       link_valid = 1'b1;
       link_data = link_next_word;
       if (link_next_word[15:13] == 3'd6) begin
-        marker_edges_ns.push_back($realtime - LINK_LAUNCH_NS + LINK_PERIOD_NS);
+        marker_edges_ns.push_back($realtime - LINK_LAUNCH_NS + link_period_ns);
       end
       link_next_full = 1'b0;
     end else if (!link_hold) begin
