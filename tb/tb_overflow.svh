@@ -1,47 +1,103 @@
 // Queue overflow run
 
+  real core_edge_ns = 0.0;
+
+  always @(posedge clk_core) begin
+    core_edge_ns = $realtime;
+  end
+
+  // Back-to-back events to one beam, the first sampled offset_ns after a
+  // clk_core edge. The link cycle before the first event is stretched by up
+  // to one core period to reach that phase, and the events follow on
+  // consecutive edges. Two idle words at the set period come first, because
+  // the receiver may need link_clk edges after a word to take it in, and a
+  // stretched edge there would delay the last event of the burst before.
+  task automatic send_burst(input int beam, input int bin, input int count, input real offset_ns,
+                            input event_fate_t fate);
+    real period_ns;
+    real stretch_ns;
+    period_ns = link_period_ns;
+    link_idle(2);
+    link_align();
+    stretch_ns = offset_ns - ($realtime - 1.0 + period_ns - core_edge_ns);
+    stretch_ns = stretch_ns - core_period_ns * $floor(stretch_ns / core_period_ns);
+    link_period_ns = period_ns + stretch_ns;
+    send_event(beam, bin, fate);
+    @(negedge link_clk);
+    #0.5;
+    link_period_ns = period_ns;
+    repeat (count - 1) begin
+      send_event(beam, bin, fate);
+    end
+  endtask
+
+  // Bursts of count events, the first one sampled at every step_ns of the
+  // clk_core period, with link_clk at period_ns. The beams take turns, so a
+  // queue has long drained before its next burst. out_err shows the first
+  // burst that lost an event, which the note names.
+  task automatic burst_sweep(input int count, input real period_ns, input real step_ns);
+    int bursts;
+    real start_ns;
+    real lossy_ns;
+    string label;
+    bursts = int'($floor(core_period_ns / step_ns + 0.5));
+    label = $sformatf("%0d bursts of %0d events, link_clk at %.3f ns", bursts, count, period_ns);
+    link_period_ns = period_ns;
+    register_write(ADDRESS_DROPPED, 0);
+    link_idle(20);
+    start_ns = $realtime;
+    lossy_ns = -1.0;
+    for (int burst = 0; burst < bursts; burst++) begin
+      send_burst(burst % BEAMS, 900, count, real'(burst) * step_ns, EVENT_COUNTED);
+      if (out_err === 1'b1 && lossy_ns < 0.0) begin
+        lossy_ns = real'(burst - 1) * step_ns;
+      end
+    end
+    link_idle(30);
+    if (out_err === 1'b1 && lossy_ns < 0.0) begin
+      lossy_ns = real'(bursts - 1) * step_ns;
+    end
+    register_expect(ADDRESS_DROPPED, 0, label);
+    if (lossy_ns >= 0.0) begin
+      note($sformatf("%s: out_err rose after the burst at %.3f ns from a clk_core edge", label, lossy_ns));
+    end
+    note($sformatf("%s: %.1f us", label, ($realtime - start_ns) / 1000.0));
+    link_period_ns = LINK_PERIOD_NS;
+  endtask
+
   task automatic run_overflow();
     int dropped;
     int value;
     bit arrived;
-    watchdog_ns = 1000000.0;
+    watchdog_ns = 2000000.0;
     power_on_reset(RESET_LONG_NS, RESET_LONG_NS, RESET_LONG_NS);
     dropped = 0;
 
-    // 45 back-to-back events to one beam are absorbed. The link and core
-    // clocks come back to the same phase every third link cycle, so three
-    // bursts that start on different slots modulo 3 cover every phase.
+    // Bursts into an empty queue, swept over the phase of clk_core. A queue
+    // absorbs 49 events in every phase at the nominal periods, and 48 with
+    // link_clk 100 ppm fast or slow. The sweeps of bursts of 46 in 10 ps
+    // steps would also find a loss confined to a window of phases about
+    // 45 ps wide, which is what a link clock 100 ppm fast gives. A slow link
+    // clock only spreads a burst out, so its sweep takes 20 ps steps to
+    // save run time.
     for (int round = 0; round < 2; round++) begin
       for (int beam = 0; beam < BEAMS; beam++) begin
         send_event(beam, 900, EVENT_COUNTED);
       end
     end
-    for (int burst = 0; burst < 3; burst++) begin
-      link_idle(100);
-      while ((link_slot + 1) % 3 != burst) begin
-        link_idle(1);
-      end
-      repeat (45) begin
-        send_event(1 + 2 * burst, 900, EVENT_COUNTED);
-      end
-      register_read(ADDRESS_DROPPED, value);
-      if (value != dropped) begin
-        fail($sformatf("burst of 45 events to beam %0d from link slot %0d modulo 3: %0d dropped",
-                       1 + 2 * burst, burst, value - dropped));
-      end
-      dropped = value;
-    end
-    link_idle(30);
+    burst_sweep(49, LINK_PERIOD_NS, 0.25);
+    burst_sweep(48, 9.999, 0.25);
+    burst_sweep(48, 10.001, 0.25);
+    burst_sweep(46, 9.999, 0.01);
+    burst_sweep(46, 10.001, 0.02);
     send_marker_accepted();
-    register_expect(ADDRESS_DROPPED, 0, "bursts of 45 events to one beam");
-    expect_result("frame 0 with bursts of 45 events");
-    register_write(ADDRESS_DROPPED, 0);
-    dropped = 0;
+    register_expect(ADDRESS_DROPPED, 0, "bursts of 46 to 49 events to one beam");
+    expect_result("frame 0 with bursts of 46 to 49 events");
     core_cycles(RESULT_CLEAR_CYCLES);
 
     // 60 back-to-back events to one bin of each beam in turn, each with a
-    // marker straight after them. The queue holds 15 events and drains one
-    // every two core cycles, so the burst loses five in every phase of the
+    // marker straight after them. The queue holds 16 events and drains one
+    // every two core cycles, so the burst loses four in every phase of the
     // crossing. OVERRUNS is read first, which puts the read of DROPPED three
     // words behind the last event, as a queue's drop needs.
     for (int beam = 0; beam < BEAMS; beam++) begin
@@ -58,7 +114,7 @@
       end
       send_marker_accepted();
       register_expect(ADDRESS_OVERRUNS, 0, $sformatf("marker after a burst of 60 events to beam %0d", beam));
-      register_expect_range(ADDRESS_DROPPED, dropped + 5, dropped + 5,
+      register_expect_range(ADDRESS_DROPPED, dropped + 4, dropped + 4,
                             $sformatf("burst of 60 events to beam %0d", beam), value);
       expect_out_err(1'b1, "DROPPED not at 0");
       if (value >= dropped) begin
