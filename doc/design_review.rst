@@ -22,12 +22,13 @@ fixed specification.
        in queue 0 and beam 0 never swaps, so the search never starts and
        every later marker is refused until reset.
      - high
-     - The sixteenth entry of every queue is kept for the marker, so events
-       see the queue full at 15. The queue decides with its exact fill and
-       passes an event that finds it empty straight on, which absorbs a
-       burst of 45 in every phase of the link crossing.
-     - bench run ``overflow`` (bursts of 45 from three phases, then 60 and
-       a marker)
+     - Every queue keeps one entry beyond those open to events for the
+       marker (17 entries, events see the queue full at 16). The queue
+       decides with its exact fill and passes an event that finds it empty
+       straight on, which absorbs a burst of 48 in every phase of the link
+       crossing, also with ``link_clk`` 100 ppm fast.
+     - bench run ``overflow`` (bursts of 46 to 49 swept over the phase of
+       ``clk_core``, then 60 and a marker)
    * - R2 configuration after a marker
      - A marker is dispatched at cycle d with 10 events in queue 0, and a
        ``GAIN`` write that follows it reaches the registers at d+4. The

@@ -271,25 +271,28 @@ are cleared in 256 cycles.
 Events and queues
 ~~~~~~~~~~~~~~~~~
 
-Each beam has a queue of 16 entries. Events may fill 15 of them, and the
-sixteenth is kept for the frame marker, which is never dropped. The queue
+Each beam has a queue of 17 entries. Events may fill 16 of them, and the
+seventeenth is kept for the frame marker, which is never dropped. The queue
 decides on each event from its exact fill in the cycle in which the event
 reaches it, and an event that leaves in that same cycle no longer counts.
 
-* With fewer than 15 events queued, the event is accepted.
-* With 15 events and no marker queued, the event is accepted only if an
+* With fewer than 16 events queued, the event is accepted.
+* With 16 events and no marker queued, the event is accepted only if an
   event leaves in the same cycle.
-* With 15 events and a marker queued, the event is dropped, even if an
+* With 16 events and a marker queued, the event is dropped, even if an
   event leaves in the same cycle.
 
 A dropped event is counted in ``DROPPED``. An event that finds its queue
 empty goes straight on to the accumulator. A beam takes one event every two
 core cycles at most, so it keeps up with two thirds of the link rate. During
 a burst to one beam at the full link rate its queue therefore grows by one
-entry for every three events. A burst of 45 back-to-back events to a beam
-whose queue is empty is absorbed in every phase of the clocks. The first
-event that can be lost is the 47th, depending on the phase, and a burst of
-60 loses five.
+entry for every three events. A burst of 48 back-to-back events to a beam
+whose queue is empty is absorbed in every phase of the clocks, with
+``link_clk`` up to 0.5% faster than its nominal period. At the nominal
+periods, and with a slower ``link_clk``, the 49th is absorbed as well, and
+the first event that can be lost is the 50th, depending on the phase. With
+``link_clk`` faster than nominal the 49th can be lost in a narrow window of
+phases. A burst of 60 loses four.
 
 Output link
 -----------
@@ -594,7 +597,7 @@ Order where requests meet
      - both are counted
    * - Events to one beam, one before and one after a marker
      - the first goes to the old frame, the second to the new one
-   * - An event to a beam whose queue holds 15 events
+   * - An event to a beam whose queue holds 16 events
      - dropped and counted, unless an event leaves in the same cycle and no
        marker is queued. The marker entry stays free.
    * - A marker while a search, a bank clear or a queued marker is pending
