@@ -4,8 +4,8 @@
 // beside the queue. The queue then decides on each event from its exact fill,
 // counting an event that leaves in the same cycle, and an event that finds
 // the queue empty goes on to the accumulator in that cycle. With both, a link
-// burst of 46 events to one beam passes in every phase of the link crossing,
-// also with the link clock slightly faster than its nominal period.
+// burst of 48 events to one beam passes in every phase of the link crossing,
+// also with the link clock 100 ppm faster than its nominal period.
 module beam_queue (
   input  logic       clk,
   input  logic       rst_n,
