@@ -603,8 +603,8 @@ Scan test
 ---------
 
 With ``test_mode`` at 1 every flip-flop is clocked from ``clk_core``, the
-reset synchronizers are bypassed so that ``rst_n`` and ``trst_n`` reset their
-domains directly, ``link_rst_n`` resets nothing, and clock gates are opened by
+reset synchronizers are bypassed so that ``rst_n``, ``link_rst_n`` and
+``trst_n`` act on their domains directly, and clock gates are opened by
 ``scan_en``. The eight chains run from ``link_data[i]`` to ``out_data[i]``
 (``i`` = 0 to 7), shifting while ``scan_en`` is 1. While ``test_mode`` is 1,
 ``out_data[i]`` shows the last flip-flop of chain ``i`` and the boundary
