@@ -400,3 +400,69 @@ drivers of the bank address pins and on fanout buffers of the ECO, not on
 the BIST port registers. D1 and D3 were fixed before run 16 (the balancing
 target, the feed in every pass, the 0.1 ns divider lead, and the size
 derivations), and D2's margin was met by 0.46 ns.
+
+Defects found at the pads after layout
+--------------------------------------
+
+Reading the interface and the integration notes against the RTL at its
+pads, after the layout of run 27, gave four more failing cases. Two of the
+fixes change the architecture (the queue depth and the way ``link_rst_n``
+reaches the link path), so they were worked through the burst tolerance,
+the reset lengths, the crossings and scan like the changes above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 8 26 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1 gain field
+     - The integration notes write GAIN2 to -3 as ``0xF00A``, ``0xE01D``.
+       The data word was clamped as a 12-bit number, so -3 was stored as
+       +8, and every search and window of beam 2 used that slope.
+     - high
+     - The field [4:0] is sign-extended and then clamped to -8..8. ALIGN,
+       the only other signed field, takes [10:0] as it stands.
+     - bench run ``config`` (the notes' example searched, the field values
+       -16 to 15 read back)
+   * - P2 link reset against the parser's strobes
+     - ``link_rst_n`` cleared the parser asynchronously while its
+       receivers ran on. A marker strobe falling late in its cycle could
+       reach one queue after the next ``clk_core`` edge and the others
+       before it, leaving the engine in SWAP until ``rst_n``.
+     - high
+     - No flop of the link path is reset by ``link_rst_n``. Its reset
+       synchronizers on ``link_clk`` and ``clk_core`` give levels that stop
+       the capture and make the read side drop the FIFO's words, so the
+       parser's outputs change only on a ``clk_core`` edge. The FIFO
+       pointers are reset by ``rst_n`` alone.
+     - an assertion in ``cat_core`` that the strobes move only with
+       ``clk_core``; bench run ``resets`` (the fall swept across a marker's
+       and a read's cycle)
+   * - P3 FRAME behind a marker
+     - A read of FRAME as the very next link word behind an accepted marker
+       returned the number of the frame that the marker ended, in two of
+       the three phases of the bench's clocks.
+     - medium
+     - FRAME reads the frame counter plus a marker accepted in the cycle
+       before, which is the cycle in which that read is answered.
+     - bench run ``search`` (a FRAME read behind each of 35 markers)
+   * - P4 burst of 46 with a fast link
+     - With ``link_clk`` 100 ppm fast, a burst of 46 events to one beam
+       lost its last event in 4 of 750 phases, because 15 event entries
+       absorbed exactly 46 at the nominal clock ratio.
+     - medium
+     - 17 entries, 16 open to events, which absorbs 48 in every phase with
+       the link 100 ppm fast or slow.
+     - bench run ``overflow`` (bursts swept over the phase of ``clk_core``
+       at 9.999 and 10.001 ns)
+
+The minimum low time of ``link_rst_n`` (4 ``link_clk`` and 4 ``clk_core``
+cycles) still lets both synchronizers see the pad at every phase. A word
+sampled up to 32 ns before the fall can now be dropped (the interface
+bounds this at 60 ns), and after either reset the first word kept is on the
+third ``link_clk`` edge, as before. The two new synchronizers are ordinary
+scan flops whose reset the test mode takes from the pad.
