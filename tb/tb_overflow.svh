@@ -135,12 +135,25 @@
     // DROPPED saturates. Beam 0 gets over 12,000 back-to-back events in bin
     // 1023, which no ridge position reads while the offsets are 0, so about
     // a third of them are dropped and the result stays exact.
+    //
+    // The marker follows the flood at once and finds 16 events queued, and
+    // the nine events behind it go to the ridge bin. Those that are dropped
+    // must not take the place of a queued event, or the ridge sum grows,
+    // which can show only for a drop in a cycle without a pop. The
+    // accumulator pops in pairs, and a drop misses them only when the pairs
+    // start in the core cycle that no link word reaches. The flood therefore
+    // begins with a lone event and an idle slot, at the phase of clk_core
+    // that puts the pairs there.
     send_ridge(1010, 2);
-    repeat (12400) begin
+    send_burst(0, 1023, 1, 6.25, EVENT_MAYBE);
+    link_idle(1);
+    repeat (12399) begin
       link_word(event_word(0, 1023));
     end
-    link_idle(30);
     send_marker_accepted();
+    repeat (9) begin
+      send_event(0, 1010, EVENT_MAYBE);
+    end
     register_expect(ADDRESS_DROPPED, 'hFFF, "DROPPED after over 4,095 drops");
     expect_result("frame 8 with a flood to beam 0");
     register_write(ADDRESS_DROPPED, 0);
