@@ -10,39 +10,35 @@ at 66.67 MHz. It is one flat level on IHP SG13G2 with its pad ring (71 pads),
 running at 133.33 MHz, with full scan, MBIST on every bank and a JTAG TAP.
 
 **The design is not signed off.** Release 1.0 is commit 3619dec (run 19).
-The latest full run with a verdict is run 24 (`make signoff` from a clean
-clone of commit 72b9757; `runs/24_trial_f_make_signoff.rst`). It builds the
-sealed and filled GDS, and every item of the sign-off command that has
-nothing to do with timing passes, DRC and LVS among them; the top-layer
-routing item cannot serve a chip with bond pads and stays a `tool:` row.
-Setup is met in func, bist and jtag at every corner (+0.246 ns at slow)
-and hold in every mode (+0.043 ns at fast), and our own clock figures met
-both limits there: `clk_core` insertion 3.347 ns and register skew
-0.503 ns with sign-off's extraction. Two misses remained in its sign-off
-reports: rst_n's 7.5 ns test-mode recovery bound in the scan modes
-(-0.373 ns on 21 endpoints, behind a reset buffer on 493 fF) and one
-capacitance pin (302.2 fF against 300 fF), with clock-pin slew at typical
-open (370.87 ps on 54 pins).
+Main's RTL carries four mends made after run 27, each with a bench check
+that fails on the RTL before it: the GAIN field is clamped as the field
+[4:0], `link_rst_n` resets no flop of the link path and acts only through
+the levels of its reset synchronizers, a FRAME read right behind an
+accepted marker includes that marker, and each beam queue holds 16 events
+beside the marker's entry (`doc/design_review.rst`, rows P1 to P4). The
+last run with a sign-off verdict, run 27, is of the RTL before those
+mends. Run 29 is the layout of the mended RTL, from an empty build folder
+at commit 9741e96 (main's RTL, constraints and flow); RUN29_STATUS
 
-Main's flow adds a touch-up stage after the ECO (since b70aad2) aimed at
-those three. Run 26 (commit 150ab54) closed slack and electrical with its
-sizing, but its clock splits put the register skew at 0.624 ns. Run 27
-(commit c8627a3, main's flow; `runs/27_touchup_sizing_make_signoff.rst`)
-keeps the sizing and drops the split, and reads **SIGNOFF OPEN**: 26 items
+Run 27 (commit c8627a3, the flow that main still carries;
+`runs/27_touchup_sizing_make_signoff.rst`) read **SIGNOFF OPEN**: 26 items
 pass, slack and electrical among them (func +0.244 ns at slow, scan modes
 +0.361 ns, hold +0.042 ns at fast, no pin over its limits), and only the
 routing `tool:` row and clocks stay open (clock-pin slew at typical
-371.04 ps on 54 pins). All 19 of our own steps pass, `make figures-clocks`
-among them: insertion 3.347 ns and skew 0.493 ns with sign-off's
-extraction.
+371.04 ps on 54 pins). All 19 of our own steps passed, `make
+figures-clocks` among them: insertion 3.347 ns and skew 0.493 ns with
+sign-off's extraction. Runs 24 to 27 are described in their records and
+under Open items.
 
 ![Routed chip](runs/cat_chip_final.png)
 
-The picture is the final database of run 27 (also `runs/27_final.png`; runs 24 and 26 are `runs/24_final.png` and `runs/26_final.png`): pads and bond pads in gold,
+The picture is the final database of run 27, of the RTL before the mends
+(also `runs/27_final.png`; runs 24 and 26 are `runs/24_final.png` and
+`runs/26_final.png`): pads and bond pads in gold,
 the banks in teal, standard and filler cells in grey, TopMetal1 and
 TopMetal2 straps in red and blue, routed clock nets in light blue, and the
 `clk_core` trunk, branch roots and spines in magenta. The placed design of
-run 19, whose placement runs 22 to 27 share, is in `runs/cat_chip_placed.png`.
+run 29, of main's RTL, is in `runs/cat_chip_placed.png`.
 
 ## Status
 
@@ -84,15 +80,19 @@ wrote (commit c8627a3, whose flow files main carries).
 
 ## Targets
 
+Rows that name run 27 are of the RTL before the mends, whose layout run 27
+signed off as OPEN; rows that name `make ci` are of main's RTL. Run 29, the
+layout of main's RTL, has no sign-off figures yet.
+
 | target | specification | measured | run | state |
 |---|---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | run 27: SIGNOFF OPEN, 26 checks pass (slack and electrical among them); open: routing (`tool:` row) and clocks (clock-pin slew at typical); run 24: SIGNOFF FAIL on slack and electrical | run 27 | open |
 | die and core | 53% outline, die 7.40 to 7.43 mm2 | die 2,725 um square (7,425,625 um2), core 2,021.76 x 2,022.30 um, 53.49% used by cells and banks (fillers aside; run 22: 53.11%) | run 27, `make figures-layout` | closed |
-| bench on the RTL | every run passes | 12 of 12 runs pass (17 of 17 items) | run 27 | closed |
-| bench on the synthesized and final netlists | every run passes from three random starts and from all ones | 24 of 24 | run 27 | closed |
-| search cycles, marker to result | at most 4,160 | 4,142 | run 27 | closed |
-| dropped events, sustained workload | 0 | 0 | run 27 | closed |
-| coverage and mutants | 90% of lines and branches; 26 of 30, 14 of 20 | 99.1% and 98.6%; 28 of 30 and 19 of 20 | run 27 | closed; survivors listed below |
+| bench on the RTL | every run passes | 12 of 12 runs pass (17 of 17 items) on main's RTL | `make ci` at 86398fd | closed |
+| bench on the synthesized and final netlists | every run passes from three random starts and from all ones | 24 of 24 on the RTL before the mends (run 27); on main's RTL, 12 of 12 on run 29's synthesized netlist, the final netlist not yet built | run 27; run 29 (`signoff run --only gatesim`) | open for main's RTL |
+| search cycles, marker to result | at most 4,160 | 4,142 | `make ci` at 86398fd | closed |
+| dropped events, sustained workload | 0 | 0 | `make ci` at 86398fd | closed |
+| coverage and mutants | 90% of lines and branches; 26 of 30, 14 of 20 | 99.1% and 98.6%; 28 of 30 and 19 of 20 | `make ci` at 86398fd | closed; survivors listed below |
 | MBIST reports a failing bank | each bank shown failing alone, on the RTL and the final netlist | 12 of 12 banks, and a passing run after the fault is removed | run 27 (`bench`, `gatesim`, `make mbist-sim`) | closed |
 | final netlist against the synthesized one and the RTL | proved equal | passes | run 27 | closed |
 | crossings, structure | every crossing listed, no unlisted latch | pass | run 27 | closed |
@@ -259,8 +259,8 @@ the layout's delays (`doc/integration.rst`, Hand-off views).
 ## Known weaknesses of the tests
 
 These mutants of the RTL survive the bench (`make mutants`, 28 of 30 and
-19 of 20 caught at commit b75c456), and we found no test at the pads that
-shows them:
+19 of 20 caught at commit 86398fd, as at b75c456), and we found no test at
+the pads that shows them:
 
 - The beam's registered copy of the BIST enable without its reset. Clocks run
   during every reset, so the flop loads 0 within one cycle, while the unit it
@@ -283,8 +283,26 @@ of `make figures-clocks` estimate the trunk and spines with the platform's
 clock wire values, about four times the resistance of the Metal4 and Metal5
 wires that carry them, so they read about 0.7 ns high before routing.
 
-The bench's twelve runs take 36 to 39 s together (38.75 s in run 16); the
-sign-off command notes anything above 40 s, so the margin is small.
+The bench's twelve runs take 37 to 45 s together on a loaded machine
+(39.3 s summed over single runs at 86398fd), and the sign-off command notes
+anything above 40 s. The checks of the four mends have these limits:
+
+- The FRAME check behind a marker runs at the bench's clock periods, where
+  three link cycles are exactly four core cycles, so its 35 markers cover
+  only three phases of the link against the core.
+- The burst sweeps of the `overflow` run step the phase by 10 ps with
+  `link_clk` 100 ppm fast and by 20 ps with it 100 ppm slow. The loss window
+  that they look for is about 45 ps wide.
+- The assertion on the parser's strobes sees a change only while `clk_core`
+  is low, so a clear in the high phase would pass it.
+- The `resets` run's link-reset sweep shows the "not at all" outcome of a
+  marker at one fall time only; the other points fall after the edge that
+  takes the word.
+- The check that catches a dropped event overwriting the oldest queued one
+  (the mutant of the queue's `room` term) launches its burst 6.25 ns after a
+  `clk_core` edge, inside a window of about 2 ns where that mutant shows. A
+  change of the link path's latency can move the window and leave the check
+  passing without catching it.
 
 In the flow, `flow/touchup.tcl` repeats five procedures and the
 legalize-and-route block of `flow/eco.tcl` (the `duplicates` listing pairs
