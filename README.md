@@ -15,30 +15,32 @@ that fails on the RTL before it: the GAIN field is clamped as the field
 [4:0], `link_rst_n` resets no flop of the link path and acts only through
 the levels of its reset synchronizers, a FRAME read right behind an
 accepted marker includes that marker, and each beam queue holds 16 events
-beside the marker's entry (`doc/design_review.rst`, rows P1 to P4). The
-last run with a sign-off verdict, run 27, is of the RTL before those
-mends. Run 29 is the layout of the mended RTL, from an empty build folder
-at commit 9741e96 (main's RTL, constraints and flow); RUN29_STATUS
+beside the marker's entry (`doc/design_review.rst`, rows P1 to P4).
 
-Run 27 (commit c8627a3, the flow that main still carries;
-`runs/27_touchup_sizing_make_signoff.rst`) read **SIGNOFF OPEN**: 26 items
-pass, slack and electrical among them (func +0.244 ns at slow, scan modes
-+0.361 ns, hold +0.042 ns at fast, no pin over its limits), and only the
-routing `tool:` row and clocks stay open (clock-pin slew at typical
-371.04 ps on 54 pins). All 19 of our own steps passed, `make
-figures-clocks` among them: insertion 3.347 ns and skew 0.493 ns with
-sign-off's extraction. Runs 24 to 27 are described in their records and
-under Open items.
+Run 29 is the layout of main's RTL (`runs/29_mended_rtl_layout.rst`):
+`make chip` from an empty build folder at 9741e96 to the ECO, then `make
+signoff SIGNOFF_FLAGS=--record` in the same clone at c181b7e (the same RTL,
+constraints and flow) from the touch-up on. It read **SIGNOFF FAIL**: 25
+items pass, slack among them (setup +0.110 ns, hold +0.008 ns over every
+mode and corner); electrical fails on one net (4 pins at 2.539 ns of slew
+against 2.507 ns at slow, beam 2's accumulator `read_bin_q[2]`); clocks
+(clock-pin slew at typical, 286.38 ps on 2 pins) and the routing `tool:`
+row stay open. Our own `make figures-clocks` fails: `clk_core` insertion
+3.550 ns and register skew 1.066 ns against 3.5 and 0.6 ns. The other 17
+of our own steps pass.
+
+Main's flow is run 29's. Branch `clock-touchup` (commit ff12e10) adds a
+clock balance to the touch-up; a trial of it on run 29's ECO result read
+2.702 to 3.219 ns by estimate, and it has not been routed or signed off.
+Run 27 (commit c8627a3, the RTL before the mends) read SIGNOFF OPEN with
+the same flow (`runs/27_touchup_sizing_make_signoff.rst`).
 
 ![Routed chip](runs/cat_chip_final.png)
 
-The picture is the final database of run 27, of the RTL before the mends
-(also `runs/27_final.png`; runs 24 and 26 are `runs/24_final.png` and
-`runs/26_final.png`): pads and bond pads in gold,
-the banks in teal, standard and filler cells in grey, TopMetal1 and
-TopMetal2 straps in red and blue, routed clock nets in light blue, and the
-`clk_core` trunk, branch roots and spines in magenta. The placed design of
-run 29, of main's RTL, is in `runs/cat_chip_placed.png`.
+The picture is run 29's final database (also `runs/29_final.png`): pads
+and bond pads in gold, the banks in teal, standard and filler cells in
+grey, TopMetal1 and TopMetal2 straps in red and blue, routed clock nets in
+light blue, and the `clk_core` trunk, branch roots and spines in magenta.
 
 ## Status
 
@@ -49,74 +51,62 @@ timing repair in each mode's own constraints. The ECO on the routed
 database runs in two rounds, the second on the first round's routed and
 extracted result; it routes the wide-rule clock nets again whole, repairs
 hold into `clk_half` in a session with the fast corner alone, buffers bank
-inputs and sizes up weak drivers. Since commit 503cc50 it leaves every
-leaf clock buffer where the tree step put them (the ECO of run 20's trial
-B): moving them to their registers broke the insertion limit in runs 20
-and 21.
+inputs and sizes up weak drivers, and leaves every leaf clock buffer where
+the tree step put it. The touch-up then sizes up drivers on near-critical
+paths and near their limits, on the ECO's result with every net
+extracted, and routes the changed nets again. Each run's record in `runs/`
+gives its commit, command, stage times and figures; `runs/runs.csv` lists
+every run and trial.
 
-Run 24 is one `make signoff SIGNOFF_FLAGS=--record` from a clean clone of
-72b9757 (trial F's ECO: clock arrivals read in func's constraints, early
-registers delayed by place groups up to 0.50 ns before the latest, the
-slew split held 0.1 ns under the latest register, no `sg13g2_buf_1` from
-the repairs, bank clock pins off the split): 4 h 58 min to the sealed GDS,
-then the sign-off command from 18:28. Nothing was changed in its clone
-while it ran. Main still carries its flow files up to the ECO. Run 22
-(503cc50, 7 h 11 min in all) is described in its record.
+A build from an empty folder takes about 7.5 hours here with sign-off, the
+two ECO rounds about 3 of them, so a change of RTL cannot reach a sign-off
+verdict within one working session; run 29 spans two. The stage hashes
+name their inputs by absolute path, so a later stage can only be run again
+on run 29's build from a clone at its path.
 
-Since run 24 the flow has a touch-up stage after the ECO (`make touchup`,
-`flow/touchup.tcl`; the specification's clock section says what it does).
-Run 25 (commit 30515d4) was stopped in sign-off: the stage had left the
-`clk_core` trunk and spine nets to the incremental router, which cut them.
-Run 26 (150ab54) routes them again whole; its sizing closed slack and
-electrical, and its clock splits broke the skew. Run 27 (c8627a3) keeps
-the sizing without the split. Runs 25 to 27 start from a clean clone at
-run 24's checkout path with `build/` linked to a copy of run 24's build
-folder, so that synthesis to placement runs again (with run 24's result)
-and the tree step, routing and ECO stand as run 24 left them; none is a
-build from an empty folder, which takes about 7.5 hours here with
-sign-off. The figures below marked run 27 come from its sign-off reports
-and our own steps, and `runs/signoff.csv` is the one that its `--record`
-wrote (commit c8627a3, whose flow files main carries).
+Patches of trials that the flow does not carry stay in `runs/`, outside
+the build and CI: `runs/27_trial_h3_clock_groups.patch` (tree-step place
+groups, applies at c8627a3) and `runs/29_trial_eco_speed.patch` (ECO round
+1 without re-reading the modes, applies at c181b7e).
 
 ## Targets
 
-Rows that name run 27 are of the RTL before the mends, whose layout run 27
-signed off as OPEN; rows that name `make ci` are of main's RTL. Run 29, the
-layout of main's RTL, has no sign-off figures yet.
+Rows that name run 29 are of main's RTL and flow; rows that name `make ci`
+are of main's RTL.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | run 27: SIGNOFF OPEN, 26 checks pass (slack and electrical among them); open: routing (`tool:` row) and clocks (clock-pin slew at typical); run 24: SIGNOFF FAIL on slack and electrical | run 27 | open |
-| die and core | 53% outline, die 7.40 to 7.43 mm2 | die 2,725 um square (7,425,625 um2), core 2,021.76 x 2,022.30 um, 53.49% used by cells and banks (fillers aside; run 22: 53.11%) | run 27, `make figures-layout` | closed |
-| bench on the RTL | every run passes | 12 of 12 runs pass (17 of 17 items) on main's RTL | `make ci` at 86398fd | closed |
-| bench on the synthesized and final netlists | every run passes from three random starts and from all ones | 24 of 24 on the RTL before the mends (run 27); on main's RTL, 12 of 12 on run 29's synthesized netlist, the final netlist not yet built | run 27; run 29 (`signoff run --only gatesim`) | open for main's RTL |
-| search cycles, marker to result | at most 4,160 | 4,142 | `make ci` at 86398fd | closed |
-| dropped events, sustained workload | 0 | 0 | `make ci` at 86398fd | closed |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; failed: electrical; open: routing (`tool:` row) and clocks (clock-pin slew at typical) | run 29 | open |
+| die and core | 53% outline, die 7.40 to 7.43 mm2 | die 2,725 um square (7,425,625 um2), 53.75% of the core used by cells and banks (fillers aside) | run 29, `make figures-layout` | closed |
+| bench on the RTL | every run passes | 12 of 12 runs pass (17 of 17 items) | `make ci` at 86398fd; run 29 | closed |
+| bench on the synthesized and final netlists | every run passes from three random starts and from all ones | passes on the final netlist | run 29 (gatesim) | closed |
+| search cycles, marker to result | at most 4,160 | 4,142 | run 29 | closed |
+| dropped events, sustained workload | 0 | 0 | run 29 | closed |
 | coverage and mutants | 90% of lines and branches; 26 of 30, 14 of 20 | 99.1% and 98.6%; 28 of 30 and 19 of 20 | `make ci` at 86398fd | closed; survivors listed below |
-| MBIST reports a failing bank | each bank shown failing alone, on the RTL and the final netlist | 12 of 12 banks, and a passing run after the fault is removed | run 27 (`bench`, `gatesim`, `make mbist-sim`) | closed |
-| final netlist against the synthesized one and the RTL | proved equal | passes | run 27 | closed |
-| crossings, structure | every crossing listed, no unlisted latch | pass | run 27 | closed |
-| setup, every mode and corner | no negative slack | func, bist and jtag +0.244 ns at slow, +1.615 ns at typical (jtag +1.934), +2.084 ns at fast (jtag +2.244); scan modes +0.361 ns at slow, rst_n's test-mode recovery bound met (run 24: -0.373 ns on 21 endpoints) | run 27 | closed |
-| hold, every mode and corner | no negative slack | +0.200 ns at slow, +0.042 ns at fast (func, bist, jtag), +0.079 ns at fast in the scan modes | run 27 | closed |
-| `clk_core` insertion, slow | 3.5 ns | 3.347 ns with sign-off's extraction (run 26, with the touch-up's splits: 3.478 ns) | run 27, `make figures-clocks` | closed |
-| `clk_core` register skew, slow | 0.6 ns | 0.493 ns over 8,595 registers (run 26, with the touch-up's splits: 0.624 ns) | run 27, `make figures-clocks` | closed |
-| clock-pin slew, typical | 150 ps | 371.04 ps on 54 of 9,055 clock pins, worst the search unit's g_beam[1].base_q[6] (run 26: 371.95 ps on 25, with splits that broke the skew) | run 27 | open |
-| slew, capacitance, fanout | Liberty and SDC limits | no pin over its slew or load limit off the pads at any corner (run 24: 1 capacitance pin at 302.2 fF); antenna diodes count as capacitance, not fanout | run 27 | closed |
-| scan chains | eight, within 1%, lockups at branch changes | 1,117 and 1,116 flops (0.09%), shift cycles equal to lengths, 125 lockup latches | run 27, `make chain-summary`, `make figures-layout` | closed |
-| scan shift and capture on the final netlist | every chain shifts and captures | 8 chains shift 18,390 bits with 0 mismatches; capture 8,106 bits compared, 0 mismatches, 824 excluded (768 read a bank) | run 27, `make scan-sim`, `make scan-capture` | closed |
-| BSDL and TAP on the final netlist | every boundary cell at its pad, every instruction | 41 of 41 cells at 0 and 1, 7 instructions with 17 opcodes; the MBIST and TAP runs pass | run 27, `make bsdl-check`, `make mbist-sim` | closed |
-| no unknown output after reset | four-state | passes (400 cycles, 0 unknown) | run 27, `make reset-sim` | closed |
-| hold-buffer area | under 10% of cell area | 185 cells, 0.28% of the standard-cell area (265 delay cells in all) | run 27, `make figures-layout` | closed |
-| power and IR drop | 1.6% at the heavier load | 146.9 mW at the MBIST load, drop 1.01% | run 27 | closed |
-| drop at the other loads | 1.6% | MBIST 135.36 mW in the core against 128.58 mW in the search window; drop 1.24% (VDD) in the search window, 0.97% over the workload, 1.17% at MBIST | run 27, `make figures-power` | closed |
-| global route | no overflow | 0 overflows | run 24's route stage, which run 27 reuses | closed |
-| detailed route | no violation, no open | no open, no rule marker | run 27 | closed |
-| antenna | ratio 200 | passes | run 27 | closed |
-| signal layers | Metal1 to Metal5 | no signal or clock wire above Metal5 (53,066 nets) | run 27, `make signal-layers` | sign-off's item is a `tool:` row |
-| LVS | clean | passes (24 of 24 items) | run 27 | closed |
-| DRC and density | clean | passes (main deck and density; 988 bond-pad markers inside the kit's black boxes not counted; the kit's extra rules not run above 10,000 cells) | run 27 | closed |
-| GDS with seal ring and fill | present | `cat_chip.gds`, check passes | run 27 | closed |
-| hand-off views | GDS, netlist, LEF, SPEF, SDC, Liberty | 14 of 14 views of the final database with a manifest, the three Liberty models among them | run 27, `make handoff` | closed |
+| MBIST reports a failing bank | each bank shown failing alone, on the RTL and the final netlist | 12 of 12 banks, and a passing run after the fault is removed | run 29 (`bench`, `gatesim`, `make mbist-sim`) | closed |
+| final netlist against the synthesized one and the RTL | proved equal | passes | run 29 | closed |
+| crossings, structure | every crossing listed, no unlisted latch | pass | run 29 | closed |
+| setup, every mode and corner | no negative slack | worst +0.110 ns | run 29 | closed |
+| hold, every mode and corner | no negative slack | worst +0.008 ns | run 29 | closed |
+| `clk_core` insertion, slow | 3.5 ns | 3.550 ns with sign-off's extraction (run 27, RTL before the mends: 3.347 ns) | run 29, `make figures-clocks` | open |
+| `clk_core` register skew, slow | 0.6 ns | 1.066 ns over 8,681 registers, 2.484 to 3.550 ns (run 27: 0.493 ns) | run 29, `make figures-clocks` | open |
+| clock-pin slew, typical | 150 ps | 286.38 ps on 2 of 9,150 clock pins, worst the search unit's `g_beam[4].base_q[1]` | run 29 | open |
+| slew, capacitance, fanout | Liberty and SDC limits | 4 pins at 2.539 ns of slew against 2.507 ns at slow, on beam 2's accumulator `read_bin_q[2]` data net behind an antenna diode; no capacitance pin over; antenna diodes count as capacitance, not fanout | run 29 | open |
+| scan chains | eight, within 1%, lockups at branch changes | 1,127 and 1,128 flops (0.09%), shift cycles equal to lengths | run 29, `make chain-summary`, `make figures-layout` | closed |
+| scan shift and capture on the final netlist | every chain shifts and captures | both pass | run 29, `make scan-sim`, `make scan-capture` | closed |
+| BSDL and TAP on the final netlist | every boundary cell at its pad, every instruction | pass | run 29, `make bsdl-check`, `make mbist-sim` | closed |
+| no unknown output after reset | four-state | passes | run 29, `make reset-sim` | closed |
+| hold-buffer area | under 10% of cell area | 273 cells, 0.41% of the standard-cell area | run 29, `make figures-layout` | closed |
+| power and IR drop | 1.6% at the heavier load | 147.35 mW; drop passes | run 29 | closed |
+| drop at the other loads | 1.6% | MBIST 135.70 mW in the core against 127.26 mW in the search window; drop 1.14% (VDD) in the search window, 0.93% over the workload, 1.19% at MBIST | run 29, `make figures-power` | closed |
+| global route | no overflow | 0 overflows | run 29 | closed |
+| detailed route | no violation, no open | 0 router violations after the ECO and touch-up (4 Metal5 shorts after the first routing, gone after the ECO's first round); DRC and LVS pass | run 29 | closed |
+| antenna | ratio 200 | passes | run 29 | closed |
+| signal layers | Metal1 to Metal5 | no signal or clock wire above Metal5 | run 29, `make signal-layers` | sign-off's item is a `tool:` row |
+| LVS | clean | passes | run 29 | closed |
+| DRC and density | clean | passes (main deck and density; 988 bond-pad markers inside the kit's black boxes not counted; the kit's extra rules not run above 10,000 cells) | run 29 | closed |
+| GDS with seal ring and fill | present | `cat_chip.gds`, check passes | run 29 | closed |
+| hand-off views | GDS, netlist, LEF, SPEF, SDC, Liberty | the views of the final database with a manifest; `make handoff` and its failing cases pass | run 29, `make handoff` | closed |
 
 ## Open items
 
@@ -125,81 +115,21 @@ attempts made on it:
 
 | row | what is open |
 |---|---|
-| `cat_chip:clocks` | clock-pin slew at typical 371.04 ps against 150 ps on 54 of 9,055 pins (run 27), on leaf nets of small clock gates whose registers the placer spreads over up to 950 um; splits after routing broke insertion or skew (runs 20 to 26, trial G), and place groups in the tree step (trial H) made those registers 0.12 to 0.28 ns later |
+| `cat_chip:clocks` | clock-pin slew at typical 286.38 ps against 150 ps on 2 of 9,150 pins (run 29), on leaf nets of small clock gates whose registers the placer spreads apart |
 | `cat_chip:routing:top_layer` | `tool:` the item counts the die's ports on the TopMetal2 bond pads; `make signal-layers` stands in |
 
-Run 24's scan-mode recovery miss and capacitance pin, whose rows went out
-at commit 30515d4, pass in runs 26 and 27 after the touch-up's sizing. The
-`clock_skew` row (run 26's 0.624 ns) went out at c8627a3; run 27 met the
-skew at 0.493 ns.
+Not in a pending row, and so failing:
 
-What limits them, from runs 19 to 22. The ECO judges every net that a
-round changes by its placement estimate until it is routed, and sign-off's
-extraction gave the nets that run 20's trial B created 1.37 times their
-estimated wire capacitance (1.52 times for the second round's own). The
-remaining recovery and load misses sit on such nets, and the recovery path
-runs through a buffer that the round's last `repair_design` added after
-its timing repair. The clock-pin slew is set by long leaf wires between
-registers that lie far apart below one `sg13g2_buf_16` (the worst drives
-seven of the search unit's registers over 950 um). Moving leaf buffers to
-their registers broke insertion (runs 20 and 21), and so did splitting the
-scattered leaf nets with a buffer at each far group (run 20's trial C:
-3.568 ns), since the far registers then sit behind the long leaf wire and
-a buffer. The skew step leaves the early leaf nets alone while over 400
-of them lie before its bound (1,308 in run 22).
-
-Run 20's trial C (commit 956648c, reverted by f8c6d80, so not in run 22)
-scaled the changed nets' estimates by 1.5 and split the scattered leaf
-nets. On run 19's routed database its sign-off items for slack and clocks
-found nothing to fail (setup +0.017 ns, hold +0.011 ns, the scan-mode bound
-+0.508 ns), and electrical was open on two bank inputs by up to 9.7 ps; but
-`make figures-clocks` read insertion 3.568 ns and skew 0.938 ns. The next
-attempt keeps the scale, splits a leaf net only where its registers stay
-under the insertion limit, and drives the far groups from the leaf's parent
-where they must.
-
-Run 23 ran that attempt in full (trial D, commit 47772f8, reverted by
-c7e73db): the scale, the split taken back wherever its registers came
-within 0.05 ns of the latest register, and bank inputs held to 85% of
-their slew limit. Sign-off met the scan-mode bound (+0.209 ns) and found no
-slew or capacitance pin in the core, and clock-pin slew fell to 385.9 ps
-on 9 register pins; but `make figures-clocks` read insertion 3.621 ns and
-skew 0.985 ns (a register behind a split buffer that the guard let
-through), and func setup missed by 0.742 ns through a fanout
-`sg13g2_buf_1` that the second round's last `repair_design` put on a
-199.5 fF wire. Its electrical item found nothing to fail (it failed only
-on the pending row that run 22 had left for it): sign-off counts antenna
-diodes as capacitance, not as fanout, so the three second-round buffers
-that the timer lists at 9 to 14 loads with their diodes stand.
-Timing queries on run 22's first-round result show why the skew step
-never acts (run 23's second round read 3.607 ns the same way): its arrivals are read in
-the flow constraints, where `clk_core` also reaches the TAP through the
-test clock muxes (3.535 ns in run 22, against 3.334 ns in func), and the
-earliest registers hang on upper tree nets that the step skips. Trials E,
-E2 and E3 (commits 00c8be5, b82bc63, f5a3fe7, reverted) ran the second
-round alone with func arrivals and those registers delayed: by the ECO's
-own extraction, skew fell from 0.770 ns (E) to 0.625 ns (E2); E3's rerouted result has not
-been measured.
-Trial F (commit 72b9757, main's flow) combines those: func arrivals for
-the skew step and the split guard, every early register delayed by place
-groups up to 0.50 ns before the latest, the split held 0.1 ns under the
-latest register, bank clock pins off the split and no `sg13g2_buf_1` from
-the repairs. Its second round alone on run 22's first-round result read
-0.598 ns by the ECO's extraction, and run 24 ran it in full: skew 0.503 ns
-and insertion 3.347 ns, func setup +0.246 ns, one capacitance pin at
-302.2 fF, but rst_n's test-mode bound -0.373 ns behind a reset buffer
-whose net gained 9 antenna diodes after the round's electrical repair.
-The touch-up stage (since b70aad2) is that next step, on the ECO's result
-with every net extracted. The reset buffer's 493 fF are mostly wire (the
-router gave its 700 um net 460 fF), not the diodes' load. Run 25's
-touch-up read the scan-mode bound at -0.373 ns before its sizing, as
-sign-off had, and no endpoint within 0.1 ns after three drivers were
-sized up; it kept 13 of 14 clock splits and sized up 4 drivers near their
-load limits. Sign-off judged it in run 26 (slack and electrical pass, skew
-0.624 ns), and run 27 runs it without the split (skew 0.493 ns). Trial H,
-beside run 27, put the scattered registers of small clock gates into place
-groups in the tree step: their estimated slew fell, but they came 0.12 to
-0.28 ns later at slow (`runs/27_touchup_sizing_make_signoff.rst`).
+- electrical: one data net of beam 2's accumulator, 1.3% over the slew
+  limit at slow (run 29). The touch-up's sizing reads its own extraction
+  and did not list the driver.
+- `clk_core` insertion and skew (our own `make figures-clocks`): beam 4's
+  accumulator gate has its registers in two groups 400 um apart and sits
+  between them (3.333 to 3.550 ns), the ECO's slew splits behind long leaf
+  wires bring others to 3.2 to 3.4 ns, and the lane trees come from
+  2.49 ns. The ECO's skew step left the tree alone because 1,763 leaf nets
+  lay before its bound. The balance step on branch `clock-touchup` is the
+  next run.
 
 ## Checks of our own
 
