@@ -180,8 +180,8 @@ lie under 2.6 ns and 198 over 3.1 ns.
 Trial on this run's ECO result
 ------------------------------
 
-A balance step for the touch-up (commit ff12e10 on branch
-``clock-touchup``, ``flow/clock_touchup.tcl``), run as a scratch script on
+A balance step for the touch-up (``runs/29_trial_clock_balance.patch``,
+which adds ``flow/clock_touchup.tcl``; applies at e113292), run as a scratch script on
 a copy of the ECO's result with 4 threads beside the sign-off, timing by
 the touch-up's extraction with placement estimates for the changed nets,
 no routing:

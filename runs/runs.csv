@@ -51,5 +51,5 @@ record,variant,input,stage_reached,result,wns_ns,tns_ns,hold_ns,overflow,drc,std
 29_mended_rtl_layout,run28a,clean clone of 96f188f (mended RTL with two-flop link reset synchronizers; make chip NUM_CORES=12),1_3_constraints,FLW-0502: 2 unconstrained endpoints (link_rst_n into sync_2ff first stages); fixed by reset synchronizers at 95039ec,,,,,,,,
 29_mended_rtl_layout,run28b,clean clone of 95039ec (make chip NUM_CORES=12),5_1_grt (stopped),stopped to build from the final RTL (9741e96) after the strobe assertion changed cat_core.sv; not kept,,,,,,,,
 29_mended_rtl_layout,main,clean clone of 9741e96 into an empty build (make chip NUM_CORES=12) to the ECO; then make signoff SIGNOFF_FLAGS=--record in the same clone at c181b7e (same RTL and flow),cat_chip.gds and the whole sign-off,SIGNOFF FAIL (25 pass; failed: electrical 4 slew pins at 2.539 ns against 2.507 ns on beam 2's accumulator read_bin_q[2] net; open: routing tool row and clocks 286.38 ps on 2 pins); own make figures-clocks fails: insertion 3.550 ns and skew 1.066 ns; 17 of 18 other own steps pass,0.110,0,0.008,0 (global route),0 (router and sign-off),1107400,53.75,
-29_mended_rtl_layout,trialclock,run 29 ECO result (5_route); clock balance of the touch-up (ff12e10 on branch clock-touchup) as a scratch script without routing,clock balance judged by extraction and estimates,clk_core 2.702 to 3.219 ns (from 2.484 to 3.550); func setup +0.110 ns; scan_shift hold -0.071 ns at fast before hold repair; not routed or signed off,,,,,,,,
+29_mended_rtl_layout,trialclock,run 29 ECO result (5_route); clock balance of the touch-up (runs/29_trial_clock_balance.patch) as a scratch script without routing,clock balance judged by extraction and estimates,clk_core 2.702 to 3.219 ns (from 2.484 to 3.550); func setup +0.110 ns; scan_shift hold -0.071 ns at fast before hold repair; not routed or signed off,,,,,,,,
 29_mended_rtl_layout,trialecospeed,run 29 ECO round 1 input; runs/29_trial_eco_speed.patch,5_4_eco_1 only,database byte for byte equal to run 29's in 89 min against 97 min (both on the machine at once); not kept,,,,,,,,

@@ -29,8 +29,8 @@ row stay open. Our own `make figures-clocks` fails: `clk_core` insertion
 3.550 ns and register skew 1.066 ns against 3.5 and 0.6 ns. The other 17
 of our own steps pass.
 
-Main's flow is run 29's. Branch `clock-touchup` (commit ff12e10) adds a
-clock balance to the touch-up; a trial of it on run 29's ECO result read
+Main's flow is run 29's. `runs/29_trial_clock_balance.patch` (applies at
+e113292) adds a clock balance to the touch-up; a trial of it on run 29's ECO result read
 2.702 to 3.219 ns by estimate, and it has not been routed or signed off.
 Run 27 (commit c8627a3, the RTL before the mends) read SIGNOFF OPEN with
 the same flow (`runs/27_touchup_sizing_make_signoff.rst`).
@@ -67,7 +67,9 @@ on run 29's build from a clone at its path.
 Patches of trials that the flow does not carry stay in `runs/`, outside
 the build and CI: `runs/27_trial_h3_clock_groups.patch` (tree-step place
 groups, applies at c8627a3) and `runs/29_trial_eco_speed.patch` (ECO round
-1 without re-reading the modes, applies at c181b7e).
+1 without re-reading the modes, applies at c181b7e) and
+`runs/29_trial_clock_balance.patch` (the touch-up's clock balance,
+applies at e113292).
 
 ## Targets
 
@@ -128,7 +130,7 @@ Not in a pending row, and so failing:
   between them (3.333 to 3.550 ns), the ECO's slew splits behind long leaf
   wires bring others to 3.2 to 3.4 ns, and the lane trees come from
   2.49 ns. The ECO's skew step left the tree alone because 1,763 leaf nets
-  lay before its bound. The balance step on branch `clock-touchup` is the
+  lay before its bound. The balance step in `runs/29_trial_clock_balance.patch` is the
   next run.
 
 ## Checks of our own
