@@ -21,6 +21,9 @@
 #    step, for up to three rounds.
 # 2. Drivers within 5% of their Liberty capacitance limit, or within 10%
 #    of their slew limit, are sized up one step.
+# 0. clk_core's insertion and skew are balanced first, on the extracted
+#    tree (flow/clock_touchup.tcl), and hold is repaired where that broke
+#    it.
 # The clock-pin slew is not mended here. Run 26's touch-up split the
 # scattered leaf nets with a buffer at each far group, judged on this
 # extraction: it took 34 pins under the limit, but its splits put beam 2's
@@ -138,6 +141,22 @@ set arrivals [clk_core_arrivals]
 utl::info FLW 903 [format "Touch-up: clk_core registers from %.3f to %.3f ns at slow in func before the edits." \
   [expr { [tcl::mathfunc::min {*}[dict values $arrivals]] * 1e9 }] \
   [expr { [tcl::mathfunc::max {*}[dict values $arrivals]] * 1e9 }]]
+
+# 0. clk_core's insertion and skew (flow/clock_touchup.tcl says how), then
+# hold in every mode where the moved clock arrivals broke it: in run 29 the
+# step's delay buffers left scan_shift at -0.071 ns at fast by this
+# extraction. Setup is left to step 1 and to sign-off.
+source [file join $::env(FLOW_DIR) clock_touchup.tcl]
+clock_balance
+foreach mode $::repair_modes {
+  read_mode $mode
+  set slacks [mode_slacks $mode "after the clock balance"]
+  set worst_hold [expr { min([dict get $slacks hold/slow], [dict get $slacks hold/fast]) }]
+  if { $worst_hold < 0 } {
+    repair_timing_helper -hold
+    mode_slacks $mode "after its hold repair"
+  }
+}
 
 # One size up, or "" without a larger size
 proc next_size { cell } {
@@ -284,12 +303,34 @@ while { [gets $stream line] >= 0 } {
 }
 close $stream
 set count 0
+set buffered 0
 dict for {name reason} $near {
-  set done [size_up [sta::find_instance $name]]
+  set cell [sta::find_instance $name]
+  set done [size_up $cell]
   incr count $done
-  utl::info FLW 909 "Touch-up: $name near its limit ($reason), [expr { $done ? {sized up} : {left, no larger size} }]."
+  if { $done } {
+    utl::info FLW 909 "Touch-up: $name near its limit ($reason), sized up."
+    continue
+  }
+  # No larger cell (a22oi_1 and o21ai_1 have none): as in the ECO, a buffer
+  # beside the driver takes the net. Run 29 signed off 2.539 ns of slew
+  # against 2.507 ns behind g_beam[2].u_queue/_0811_, an a22oi_1 that this
+  # step had found and left.
+  set driver [get_pins -quiet -of_objects $cell -filter "direction == output"]
+  if { [llength $driver] != 1 || [[sta::sta_to_db_inst $cell] isDoNotTouch]
+       || [string match sg13g2_IOPad* [get_property $cell ref_name]] } {
+    utl::info FLW 909 "Touch-up: $name near its limit ($reason), left, no larger size and not buffered."
+    continue
+  }
+  lassign [iterm_location [sta::sta_to_db_pin $driver]] x y
+  set buffer_name touchup_driver_buffer_$buffered
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $driver] \
+    -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+    -buffer_name $buffer_name -net_name ${buffer_name}_net
+  incr buffered
+  utl::info FLW 909 "Touch-up: $name near its limit ($reason), no larger size, buffered by $buffer_name."
 }
-utl::info FLW 910 "Touch-up: [dict size $near] drivers near their load or slew limit, $count sized up; $sized sized up on near-critical paths."
+utl::info FLW 910 "Touch-up: [dict size $near] drivers near their load or slew limit, $count sized up, $buffered buffered; $sized sized up on near-critical paths."
 
 read_mode func
 set arrivals [clk_core_arrivals]
