@@ -22,7 +22,7 @@
 # 2. Drivers within 5% of their Liberty capacitance limit, or within 10%
 #    of their slew limit, are sized up one step.
 # 0. clk_core's insertion and skew are balanced first, on the extracted
-#    tree (flow/clock_touchup.tcl), and hold is repaired where that broke
+#    tree (flow/touchup_clock.tcl), and hold is repaired where that broke
 #    it.
 # The clock-pin slew is not mended here. Run 26's touch-up split the
 # scattered leaf nets with a buffer at each far group, judged on this
@@ -142,11 +142,11 @@ utl::info FLW 903 [format "Touch-up: clk_core registers from %.3f to %.3f ns at 
   [expr { [tcl::mathfunc::min {*}[dict values $arrivals]] * 1e9 }] \
   [expr { [tcl::mathfunc::max {*}[dict values $arrivals]] * 1e9 }]]
 
-# 0. clk_core's insertion and skew (flow/clock_touchup.tcl says how), then
+# 0. clk_core's insertion and skew (flow/touchup_clock.tcl says how), then
 # hold in every mode where the moved clock arrivals broke it: in run 29 the
 # step's delay buffers left scan_shift at -0.071 ns at fast by this
 # extraction. Setup is left to step 1 and to sign-off.
-source [file join $::env(FLOW_DIR) clock_touchup.tcl]
+source [file join $::env(FLOW_DIR) touchup_clock.tcl]
 clock_balance
 foreach mode $::repair_modes {
   read_mode $mode
