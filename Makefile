@@ -129,7 +129,7 @@ eco: $(STAGES)/eco.done
 # reads, in place of the flow's density fill step, which this design does
 # not use (the sign-off GDS gets its fill in the chip stage).
 TOUCHUP_INPUTS := $(STAGES)/eco.done $(LAYOUT_SETTINGS) flow/eco_extract.tcl flow/lef_via_resistance.tcl \
-  flow/touchup.tcl flow/touchup_clock.tcl flow/fanout_tree.tcl flow/repair_modes.tcl
+  flow/touchup.tcl flow/touchup_clock.tcl flow/half_hold.tcl flow/fanout_tree.tcl flow/repair_modes.tcl
 
 $(STAGES)/touchup.hash: stage-inputs | $(STAGES)/eco.done
 	$(STAGE_HASH) $(TOUCHUP_INPUTS)

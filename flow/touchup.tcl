@@ -20,7 +20,10 @@
 #    whose load pin sees over 0.5 ns of slew at slow are sized up one
 #    step, for up to three rounds.
 # 2. Drivers within 5% of their Liberty capacitance limit, or within 10%
-#    of their slew limit, are sized up one step.
+#    of their slew limit, are sized up one step, or buffered where no
+#    larger size exists.
+# 3. Hold and removal into clk_half are repaired at the fast corner alone
+#    (flow/half_hold.tcl), since step 0 moves clk_half's divider too.
 # 0. clk_core's insertion and skew are balanced first, on the extracted
 #    tree (flow/touchup_clock.tcl), and hold is repaired where that broke
 #    it.
@@ -337,6 +340,39 @@ set arrivals [clk_core_arrivals]
 utl::info FLW 907 [format "Touch-up: clk_core registers from %.3f to %.3f ns at slow in func after the edits." \
   [expr { [tcl::mathfunc::min {*}[dict values $arrivals]] * 1e9 }] \
   [expr { [tcl::mathfunc::max {*}[dict values $arrivals]] * 1e9 }]]
+
+# 3. Hold and removal into clk_half at the fast corner alone, as in the
+# ECO (flow/half_hold.tcl says why the two-corner session above cannot
+# judge them). clk_half's divider hangs on clk_core's tree, so step 0's
+# delay buffers move clk_half too: in run 30 one in front of the early
+# registers' subtree (clock_skew_024061) put the divider 0.126 ns later at
+# fast, and sign-off read -0.0006 ns of removal from
+# u_output_reset/release_q into u_out_tx/out_data[5], which run 29 met by
+# +0.131 ns.
+proc touchup_changed_nets { } {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if { [$net isSpecial] || ([dict exists $::before $name] && [dict get $::before $name] eq [net_pins $net]) } {
+      continue
+    }
+    lappend names $name
+  }
+  return $names
+}
+set ::env(HALF_HOLD_DB) ${::eco_stem}_touchup_half.odb
+set ::env(HALF_HOLD_NETS) ${::eco_stem}_touchup_half_nets.txt
+set ::env(HALF_HOLD_JOURNAL) ${::eco_stem}_touchup_half.tcl
+set ::env(HALF_HOLD_MARGIN_NS) $::env(HOLD_SLACK_MARGIN)
+set file [open $::env(HALF_HOLD_NETS) w]
+puts $file [join [touchup_changed_nets] \n]
+close $file
+write_db $::env(HALF_HOLD_DB)
+file delete -force $::env(HALF_HOLD_JOURNAL)
+exec $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) \
+  -exit [file join $::env(FLOW_DIR) half_hold.tcl] >@ stdout 2>@ stderr
+source $::env(HALF_HOLD_JOURNAL)
+file delete -force $::env(HALF_HOLD_DB)
 
 # New and resized cells move, the rest stay
 set locked {}
