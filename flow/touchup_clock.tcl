@@ -13,6 +13,9 @@
 #    own input), where that net has a free load and no non-default rule.
 # 2. A slew split of the ECO (leaf_split_*) with a register later than the
 #    target is taken back.
+# 2b. A register later than the target at the far end of a long leaf
+#    wire moves to a nearer leaf buffer of the same clock gate
+#    (clk_move_far_registers says when).
 # 3. Every part of the tree whose registers all lie before the earliest
 #    target (the latest register less the window) and that has room for
 #    it below the latest register gets a delay buffer in front of all its
@@ -215,6 +218,12 @@ proc clock_balance { } {
   }
   utl::info FLW 943 "Clock balance: $fed gates fed from higher in the tree, $undone slew splits taken back."
 
+  # 2b. Late registers at the far end of a leaf wire
+  set moved [clk_move_far_registers]
+  if { $moved > 0 } {
+    uplevel #0 $::repair_parasitics
+  }
+
   # 3. Early parts of the tree delayed
   set index 0
   for { set pass 1 } { $pass <= 3 } { incr pass } {
@@ -248,6 +257,129 @@ proc clock_balance { } {
   set arrivals [clk_core_arrivals]
   utl::info FLW 946 [format "Clock balance: clk_core registers from %s to %s ns at slow in func, %d delay buffers." \
     [clk_ns [tcl::mathfunc::min {*}[dict values $arrivals]]] [clk_ns [tcl::mathfunc::max {*}[dict values $arrivals]]] $index]
+}
+
+# The clock gate (or the tree's root, "") that a clock net hangs under,
+# through buffers
+proc clk_gate_of { net } {
+  for { set level 0 } { $level < 40 } { incr level } {
+    set driver [clk_driver $net]
+    if { $driver eq "NULL" } {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if { [string match sg13g2_*lgcp* $master] } {
+      return [$inst getName]
+    }
+    if { ![string match sg13g2_buf_* $master] } {
+      return ""
+    }
+    set in [clk_input $inst]
+    if { $in eq "NULL" } {
+      return ""
+    }
+    set net [$in getNet]
+  }
+  return ""
+}
+
+# A register later than the latest target whose leaf wire is long moves to
+# the leaf buffer of the same clock gate nearest to it, where that buffer
+# has a free load, no wide rule, registers 0.05 to 0.30 ns earlier, and
+# lies at most half as far from the register; the register's setup slack
+# at slow must cover the earlier clock with 0.05 ns to spare. In run 30,
+# beam 4's accumulator write_valid_q sat 475 um from its leaf buffer,
+# 0.04 ns after that leaf's other registers and 0.08 ns after the rest of
+# the gate's registers (3.308 ns; skew 0.620 ns at sign-off).
+proc clk_move_far_registers { } {
+  set block [ord::get_db_block]
+  read_mode func
+  set arrivals [clk_core_arrivals]
+  # Leaf buffers with their gate, place, loads and latest register
+  set leaves [dict create]
+  foreach inst [$block getInsts] {
+    if { ![string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set out [clk_output $inst]
+    if { $out eq "NULL" || [$out getNet] eq "NULL" } {
+      continue
+    }
+    set net [$out getNet]
+    if { [$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL" } {
+      continue
+    }
+    set latest ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      set name [clk_pin_name $iterm]
+      if { $name ne "" && [dict exists $arrivals $name] } {
+        set value [dict get $arrivals $name]
+        if { $latest eq "" || $value > $latest } {
+          set latest $value
+        }
+      }
+    }
+    if { $latest eq "" } {
+      continue
+    }
+    lassign [iterm_location $out] x y
+    dict set leaves [$net getName] [dict create gate [clk_gate_of $net] x $x y $y \
+      loads [clk_load_count $net] latest $latest]
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set moved 0
+  dict for {name arrival} $arrivals {
+    if { $arrival <= $::clk_hi_target } {
+      continue
+    }
+    set pin [sta::find_pin $name]
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if { ![dict exists $leaves [$net getName]] } {
+      continue
+    }
+    set own [dict get $leaves [$net getName]]
+    lassign [iterm_location $iterm] rx ry
+    set far [expr { abs($rx - [dict get $own x]) + abs($ry - [dict get $own y]) }]
+    set best ""
+    set best_distance [expr { $far / 2 }]
+    dict for {other info} $leaves {
+      if { $other eq [$net getName] || [dict get $info gate] ne [dict get $own gate]
+           || [dict get $info loads] >= 8 || [dict get $info latest] > $arrival - 0.05e-9
+           || [dict get $info latest] < $arrival - 0.30e-9 } {
+        continue
+      }
+      set distance [expr { abs($rx - [dict get $info x]) + abs($ry - [dict get $info y]) }]
+      if { $distance < $best_distance } {
+        set best $other
+        set best_distance $distance
+      }
+    }
+    if { $best eq "" } {
+      utl::info FLW 948 "Clock balance: $name ([clk_ns $arrival] ns, [expr { $far / $dbu }] um from its leaf buffer) left; no nearer leaf buffer of its gate."
+      continue
+    }
+    set earlier [expr { $arrival - [dict get $leaves $best latest] }]
+    set paths [find_timing_paths -to [get_cells -of_objects $pin] -path_delay max -corner slow -group_path_count 1]
+    # Path slack comes in ns, arrivals in seconds
+    set slack [expr { [llength $paths] ? [get_property [lindex $paths 0] slack] * 1e-9 : 1e-9 }]
+    if { $slack < $earlier + 0.05e-9 } {
+      utl::info FLW 948 "Clock balance: $name ([clk_ns $arrival] ns) left; setup slack [clk_ns $slack] ns into it."
+      continue
+    }
+    $iterm disconnect
+    $iterm connect [$block findNet $best]
+    dict set leaves $best loads [expr { [dict get $leaves $best loads] + 1 }]
+    dict set leaves [$net getName] loads [expr { [dict get $own loads] - 1 }]
+    utl::info FLW 948 "Clock balance: $name ([clk_ns $arrival] ns, [expr { $far / $dbu }] um from its leaf buffer) moved to $best, [expr { $best_distance / $dbu }] um away."
+    incr moved
+  }
+  utl::info FLW 949 "Clock balance: $moved late registers moved to a nearer leaf buffer."
+  return $moved
 }
 
 # The clk_core net below the pad's core-side pin

@@ -53,3 +53,6 @@ record,variant,input,stage_reached,result,wns_ns,tns_ns,hold_ns,overflow,drc,std
 29_mended_rtl_layout,main,clean clone of 9741e96 into an empty build (make chip NUM_CORES=12) to the ECO; then make signoff SIGNOFF_FLAGS=--record in the same clone at c181b7e (same RTL and flow),cat_chip.gds and the whole sign-off,SIGNOFF FAIL (25 pass; failed: electrical 4 slew pins at 2.539 ns against 2.507 ns on beam 2's accumulator read_bin_q[2] net; open: routing tool row and clocks 286.38 ps on 2 pins); own make figures-clocks fails: insertion 3.550 ns and skew 1.066 ns; 17 of 18 other own steps pass,0.110,0,0.008,0 (global route),0 (router and sign-off),1107400,53.75,
 29_mended_rtl_layout,trialclock,run 29 ECO result (5_route); clock balance of the touch-up (runs/29_trial_clock_balance.patch) as a scratch script without routing,clock balance judged by extraction and estimates,clk_core 2.702 to 3.219 ns (from 2.484 to 3.550); func setup +0.110 ns; scan_shift hold -0.071 ns at fast before hold repair; not routed or signed off,,,,,,,,
 29_mended_rtl_layout,trialecospeed,run 29 ECO round 1 input; runs/29_trial_eco_speed.patch,5_4_eco_1 only,database byte for byte equal to run 29's in 89 min against 97 min (both on the machine at once); not kept,,,,,,,,
+30_touchup_clock_balance,main,run 29's clone and build (copy) at 9703ec3: make signoff SIGNOFF_FLAGS=--record NUM_CORES=12 SIGNOFF_JOBS=12 from the touch-up on (touch-up clock balance and driver buffers),cat_chip.gds and the whole sign-off,SIGNOFF FAIL (25 pass; failed: slack removal clk_core into clk_half -0.00062 ns at fast on 2 endpoints; open: routing tool row and clocks 385.34 ps on 16 pins); electrical passes; own clock figures by hand: insertion 3.308 ns met and skew 0.620 ns,0.111,0,-0.00062,0 (global route),0 (router and sign-off),1108100,,
+30_touchup_clock_balance,trialhalfhold,run 30 6_final.odb with sign-off's fast SPEF; flow/half_hold.tcl alone,clk_half hold judged at fast,-0.001 ns to +0.104 ns with 10 delay cells; not routed,,,,,,,,
+30_touchup_clock_balance,trialfarregs,run 30 6_final.odb with sign-off's SPEF; clk_move_far_registers alone with estimates for changed nets,clock arrivals judged by extraction and estimates,9 registers moved; clk_core 2.688 to 3.241 ns (skew 0.553 ns); not routed,,,,,,,,

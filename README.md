@@ -17,27 +17,32 @@ the levels of its reset synchronizers, a FRAME read right behind an
 accepted marker includes that marker, and each beam queue holds 16 events
 beside the marker's entry (`doc/design_review.rst`, rows P1 to P4).
 
-Run 29 is the layout of main's RTL (`runs/29_mended_rtl_layout.rst`):
-`make chip` from an empty build folder at 9741e96 to the ECO, then `make
-signoff SIGNOFF_FLAGS=--record` in the same clone at c181b7e (the same RTL,
-constraints and flow) from the touch-up on. It read **SIGNOFF FAIL**: 25
-items pass, slack among them (setup +0.110 ns, hold +0.008 ns over every
-mode and corner); electrical fails on one net (4 pins at 2.539 ns of slew
-against 2.507 ns at slow, beam 2's accumulator `read_bin_q[2]`); clocks
-(clock-pin slew at typical, 286.38 ps on 2 pins) and the routing `tool:`
-row stay open. Our own `make figures-clocks` fails: `clk_core` insertion
-3.550 ns and register skew 1.066 ns against 3.5 and 0.6 ns. The other 17
-of our own steps pass.
+Run 30 is the latest layout of main's RTL
+(`runs/30_touchup_clock_balance.rst`): run 29's build (`make chip` from an
+empty folder at 9741e96, `runs/29_mended_rtl_layout.rst`) taken from the
+touch-up on by `make signoff SIGNOFF_FLAGS=--record` at 9703ec3, whose
+touch-up adds a `clk_core` balance and buffers drivers that have no larger
+size. It read **SIGNOFF FAIL**: 25 items pass, electrical among them
+(run 29's slew pins are gone); slack fails on one removal check from
+`clk_core` into `clk_half` at fast, -0.00062 ns on 2 of 8,747 endpoints
+(worst setup +0.111 ns); clocks (clock-pin slew at typical, 385.34 ps on
+16 pins) and the routing `tool:` row stay open. Our own clock figures on
+its final database: `clk_core` insertion 3.308 ns (met) and register
+skew 0.620 ns against 0.6 ns.
 
-Main's flow is run 29's. `runs/29_trial_clock_balance.patch` (applies at
-e113292) adds a clock balance to the touch-up; a trial of it on run 29's ECO result read
-2.702 to 3.219 ns by estimate, and it has not been routed or signed off.
-Run 27 (commit c8627a3, the RTL before the mends) read SIGNOFF OPEN with
-the same flow (`runs/27_touchup_sizing_make_signoff.rst`).
+Main's flow after run 30 adds two touch-up steps that have not been
+through a routed run: hold and removal into `clk_half` repaired at the
+fast corner alone after the balance (a trial on run 30's final database
+with sign-off's extraction: -0.001 ns to +0.104 ns with 10 delay cells),
+and late registers at the far end of a long leaf wire moved to a nearer
+leaf buffer of their clock gate (a trial on the same data: 3.308 to
+3.241 ns latest, skew 0.553 ns by estimate). Run 29 (c181b7e) read
+SIGNOFF FAIL on electrical with insertion 3.550 ns and skew 1.066 ns; run
+27 (commit c8627a3, the RTL before the mends) read SIGNOFF OPEN.
 
 ![Routed chip](runs/cat_chip_final.png)
 
-The picture is run 29's final database (also `runs/29_final.png`): pads
+The picture is run 30's final database (also `runs/30_final.png`): pads
 and bond pads in gold, the banks in teal, standard and filler cells in
 grey, TopMetal1 and TopMetal2 straps in red and blue, routed clock nets in
 light blue, and the `clk_core` trunk, branch roots and spines in magenta.
@@ -67,18 +72,20 @@ on run 29's build from a clone at its path.
 Patches of trials that the flow does not carry stay in `runs/`, outside
 the build and CI: `runs/27_trial_h3_clock_groups.patch` (tree-step place
 groups, applies at c8627a3) and `runs/29_trial_eco_speed.patch` (ECO round
-1 without re-reading the modes, applies at c181b7e) and
-`runs/29_trial_clock_balance.patch` (the touch-up's clock balance,
-applies at e113292).
+1 without re-reading the modes, applies at c181b7e). The touch-up's
+clock balance, first a trial patch (`runs/29_trial_clock_balance.patch`,
+applies at e113292), is in the flow since 9703ec3 as
+`flow/touchup_clock.tcl`.
 
 ## Targets
 
-Rows that name run 29 are of main's RTL and flow; rows that name `make ci`
-are of main's RTL.
+Rows that name run 30 or run 29 are of main's RTL (run 30 with the flow at
+9703ec3, run 29 with the flow before the touch-up's balance); rows that
+name `make ci` are of main's RTL.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; failed: electrical; open: routing (`tool:` row) and clocks (clock-pin slew at typical) | run 29 | open |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; failed: slack; open: routing (`tool:` row) and clocks (clock-pin slew at typical) | run 30 | open |
 | die and core | 53% outline, die 7.40 to 7.43 mm2 | die 2,725 um square (7,425,625 um2), 53.75% of the core used by cells and banks (fillers aside) | run 29, `make figures-layout` | closed |
 | bench on the RTL | every run passes | 12 of 12 runs pass (17 of 17 items) | `make ci` at 86398fd; run 29 | closed |
 | bench on the synthesized and final netlists | every run passes from three random starts and from all ones | passes on the final netlist | run 29 (gatesim) | closed |
@@ -88,12 +95,12 @@ are of main's RTL.
 | MBIST reports a failing bank | each bank shown failing alone, on the RTL and the final netlist | 12 of 12 banks, and a passing run after the fault is removed | run 29 (`bench`, `gatesim`, `make mbist-sim`) | closed |
 | final netlist against the synthesized one and the RTL | proved equal | passes | run 29 | closed |
 | crossings, structure | every crossing listed, no unlisted latch | pass | run 29 | closed |
-| setup, every mode and corner | no negative slack | worst +0.110 ns | run 29 | closed |
-| hold, every mode and corner | no negative slack | worst +0.008 ns | run 29 | closed |
-| `clk_core` insertion, slow | 3.5 ns | 3.550 ns with sign-off's extraction (run 27, RTL before the mends: 3.347 ns) | run 29, `make figures-clocks` | open |
-| `clk_core` register skew, slow | 0.6 ns | 1.066 ns over 8,681 registers, 2.484 to 3.550 ns (run 27: 0.493 ns) | run 29, `make figures-clocks` | open |
-| clock-pin slew, typical | 150 ps | 286.38 ps on 2 of 9,150 clock pins, worst the search unit's `g_beam[4].base_q[1]` | run 29 | open |
-| slew, capacitance, fanout | Liberty and SDC limits | 4 pins at 2.539 ns of slew against 2.507 ns at slow, on beam 2's accumulator `read_bin_q[2]` data net behind an antenna diode; no capacitance pin over; antenna diodes count as capacitance, not fanout | run 29 | open |
+| setup, every mode and corner | no negative slack | worst +0.111 ns | run 30 | closed |
+| hold, every mode and corner | no negative slack | -0.00062 ns, removal from `u_output_reset/release_q` into `u_out_tx/out_data[5]` (`clk_core` into `clk_half`) at fast, 2 of 8,747 endpoints; run 29: +0.008 ns | run 30 | open |
+| `clk_core` insertion, slow | 3.5 ns | 3.308 ns with sign-off's extraction (run 29: 3.550 ns) | run 30, `flow/report_clocks.tcl` by hand on its final database | closed |
+| `clk_core` register skew, slow | 0.6 ns | 0.620 ns over 8,681 registers, 2.688 to 3.308 ns (run 29: 1.066 ns) | run 30, `flow/report_clocks.tcl` by hand on its final database | open |
+| clock-pin slew, typical | 150 ps | 385.34 ps on 16 of 9,150 clock pins, worst the search unit's `g_beam[2].base_q[1]` (run 29: 286.38 ps on 2) | run 30 | open |
+| slew, capacitance, fanout | Liberty and SDC limits | sign-off's electrical passes (run 29: 4 pins at 2.539 ns against 2.507 ns); antenna diodes count as capacitance, not fanout | run 30 | closed |
 | scan chains | eight, within 1%, lockups at branch changes | 1,127 and 1,128 flops (0.09%), shift cycles equal to lengths | run 29, `make chain-summary`, `make figures-layout` | closed |
 | scan shift and capture on the final netlist | every chain shifts and captures | both pass | run 29, `make scan-sim`, `make scan-capture` | closed |
 | BSDL and TAP on the final netlist | every boundary cell at its pad, every instruction | pass | run 29, `make bsdl-check`, `make mbist-sim` | closed |
@@ -117,21 +124,22 @@ attempts made on it:
 
 | row | what is open |
 |---|---|
-| `cat_chip:clocks` | clock-pin slew at typical 286.38 ps against 150 ps on 2 of 9,150 pins (run 29), on leaf nets of small clock gates whose registers the placer spreads apart |
+| `cat_chip:clocks` | clock-pin slew at typical 385.34 ps against 150 ps on 16 of 9,150 pins (run 30; run 29: 286.38 ps on 2), on leaf nets of small clock gates whose registers the placer spreads apart |
 | `cat_chip:routing:top_layer` | `tool:` the item counts the die's ports on the TopMetal2 bond pads; `make signal-layers` stands in |
 
 Not in a pending row, and so failing:
 
-- electrical: one data net of beam 2's accumulator, 1.3% over the slew
-  limit at slow (run 29). The touch-up's sizing reads its own extraction
-  and did not list the driver.
-- `clk_core` insertion and skew (our own `make figures-clocks`): beam 4's
-  accumulator gate has its registers in two groups 400 um apart and sits
-  between them (3.333 to 3.550 ns), the ECO's slew splits behind long leaf
-  wires bring others to 3.2 to 3.4 ns, and the lane trees come from
-  2.49 ns. The ECO's skew step left the tree alone because 1,763 leaf nets
-  lay before its bound. The balance step in `runs/29_trial_clock_balance.patch` is the
-  next run.
+- slack: one removal check from `clk_core` into `clk_half` at fast,
+  -0.00062 ns (run 30). The balance delayed the early tap's subtree, which
+  holds the `clk_half` divider, by 0.126 ns at fast; the touch-up's hold
+  repair reads both corners in one session and cannot judge checks into
+  `clk_half`. Main's touch-up now repairs them at the fast corner alone
+  (not yet through a routed run).
+- `clk_core` register skew (our own `make figures-clocks`): 0.620 ns
+  (run 30), from one register of beam 4's accumulator 481 um from its
+  leaf buffer (3.308 ns; the gate's other registers 3.21 to 3.27 ns).
+  Main's balance now moves such registers to a nearer leaf buffer of
+  their gate (not yet through a routed run).
 
 ## Checks of our own
 
