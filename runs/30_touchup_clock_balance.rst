@@ -51,8 +51,8 @@ Times are from the logs' file dates and the run's log.
      - 18:24 to 20:07
      - SIGNOFF FAIL (below)
    * - our own steps
-     - from 20:07
-     - see "Our own steps"
+     - 20:07 to 20:41
+     - 17 of 18 pass; ``make figures-clocks`` fails (skew)
 
 Sign-off
 --------
@@ -96,12 +96,23 @@ Sign-off
 - Figures (``runs/signoff.csv``): 44,940 cells after synthesis,
   1,108,100 um2 of cells, 4,803,500 um of wire, 147.39 mW.
 
+Our own steps
+-------------
+
+"signoff: 2 of 19 steps failed" (the sign-off command and ``make
+figures-clocks``; make's exit status 2 at 20:41). The others pass:
+figures-layout (chains 1,127 and 1,128 flops, 0.09%; hold buffers 0.46%
+of the standard-cell area; utilization 53.77%), figures-power (MBIST
+135.75 mW against the search window's 127.36 mW in the core; drop at
+most 1.19%), signal-layers, scan-sim, reset-sim, gate-bad, bsdl-check,
+bsdl-bad, padlist, padlist-bad, mbist-sim, mbist-bad, scan-capture,
+scan-bad, chain-summary (chain table unchanged), handoff, handoff-bad.
+
 Clock figures
 -------------
 
-Our ``flow/report_clocks.tcl`` (the script of ``make figures-clocks``), run
-by hand beside the sign-off command on this run's ``6_final.odb`` with
-sign-off's slow extraction, 2 threads::
+``make figures-clocks`` in the run, on sign-off's slow extraction (the same
+script run by hand beside the sign-off command gave the same lines)::
 
   clk_core insertion, pad to flop clock pins: 3.308 ns
   clk_core flop skew: 0.620 ns over 8681 flops, earliest

@@ -26,8 +26,8 @@ size. It read **SIGNOFF FAIL**: 25 items pass, electrical among them
 (run 29's slew pins are gone); slack fails on one removal check from
 `clk_core` into `clk_half` at fast, -0.00062 ns on 2 of 8,747 endpoints
 (worst setup +0.111 ns); clocks (clock-pin slew at typical, 385.34 ps on
-16 pins) and the routing `tool:` row stay open. Our own clock figures on
-its final database: `clk_core` insertion 3.308 ns (met) and register
+16 pins) and the routing `tool:` row stay open. Our own `make figures-clocks`
+fails on it: `clk_core` insertion 3.308 ns (met) and register
 skew 0.620 ns against 0.6 ns.
 
 Main's flow after run 30 adds two touch-up steps that have not been
@@ -86,7 +86,7 @@ name `make ci` are of main's RTL.
 | target | specification | measured | run | state |
 |---|---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; failed: slack; open: routing (`tool:` row) and clocks (clock-pin slew at typical) | run 30 | open |
-| die and core | 53% outline, die 7.40 to 7.43 mm2 | die 2,725 um square (7,425,625 um2), 53.75% of the core used by cells and banks (fillers aside) | run 29, `make figures-layout` | closed |
+| die and core | 53% outline, die 7.40 to 7.43 mm2 | die 2,725 um square (7,425,625 um2), 53.77% of the core used by cells and banks (fillers aside) | run 30, `make figures-layout` | closed |
 | bench on the RTL | every run passes | 12 of 12 runs pass (17 of 17 items) | `make ci` at 86398fd; run 29 | closed |
 | bench on the synthesized and final netlists | every run passes from three random starts and from all ones | passes on the final netlist | run 29 (gatesim) | closed |
 | search cycles, marker to result | at most 4,160 | 4,142 | run 29 | closed |
@@ -97,17 +97,17 @@ name `make ci` are of main's RTL.
 | crossings, structure | every crossing listed, no unlisted latch | pass | run 29 | closed |
 | setup, every mode and corner | no negative slack | worst +0.111 ns | run 30 | closed |
 | hold, every mode and corner | no negative slack | -0.00062 ns, removal from `u_output_reset/release_q` into `u_out_tx/out_data[5]` (`clk_core` into `clk_half`) at fast, 2 of 8,747 endpoints; run 29: +0.008 ns | run 30 | open |
-| `clk_core` insertion, slow | 3.5 ns | 3.308 ns with sign-off's extraction (run 29: 3.550 ns) | run 30, `flow/report_clocks.tcl` by hand on its final database | closed |
-| `clk_core` register skew, slow | 0.6 ns | 0.620 ns over 8,681 registers, 2.688 to 3.308 ns (run 29: 1.066 ns) | run 30, `flow/report_clocks.tcl` by hand on its final database | open |
+| `clk_core` insertion, slow | 3.5 ns | 3.308 ns with sign-off's extraction (run 29: 3.550 ns) | run 30, `make figures-clocks` | closed |
+| `clk_core` register skew, slow | 0.6 ns | 0.620 ns over 8,681 registers, 2.688 to 3.308 ns (run 29: 1.066 ns) | run 30, `make figures-clocks` | open |
 | clock-pin slew, typical | 150 ps | 385.34 ps on 16 of 9,150 clock pins, worst the search unit's `g_beam[2].base_q[1]` (run 29: 286.38 ps on 2) | run 30 | open |
 | slew, capacitance, fanout | Liberty and SDC limits | sign-off's electrical passes (run 29: 4 pins at 2.539 ns against 2.507 ns); antenna diodes count as capacitance, not fanout | run 30 | closed |
 | scan chains | eight, within 1%, lockups at branch changes | 1,127 and 1,128 flops (0.09%), shift cycles equal to lengths | run 29, `make chain-summary`, `make figures-layout` | closed |
 | scan shift and capture on the final netlist | every chain shifts and captures | both pass | run 29, `make scan-sim`, `make scan-capture` | closed |
 | BSDL and TAP on the final netlist | every boundary cell at its pad, every instruction | pass | run 29, `make bsdl-check`, `make mbist-sim` | closed |
 | no unknown output after reset | four-state | passes | run 29, `make reset-sim` | closed |
-| hold-buffer area | under 10% of cell area | 273 cells, 0.41% of the standard-cell area | run 29, `make figures-layout` | closed |
-| power and IR drop | 1.6% at the heavier load | 147.35 mW; drop passes | run 29 | closed |
-| drop at the other loads | 1.6% | MBIST 135.70 mW in the core against 127.26 mW in the search window; drop 1.14% (VDD) in the search window, 0.93% over the workload, 1.19% at MBIST | run 29, `make figures-power` | closed |
+| hold-buffer area | under 10% of cell area | 0.46% of the standard-cell area (run 29: 273 cells, 0.41%) | run 30, `make figures-layout` | closed |
+| power and IR drop | 1.6% at the heavier load | 147.39 mW; drop passes | run 30 | closed |
+| drop at the other loads | 1.6% | MBIST 135.75 mW in the core against 127.36 mW in the search window; drop 1.14% (VDD) in the search window, 0.93% over the workload, 1.19% at MBIST | run 30, `make figures-power` | closed |
 | global route | no overflow | 0 overflows | run 29 | closed |
 | detailed route | no violation, no open | 0 router violations after the ECO and touch-up (4 Metal5 shorts after the first routing, gone after the ECO's first round); DRC and LVS pass | run 29 | closed |
 | antenna | ratio 200 | passes | run 29 | closed |
