@@ -12,7 +12,12 @@
 #    from one or two buffers higher in the tree (its clock net's driver's
 #    own input), where that net has a free load and no non-default rule.
 # 2. A slew split of the ECO (leaf_split_*) with a register later than the
-#    target is taken back.
+#    target is fed from the net above its leaf buffer, under the same
+#    conditions as a gate in 1, so that its buffer still drives its far
+#    registers; where that net has a wide rule or eight loads, it is taken
+#    back. Taking every late split back put a long leaf wire straight onto
+#    the far registers: in run 30, 12 splits taken back raised the worst
+#    clock-pin slew at typical from 286.38 ps on 2 pins to 385.34 ps on 16.
 # 2b. A register later than the target at the far end of a long leaf
 #    wire moves to a nearer leaf buffer of the same clock gate
 #    (clk_move_far_registers says when).
@@ -27,6 +32,11 @@
 # with placement estimates for the changed nets: two gates fed higher
 # (beam 4's accumulator gate, 3.550 to 3.334 ns after the first move),
 # twelve splits taken back and 26 delay buffers in three passes.
+# On run 31's first ECO round (a scratch trial of the whole balance, not
+# routed), taking every late split back gave 2.694 to 3.194 ns and put a
+# clock pin of beam 2's search offset registers at 0.264 ns of slew at
+# slow; feeding 9 of the 13 from higher and taking 4 back gave 2.706 to
+# 3.208 ns with no clock-pin slew above what the round had left.
 
 set ::clk_hi_target [expr { 3.5e-9 - 0.30e-9 }]
 set ::clk_window [expr { 0.6e-9 - 0.10e-9 }]
@@ -142,6 +152,24 @@ proc clk_load_count { net } {
   return $count
 }
 
+# The net that feeds a clock net's buffer driver, where it can take one
+# more load: no wide rule and fewer than eight loads; else NULL
+proc clk_upper_net { net } {
+  set driver [clk_driver $net]
+  if { $driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] } {
+    return NULL
+  }
+  set upper_in [clk_input [$driver getInst]]
+  if { $upper_in eq "NULL" } {
+    return NULL
+  }
+  set upper [$upper_in getNet]
+  if { [$upper getNonDefaultRule] ne "NULL" || [clk_load_count $upper] >= 8 } {
+    return NULL
+  }
+  return $upper
+}
+
 proc clk_ns { seconds } {
   format %.3f [expr { $seconds * 1e9 }]
 }
@@ -195,10 +223,11 @@ proc clock_balance { } {
     uplevel #0 $::repair_parasitics
   }
 
-  # 2. Late slew splits taken back
+  # 2. Late slew splits fed from higher in the tree, or taken back
   read_mode func
   set arrivals [clk_core_arrivals]
   set undone 0
+  set fed_splits 0
   foreach inst [$block getInsts] {
     if { ![string match *leaf_split_* [$inst getName]] } {
       continue
@@ -208,15 +237,26 @@ proc clock_balance { } {
       continue
     }
     set range [clk_range [clk_registers_below [$out getNet] $arrivals] $arrivals]
-    if { $range ne {} && [lindex $range 1] > $::clk_hi_target } {
-      undo_split $inst
-      incr undone
+    if { $range eq {} || [lindex $range 1] <= $::clk_hi_target } {
+      continue
     }
+    set in [$inst findITerm A]
+    set upper [clk_upper_net [$in getNet]]
+    if { $upper ne "NULL" } {
+      $in disconnect
+      $in connect $upper
+      utl::info FLW 950 "Clock balance: split [$inst getName] (latest [clk_ns [lindex $range 1]] ns) fed from [$upper getName]."
+      incr fed_splits
+      continue
+    }
+    utl::info FLW 950 "Clock balance: split [$inst getName] (latest [clk_ns [lindex $range 1]] ns) taken back; the net above has a wide rule or eight loads."
+    undo_split $inst
+    incr undone
   }
-  if { $undone > 0 } {
+  if { $undone > 0 || $fed_splits > 0 } {
     uplevel #0 $::repair_parasitics
   }
-  utl::info FLW 943 "Clock balance: $fed gates fed from higher in the tree, $undone slew splits taken back."
+  utl::info FLW 943 "Clock balance: $fed gates fed from higher in the tree, $fed_splits late slew splits fed from higher, $undone taken back."
 
   # 2b. Late registers at the far end of a leaf wire
   set moved [clk_move_far_registers]
