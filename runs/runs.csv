@@ -56,3 +56,7 @@ record,variant,input,stage_reached,result,wns_ns,tns_ns,hold_ns,overflow,drc,std
 30_touchup_clock_balance,main,run 29's clone and build (copy) at 9703ec3: make signoff SIGNOFF_FLAGS=--record NUM_CORES=12 SIGNOFF_JOBS=12 from the touch-up on (touch-up clock balance and driver buffers),cat_chip.gds and the whole sign-off,SIGNOFF FAIL (25 pass; failed: slack removal clk_core into clk_half -0.00062 ns at fast on 2 endpoints; open: routing tool row and clocks 385.34 ps on 16 pins); electrical passes; own clock figures by hand: insertion 3.308 ns met and skew 0.620 ns,0.111,0,-0.00062,0 (global route),0 (router and sign-off),1108100,,
 30_touchup_clock_balance,trialhalfhold,run 30 6_final.odb with sign-off's fast SPEF; flow/half_hold.tcl alone,clk_half hold judged at fast,-0.001 ns to +0.104 ns with 10 delay cells; not routed,,,,,,,,
 30_touchup_clock_balance,trialfarregs,run 30 6_final.odb with sign-off's SPEF; clk_move_far_registers alone with estimates for changed nets,clock arrivals judged by extraction and estimates,9 registers moved; clk_core 2.688 to 3.241 ns (skew 0.553 ns); not routed,,,,,,,,
+31_empty_build_feed_splits,main,clean clone of 12e450c with an empty build folder: make eco NUM_CORES=12; then at cedbed1 make signoff SIGNOFF_FLAGS=--record NUM_CORES=12 SIGNOFF_JOBS=12,touch-up (running when recorded),ECO as run 29 (4 router shorts mended; 2341 and 281 nets routed again with 0 violations); touch-up balance by its estimates 2.518 to 3.240 ns after pass 2; no sign-off verdict,,,,0 (global route),0 (ECO router),,,
+31_empty_build_feed_splits,trialsplitkeep,run 31 5_4_eco_1 with its extraction; whole clock balance with the ECO's late splits kept (scratch; 4 threads),clock arrivals and slews at slow by extraction and estimates,2.706 to 3.396 ns; 6 clock pins over 0.150 ns at slow; not routed,,,,,,,,
+31_empty_build_feed_splits,trialsplitundo,as trialsplitkeep with every late split taken back (run 30's step),clock arrivals and slews at slow by extraction and estimates,2.694 to 3.194 ns; 8 clock pins over 0.150 ns at slow (g_beam[2].base_q[1] 0.264 ns); not routed,,,,,,,,
+31_empty_build_feed_splits,trialsplitfeed,as trialsplitkeep with late splits fed from the net above their leaf buffer where it takes a load (9 of 13) and the rest taken back,clock arrivals and slews at slow by extraction and estimates,2.706 to 3.208 ns; 6 clock pins over 0.150 ns at slow (none above the start); taken into the flow at cedbed1; not routed,,,,,,,,

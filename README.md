@@ -30,13 +30,20 @@ size. It read **SIGNOFF FAIL**: 25 items pass, electrical among them
 fails on it: `clk_core` insertion 3.308 ns (met) and register
 skew 0.620 ns against 0.6 ns.
 
-Main's flow after run 30 adds two touch-up steps that have not been
-through a routed run: hold and removal into `clk_half` repaired at the
-fast corner alone after the balance (a trial on run 30's final database
-with sign-off's extraction: -0.001 ns to +0.104 ns with 10 delay cells),
-and late registers at the far end of a long leaf wire moved to a nearer
+Main's flow after run 30 changes the touch-up in three ways that have not
+been through a routed run: hold and removal into `clk_half` are repaired
+at the fast corner alone after the balance (a trial on run 30's final
+database with sign-off's extraction: -0.001 ns to +0.104 ns with 10 delay
+cells); late registers at the far end of a long leaf wire move to a nearer
 leaf buffer of their clock gate (a trial on the same data: 3.308 to
-3.241 ns latest, skew 0.553 ns by estimate). Run 29 (c181b7e) read
+3.241 ns latest, skew 0.553 ns by estimate); and a late slew split of the
+ECO is fed from the net above its leaf buffer instead of being taken back,
+where that net takes one more load (a trial on run 31's first ECO round:
+2.706 to 3.208 ns with no clock-pin slew above what the round had left,
+where taking every late split back raised beam 2's search offset pins).
+Run 31 (`runs/31_empty_build_feed_splits.rst`) builds main's RTL from an
+empty folder with these steps; it had reached the touch-up, and no
+sign-off verdict, when this README was written. Run 29 (c181b7e) read
 SIGNOFF FAIL on electrical with insertion 3.550 ns and skew 1.066 ns; run
 27 (commit c8627a3, the RTL before the mends) read SIGNOFF OPEN.
 
@@ -63,11 +70,14 @@ extracted, and routes the changed nets again. Each run's record in `runs/`
 gives its commit, command, stage times and figures; `runs/runs.csv` lists
 every run and trial.
 
-A build from an empty folder takes about 7.5 hours here with sign-off, the
-two ECO rounds about 3 of them, so a change of RTL cannot reach a sign-off
-verdict within one working session; run 29 spans two. The stage hashes
-name their inputs by absolute path, so a later stage can only be run again
-on run 29's build from a clone at its path.
+A build from an empty folder took about 7.5 hours with sign-off on the
+machine of runs 29 and 30, the two ECO rounds about 3 of them. On run
+31's machine synthesis to the ECO's end took 2 hours 41 minutes; the
+touch-up takes longer there than the ECO's rounds, since it reads the
+`clk_core` arrivals about ten times and each reading walks every register
+clock pin's path tags in Tcl (5 to 7 minutes). The stage hashes name
+their inputs by absolute path, so a later stage can only be run again on
+a build from a clone at its path.
 
 Patches of trials that the flow does not carry stay in `runs/`, outside
 the build and CI: `runs/27_trial_h3_clock_groups.patch` (tree-step place
@@ -124,7 +134,7 @@ attempts made on it:
 
 | row | what is open |
 |---|---|
-| `cat_chip:clocks` | clock-pin slew at typical 385.34 ps against 150 ps on 16 of 9,150 pins (run 30; run 29: 286.38 ps on 2), on leaf nets of small clock gates whose registers the placer spreads apart |
+| `cat_chip:clocks` | clock-pin slew at typical 385.34 ps against 150 ps on 16 of 9,150 pins (run 30; run 29: 286.38 ps on 2), on leaf nets of small clock gates whose registers the placer spreads apart; main's balance now feeds a late slew split from higher instead of taking it back where it can (not yet through a routed run) |
 | `cat_chip:routing:top_layer` | `tool:` the item counts the die's ports on the TopMetal2 bond pads; `make signal-layers` stands in |
 
 Not in a pending row, and so failing:
