@@ -65,6 +65,112 @@
     link_period_ns = LINK_PERIOD_NS;
   endtask
 
+  // Read responses ahead of a result. A stream of ID reads, one every four
+  // link cycles after four back to back, reaches the output link from 3,900
+  // core cycles after an accepted marker, before its search can end. Each
+  // response takes six core cycles to send, so the 4-entry buffer never
+  // empties and some reads find it full. The result must go out after the
+  // responses that were waiting when it became ready, and within the search
+  // time plus six cycles for each of at most four responses ahead of it.
+  localparam int AHEAD_READS = 80;
+  localparam int AHEAD_START_CYCLES = 3900;
+  localparam int AHEAD_LIMIT_CYCLES = 4160 + 4 * 6;
+
+  task automatic reads_ahead_of_result();
+    string label;
+    real marker_ns;
+    real start_ns;
+    int words_before;
+    int responses_before;
+    int responses;
+    int ahead;
+    int after;
+    int index;
+    int cycles;
+    bit found;
+    logic [15:0] word;
+    label = "result behind waiting read responses";
+    send_background(24, EVENT_COUNTED);
+    send_ridge(1005, 2);
+    send_marker_accepted();
+    link_idle(1);
+    marker_ns = marker_edges_ns[marker_edges_ns.size() - 1];
+    while ($realtime < marker_ns + real'(AHEAD_START_CYCLES) * core_period_ns) begin
+      @(posedge clk_core);
+    end
+    if (result_queue.size() != 0) begin
+      fail({label, ": the result came before the reads"});
+    end
+    words_before = output_words.size();
+    responses_before = response_queue.size();
+    for (int read = 0; read < AHEAD_READS; read++) begin
+      link_word(read_header(ADDRESS_ID));
+      if (read >= 3) begin
+        link_idle(3);
+      end
+    end
+    link_idle(100);
+
+    // Time of the result from the marker at the link pads
+    if (result_queue.size() != 0) begin
+      start_ns = result_start_ns[0];
+      cycles = int'($ceil((start_ns - marker_ns) / core_period_ns));
+      note($sformatf("%s: %0d core cycles from marker to result", label, cycles));
+      if (cycles > AHEAD_LIMIT_CYCLES) begin
+        fail($sformatf("%s: %0d core cycles from marker to result, limit %0d", label, cycles,
+                       AHEAD_LIMIT_CYCLES));
+      end
+    end else begin
+      fail($sformatf("%s: no result %0d core cycles after the marker", label,
+                     int'(($realtime - marker_ns) / core_period_ns)));
+    end
+
+    // Order on the output link: responses, the result, responses
+    ahead = 0;
+    after = 0;
+    found = 1'b0;
+    index = words_before;
+    while (index < output_words.size()) begin
+      word = output_words[index];
+      if (word[15:12] == 4'h1 && !found) begin
+        found = 1'b1;
+        if (index == words_before || output_words[index - 1] !== {4'h0, 12'hCA7}) begin
+          fail({label, ": no read response went out just before the result"});
+        end
+        index += 10;
+      end else if (word === {4'h2, 6'd0, 6'(ADDRESS_ID)} && index + 1 < output_words.size()
+                   && output_words[index + 1] === {4'h0, 12'hCA7}) begin
+        if (found) begin
+          after++;
+        end else begin
+          ahead++;
+        end
+        index += 2;
+      end else begin
+        fail($sformatf("%s: output word %0d is %04h, not a packet start", label, index - words_before,
+                       word));
+        break;
+      end
+    end
+    responses = response_queue.size() - responses_before;
+    if (found) begin
+      note($sformatf("%s: %0d read responses before the result, %0d after", label, ahead, after));
+    end
+    if (!found || ahead == 0 || after == 0 || ahead + after != responses) begin
+      fail($sformatf("%s: %0d responses before the result and %0d after, %0d in all", label, ahead,
+                     after, responses));
+    end
+    repeat (responses) begin
+      void'(response_queue.pop_back());
+    end
+    expect_result(label);
+
+    // Every read that found the buffer full is counted in CFG_ERRORS
+    register_expect(ADDRESS_CFG_ERRORS, AHEAD_READS - responses, {label, ", CFG_ERRORS"});
+    register_write(ADDRESS_CFG_ERRORS, 0);
+    core_cycles(RESULT_CLEAR_CYCLES);
+  endtask
+
   task automatic run_overflow();
     int dropped;
     int value;
@@ -159,6 +265,9 @@
     register_write(ADDRESS_DROPPED, 0);
     expect_counters(0, 0, 0, "DROPPED cleared after saturating");
     core_cycles(RESULT_CLEAR_CYCLES);
+
+    // The response buffer full while a result becomes ready
+    reads_ahead_of_result();
 
     // The model's case with a burst just before a marker
     run_case("overflow", 1'b0);

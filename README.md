@@ -235,7 +235,10 @@ wires that carry them, so they read about 0.7 ns high before routing.
 
 The bench's twelve runs take 37 to 45 s together on a loaded machine
 (39.3 s summed over single runs at 86398fd), and the sign-off command notes
-anything above 40 s. The checks of the four mends have these limits:
+anything above 40 s. The read-buffer check of the `overflow` run adds 36 us
+of simulated time to its 1,225 us; `make bench` beside a 12-thread layout
+run read 41 s in all before it and 49 s with it, so the runs now sit above
+40 s on a loaded machine. The checks of the four mends have these limits:
 
 - The FRAME check behind a marker runs at the bench's clock periods, where
   three link cycles are exactly four core cycles, so its 35 markers cover
