@@ -107,7 +107,7 @@ route: $(STAGES)/route.done
 # stage reads
 ECO_INPUTS := $(STAGES)/route.done $(LAYOUT_SETTINGS) flow/eco_extract.tcl flow/lef_via_resistance.tcl \
   flow/eco.tcl flow/half_hold.tcl \
-  flow/fanout_tree.tcl flow/repair_modes.tcl
+  flow/fanout_tree.tcl flow/repair_modes.tcl flow/path_tags.tcl
 
 $(STAGES)/eco.hash: stage-inputs | $(STAGES)/route.done
 	$(STAGE_HASH) $(ECO_INPUTS)
@@ -129,7 +129,8 @@ eco: $(STAGES)/eco.done
 # reads, in place of the flow's density fill step, which this design does
 # not use (the sign-off GDS gets its fill in the chip stage).
 TOUCHUP_INPUTS := $(STAGES)/eco.done $(LAYOUT_SETTINGS) flow/eco_extract.tcl flow/lef_via_resistance.tcl \
-  flow/touchup.tcl flow/touchup_clock.tcl flow/half_hold.tcl flow/fanout_tree.tcl flow/repair_modes.tcl
+  flow/touchup.tcl flow/touchup_clock.tcl flow/half_hold.tcl flow/fanout_tree.tcl flow/repair_modes.tcl \
+  flow/path_tags.tcl
 
 $(STAGES)/touchup.hash: stage-inputs | $(STAGES)/eco.done
 	$(STAGE_HASH) $(TOUCHUP_INPUTS)
@@ -191,7 +192,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT := $(CURDIR)/build/signoff
 DAMAGED := $(WORK_HOME)/damaged_3_place.odb
 
-.PHONY: model bench coverage mutants early check check-bad ci
+.PHONY: model bench coverage mutants early check check-bad check-path-tags ci
 
 # Reference model self-test, including that the committed cases are current
 model:
@@ -215,6 +216,14 @@ early:
 check:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl \
 	  CHECK_ODB=3_place.odb RUN_LOG_NAME_STEM=3_9_check_floorplan
+
+# clock_arrival's tag cache against a full tag walk, on a placed or later
+# database (not part of make ci: about 30 minutes on run 32's global route)
+CHECK_TAGS_ODB ?= 3_place.odb
+CHECK_TAGS_PARASITICS ?= estimate_parasitics -placement
+check-path-tags:
+	CHECK_ODB=$(CHECK_TAGS_ODB) CHECK_MODE=func CHECK_PARASITICS="$(CHECK_TAGS_PARASITICS)" \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_path_tags.tcl RUN_LOG_NAME_STEM=3_9_check_path_tags
 
 # The same check must fail on a damaged copy of the placement
 check-bad:

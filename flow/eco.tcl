@@ -125,6 +125,7 @@ utl::info FLW 701 "ECO: $delays output-link delay cells added."
 # eight-way groups by place instead.
 # The first round builds them, and the second leaves them as routed.
 source [file join $::env(FLOW_DIR) fanout_tree.tcl]
+source [file join $::env(FLOW_DIR) path_tags.tcl]
 if { $::eco_round == 1 } {
   set data_registers {}
   foreach inst [$block getInsts] {
@@ -227,26 +228,14 @@ proc clk_core_latencies { } {
   load_constraints [file join $::env(CAT_PROJECT_DIR) constraints func.sdc]
   # Arrivals are searched on demand, so a slack query comes first
   sta::worst_slack_cmd max
-  set clock [sta::find_clock clk_core]
+  clock_tags_reset
   set latencies [dict create]
   foreach pin [all_registers -clock_pins] {
     set cell [get_property [get_cells -of_objects $pin] ref_name]
     if { [string match RM_IHPSG13_* $cell] || [string match sg13g2_dl* $cell] } {
       continue
     }
-    set latency ""
-    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
-    while { [$paths has_next] } {
-      set path [$paths next]
-      if { ![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> name mark] || $name ne "clk_core" } {
-        continue
-      }
-      set time [expr { [$path arrival] - [$clock time [expr { $mark eq "^" ? "rise" : "fall" }]] }]
-      if { $latency eq "" || $time > $latency } {
-        set latency $time
-      }
-    }
-    $paths finish
+    set latency [clock_arrival [lindex [$pin vertices] 0] clk_core max]
     if { $latency ne "" } {
       dict set latencies [get_full_name $pin] $latency
     }

@@ -17,30 +17,12 @@ proc project_path { path } {
 # mode's case analysis, and only its rising edge at the pin is read, because
 # every register and macro in the design captures on a rising clock pin.
 proc clock_latencies { clock_name pins side } {
-  set clock [sta::find_clock $clock_name]
   set found {}
   foreach pin $pins {
     if { [lsearch -exact [get_full_name [get_property $pin clocks]] $clock_name] < 0 } {
       continue
     }
-    set latency ""
-    set vertex [lindex [$pin vertices] 0]
-    set paths [$vertex path_iterator rise $side]
-    while { [$paths has_next] } {
-      set path [$paths next]
-      if { ![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> name mark] } {
-        continue
-      }
-      if { $name ne $clock_name } {
-        continue
-      }
-      set edge [expr { $mark eq "^" ? "rise" : "fall" }]
-      set time [expr { [$path arrival] - [$clock time $edge] }]
-      if { $latency eq "" || ($side eq "max" && $time > $latency) || ($side eq "min" && $time < $latency) } {
-        set latency $time
-      }
-    }
-    $paths finish
+    set latency [clock_arrival [lindex [$pin vertices] 0] $clock_name $side]
     if { $latency ne "" } {
       lappend found [list [get_full_name $pin] $latency]
     }
@@ -96,6 +78,7 @@ set_propagated_clock [all_clocks]
 
 # Parasitics
 source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join $::env(FLOW_DIR) path_tags.tcl]
 if { [info exists ::env(FIGURES_SPEF)] && $::env(FIGURES_SPEF) ne "" } {
   set spef_file [project_path $::env(FIGURES_SPEF)]
   if { ![file exists $spef_file] } {
@@ -113,6 +96,8 @@ if { [info exists ::env(FIGURES_SPEF)] && $::env(FIGURES_SPEF) ne "" } {
 }
 utl::info FLW 1005 "Clock figures of $odb_file at corner $corner, parasitics $parasitics."
 sta::worst_slack_cmd max
+# The timing graph stands from here on, so one tag cache serves every clock
+clock_tags_reset
 
 # Clock pins of flops, latches and banks
 set flop_pins {}

@@ -54,6 +54,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_dont_use [get_lib_cells */sg13g2_buf_1]
 source [file join $::env(FLOW_DIR) fanout_tree.tcl]
 source [file join $::env(FLOW_DIR) repair_modes.tcl]
+source [file join $::env(FLOW_DIR) path_tags.tcl]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -107,26 +108,14 @@ global_route -start_incremental
 # banks and delay cells left out, as in the clock figures
 proc clk_core_arrivals { } {
   sta::worst_slack_cmd max
-  set clock [sta::find_clock clk_core]
+  clock_tags_reset
   set arrivals [dict create]
   foreach pin [all_registers -clock_pins] {
     set cell [get_property [get_cells -of_objects $pin] ref_name]
     if { [string match RM_IHPSG13_* $cell] || [string match sg13g2_dl* $cell] } {
       continue
     }
-    set arrival ""
-    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
-    while { [$paths has_next] } {
-      set path [$paths next]
-      if { ![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> name mark] || $name ne "clk_core" } {
-        continue
-      }
-      set time [expr { [$path arrival] - [$clock time [expr { $mark eq "^" ? "rise" : "fall" }]] }]
-      if { $arrival eq "" || $time > $arrival } {
-        set arrival $time
-      }
-    }
-    $paths finish
+    set arrival [clock_arrival [lindex [$pin vertices] 0] clk_core max]
     if { $arrival ne "" } {
       dict set arrivals [get_full_name $pin] $arrival
     }
