@@ -218,7 +218,7 @@ check:
 	  CHECK_ODB=3_place.odb RUN_LOG_NAME_STEM=3_9_check_floorplan
 
 # clock_arrival's tag cache against a full tag walk, on a placed or later
-# database (not part of make ci: about 30 minutes on run 32's global route)
+# database (not part of make ci: about 20 minutes on run 32's global route)
 CHECK_TAGS_ODB ?= 3_place.odb
 CHECK_TAGS_PARASITICS ?= estimate_parasitics -placement
 check-path-tags:

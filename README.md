@@ -41,9 +41,11 @@ ECO is fed from the net above its leaf buffer instead of being taken back,
 where that net takes one more load (a trial on run 31's first ECO round:
 2.706 to 3.208 ns with no clock-pin slew above what the round had left,
 where taking every late split back raised beam 2's search offset pins).
-Run 31 (`runs/31_empty_build_feed_splits.rst`) builds main's RTL from an
-empty folder with these steps; it had reached the touch-up, and no
-sign-off verdict, when this README was written. Run 29 (c181b7e) read
+Runs 31 and 32 (`runs/31_empty_build_feed_splits.rst`,
+`runs/32_empty_build_tag_cache.rst`) build main's RTL from an empty
+folder with these steps, each on a replaced machine; neither reached
+sign-off (run 31 stopped in the touch-up, run 32 in the ECO), so no
+routed run has tested them yet. Run 29 (c181b7e) read
 SIGNOFF FAIL on electrical with insertion 3.550 ns and skew 1.066 ns; run
 27 (commit c8627a3, the RTL before the mends) read SIGNOFF OPEN.
 
@@ -72,12 +74,14 @@ every run and trial.
 
 A build from an empty folder took about 7.5 hours with sign-off on the
 machine of runs 29 and 30, the two ECO rounds about 3 of them. On run
-31's machine synthesis to the ECO's end took 2 hours 41 minutes; the
-touch-up takes longer there than the ECO's rounds, since it reads the
-`clk_core` arrivals about ten times and each reading walks every register
-clock pin's path tags in Tcl (5 to 7 minutes). The stage hashes name
-their inputs by absolute path, so a later stage can only be run again on
-a build from a clone at its path.
+31's machine synthesis to the ECO's end took 2 hours 41 minutes; run 32's
+machine took 29 minutes to the global route and 72 to the detailed route,
+against 13 and 29 on run 31's. The ECO reads the `clk_core` arrivals three
+times and the touch-up about ten times; since f3cd3c1 a reading parses
+each tag string once per tag group (`flow/path_tags.tcl`), which took one
+reading in run 32's ECO from over 24 minutes to about 2. The stage hashes
+name their inputs by absolute path, so a later stage can only be run again
+on a build from a clone at its path.
 
 Patches of trials that the flow does not carry stay in `runs/`, outside
 the build and CI: `runs/27_trial_h3_clock_groups.patch` (tree-step place
@@ -177,6 +181,7 @@ runs them after the sign-off command, in six groups side by side.
 | `make handoff`, `make handoff-bad` | the hand-off views (below); the target stops on a truncated or missing netlist, a truncated GDS, a parasitics folder without its sign-off report and a timing model in which `out_valid` has no arc |
 | `make check`, `make check-bad` | the placed design against the outline (die 2,721 to 2,725 um, the frozen design at 53% of the core within half a point, the placed design at 45% to 54%), keep-outs, pad order, bank orientation, routing layers and scan flops; fails on a damaged copy with the first pass's 2,600 um die |
 | `flow/check_gds.py` | seal ring and fill layers of the sign-off GDS (run by `make chip`) |
+| `make check-path-tags` | the clock arrivals that the ECO, the touch-up and `make figures-clocks` read (`flow/path_tags.tcl`, one tag string per tag group) against a walk that reads every tag, for four clocks, latest and earliest, at every register clock pin, and its guard on a stale tag cache; not run by `make ci` or `make signoff` (about 18 minutes on a global-routed database). Run 32's global route: 72,240 readings, 0 differ; it fails with the latest and earliest swapped (18,060 differ) |
 
 One item of the sign-off command cannot serve this chip, and stands in
 `signoff/pending` as a `tool:` row: the routing check's top-layer item
