@@ -59,9 +59,36 @@ clock of each new log line.
      - 04:25 to 04:38
      -
    * - ECO round 1
-     - from 04:39
+     - 04:39 to 05:49
      - the arrivals read from 04:46:21 to 04:48:39; 46 leaf nets split,
-       80 buffers, 4 taken back (FLW-0713, as in runs 29 and 31)
+       80 buffers, 4 taken back (latest register 3.605 ns before the
+       splits); 8 slacks fell after the later modes' repair (FLW-0802,
+       jtag hold at fast -0.272 ns), as in runs 29 and 31; clk_half hold
+       at fast +0.149 ns with 37 delay cells; 35 bank inputs buffered;
+       2,341 nets routed again, 0 violations
+   * - ECO extraction
+     - 05:49 to 06:00
+     -
+   * - ECO round 2
+     - 06:00 to 06:55
+     - the skew step found 1,763 leaf nets over 0.50 ns before the latest
+       register (3.534 ns) and left them alone (FLW-0711); after all modes
+       func setup +0.065 ns at slow, hold +0.083 ns at fast, scan modes
+       hold +0.021 ns at fast, 0 slacks fell in a later mode; clk_half
+       hold at fast +0.107 ns with 1 delay cell; 6 bank inputs buffered;
+       281 nets routed again, 0 violations
+   * - touch-up extraction
+     - from 06:55
+     -
+   * - touch-up
+     - from about 07:07; running when this record was committed
+     -
+
+Every figure that run 31's record gives for the stages up to the ECO's
+end came out the same here. The ECO took 2 h 29 min with its extractions
+(04:26 to 06:55), against 2 h on run 31's machine, whose detailed route
+was 2.5 times as fast and whose arrival readings took 5 to 7 minutes
+each.
 
 Clock arrivals from a tag cache
 -------------------------------
@@ -96,9 +123,8 @@ against over 24 minutes before the restart, and gave the figures of runs
 What was not run
 ----------------
 
-Run 32 was still in the ECO's first round when this record was
-committed. On this machine the ECO's two rounds, the touch-up, the final
-stage and the sign-off do not fit in what was left of the session, so run
-32 gives no sign-off verdict, no clock figures on a routed result, and no
-slack, slew or power figure. Run 30 stays the last layout signed off (as
-FAIL).
+Run 32 was in the touch-up when this record was committed. On this
+machine the touch-up, the final stage and the sign-off do not fit in what
+was left of the session, so run 32 gives no sign-off verdict, no clock
+figures on a routed result, and no slack, slew or power figure. Run 30
+stays the last layout signed off (as FAIL).

@@ -44,8 +44,9 @@ where taking every late split back raised beam 2's search offset pins).
 Runs 31 and 32 (`runs/31_empty_build_feed_splits.rst`,
 `runs/32_empty_build_tag_cache.rst`) build main's RTL from an empty
 folder with these steps, each on a replaced machine; neither reached
-sign-off (run 31 stopped in the touch-up, run 32 in the ECO), so no
-routed run has tested them yet. Run 29 (c181b7e) read
+sign-off (run 31 stopped in the touch-up with its session, and run 32
+was in the touch-up when this README was written), so no routed run has
+tested them yet. Run 29 (c181b7e) read
 SIGNOFF FAIL on electrical with insertion 3.550 ns and skew 1.066 ns; run
 27 (commit c8627a3, the RTL before the mends) read SIGNOFF OPEN.
 
