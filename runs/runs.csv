@@ -60,5 +60,5 @@ record,variant,input,stage_reached,result,wns_ns,tns_ns,hold_ns,overflow,drc,std
 31_empty_build_feed_splits,trialsplitkeep,run 31 5_4_eco_1 with its extraction; whole clock balance with the ECO's late splits kept (scratch; 4 threads),clock arrivals and slews at slow by extraction and estimates,2.706 to 3.396 ns; 6 clock pins over 0.150 ns at slow; not routed,,,,,,,,
 31_empty_build_feed_splits,trialsplitundo,as trialsplitkeep with every late split taken back (run 30's step),clock arrivals and slews at slow by extraction and estimates,2.694 to 3.194 ns; 8 clock pins over 0.150 ns at slow (g_beam[2].base_q[1] 0.264 ns); not routed,,,,,,,,
 31_empty_build_feed_splits,trialsplitfeed,as trialsplitkeep with late splits fed from the net above their leaf buffer where it takes a load (9 of 13) and the rest taken back,clock arrivals and slews at slow by extraction and estimates,2.706 to 3.208 ns; 6 clock pins over 0.150 ns at slow (none above the start); taken into the flow at cedbed1; not routed,,,,,,,,
-32_empty_build_tag_cache,main,clean clone of 861f722 with an empty build folder: make signoff SIGNOFF_FLAGS=--record NUM_CORES=12 SIGNOFF_JOBS=12; clone at 14350ee from 02:20; stopped at 04:25 in ECO round 1 and started again at f3cd3c1,touch-up (running when recorded),route and both ECO rounds as runs 29 and 31 (4 router shorts on net16485 Metal5 mended; 2341 and 281 nets routed again with 0 violations; func setup +0.065 slow; hold +0.083 fast; scan hold +0.021 fast); ECO 2 h 29 min; one clk_core arrival reading 2 min 18 s against over 24 min before f3cd3c1; no sign-off verdict,0.065,,0.021,0 (global route),0 (ECO router),,,
+32_empty_build_tag_cache,main,clean clone of 861f722 with an empty build folder: make signoff SIGNOFF_FLAGS=--record NUM_CORES=12 SIGNOFF_JOBS=12; clone at 14350ee from 02:20; stopped at 04:25 in ECO round 1 and started again at f3cd3c1; sign-off stopped by the session end after mutants and run again at d548b25 (stages stood by hash),cat_chip.gds and the whole sign-off,"SIGNOFF OPEN (26 pass; no failed item; open: routing tool row and clocks 280.18 ps on 6 of 9150 pins at typical); slack 99 of 99 (setup +0.096 ns, hold +0.079 ns scan at fast; removal into clk_half not among the five worst, all >= +0.211 ns into clk_core); make figures-clocks insertion 3.260 ns and skew 0.572 ns (2.688 to 3.260); 0 of 19 steps failed; touch-up: 26 delay buffers, 7 registers moved, clk_half hold +0.208 ns at fast with 22 delay cells, 217 nets routed again with 0 violations",0.096,0,0.079,0 (global route),0 (router and sign-off),1108600,53.78,
 32_empty_build_tag_cache,checkpathtags,run 32 5_1_grt.odb in func with global-route estimates; make check-path-tags at f3cd3c1 (1 thread),clock_arrival against the full tag walk,72240 readings (4 clocks; latest and earliest; 9030 pins); 0 differ; 174.0 s for 8 readings against 879.7 s for the full walk of both sides; fails with latest and earliest swapped (18060 differ),,,,,,,,

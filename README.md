@@ -17,42 +17,20 @@ the levels of its reset synchronizers, a FRAME read right behind an
 accepted marker includes that marker, and each beam queue holds 16 events
 beside the marker's entry (`doc/design_review.rst`, rows P1 to P4).
 
-Run 30 is the latest layout of main's RTL
-(`runs/30_touchup_clock_balance.rst`): run 29's build (`make chip` from an
-empty folder at 9741e96, `runs/29_mended_rtl_layout.rst`) taken from the
-touch-up on by `make signoff SIGNOFF_FLAGS=--record` at 9703ec3, whose
-touch-up adds a `clk_core` balance and buffers drivers that have no larger
-size. It read **SIGNOFF FAIL**: 25 items pass, electrical among them
-(run 29's slew pins are gone); slack fails on one removal check from
-`clk_core` into `clk_half` at fast, -0.00062 ns on 2 of 8,747 endpoints
-(worst setup +0.111 ns); clocks (clock-pin slew at typical, 385.34 ps on
-16 pins) and the routing `tool:` row stay open. Our own `make figures-clocks`
-fails on it: `clk_core` insertion 3.308 ns (met) and register
-skew 0.620 ns against 0.6 ns.
-
-Main's flow after run 30 changes the touch-up in three ways that have not
-been through a routed run: hold and removal into `clk_half` are repaired
-at the fast corner alone after the balance (a trial on run 30's final
-database with sign-off's extraction: -0.001 ns to +0.104 ns with 10 delay
-cells); late registers at the far end of a long leaf wire move to a nearer
-leaf buffer of their clock gate (a trial on the same data: 3.308 to
-3.241 ns latest, skew 0.553 ns by estimate); and a late slew split of the
-ECO is fed from the net above its leaf buffer instead of being taken back,
-where that net takes one more load (a trial on run 31's first ECO round:
-2.706 to 3.208 ns with no clock-pin slew above what the round had left,
-where taking every late split back raised beam 2's search offset pins).
-Runs 31 and 32 (`runs/31_empty_build_feed_splits.rst`,
-`runs/32_empty_build_tag_cache.rst`) build main's RTL from an empty
-folder with these steps, each on a replaced machine; neither reached
-sign-off (run 31 stopped in the touch-up with its session, and run 32
-was in the touch-up when this README was written), so no routed run has
-tested them yet. Run 29 (c181b7e) read
-SIGNOFF FAIL on electrical with insertion 3.550 ns and skew 1.066 ns; run
-27 (commit c8627a3, the RTL before the mends) read SIGNOFF OPEN.
+Run 32 is the latest layout of main's RTL
+(`runs/32_empty_build_tag_cache.rst`): `make signoff
+SIGNOFF_FLAGS=--record` from an empty build folder with the flow at
+f3cd3c1, signed off at d548b25. It reads **SIGNOFF OPEN**: 26 items pass
+and none fails; the clocks item (clock-pin slew at typical, 280.18 ps
+against 150 ps on 6 of 9,150 pins) and the routing `tool:` row stay open
+in `signoff/pending`. Every setup, hold and removal check passes in every
+mode and corner (worst setup +0.096 ns, worst hold +0.079 ns), and our own
+18 steps pass, `make figures-clocks` among them: `clk_core` insertion
+3.260 ns and register skew 0.572 ns at slow with sign-off's extraction.
 
 ![Routed chip](runs/cat_chip_final.png)
 
-The picture is run 30's final database (also `runs/30_final.png`): pads
+The picture is run 32's final database (also `runs/32_final.png`): pads
 and bond pads in gold, the banks in teal, standard and filler cells in
 grey, TopMetal1 and TopMetal2 straps in red and blue, routed clock nets in
 light blue, and the `clk_core` trunk, branch roots and spines in magenta.
@@ -67,22 +45,26 @@ database runs in two rounds, the second on the first round's routed and
 extracted result; it routes the wide-rule clock nets again whole, repairs
 hold into `clk_half` in a session with the fast corner alone, buffers bank
 inputs and sizes up weak drivers, and leaves every leaf clock buffer where
-the tree step put it. The touch-up then sizes up drivers on near-critical
-paths and near their limits, on the ECO's result with every net
-extracted, and routes the changed nets again. Each run's record in `runs/`
+the tree step put it. The touch-up, on the ECO's result with every net extracted, balances the
+`clk_core` tree (late gates and late slew splits fed from higher in the
+tree, late registers at the far end of a long leaf wire moved to a nearer
+leaf buffer of their gate, early subtrees delayed), repairs hold in each
+mode that the balance moved, sizes up or buffers drivers near their
+limits, repairs hold and removal into `clk_half` at the fast corner
+alone, and routes the changed nets again. Each run's record in `runs/`
 gives its commit, command, stage times and figures; `runs/runs.csv` lists
 every run and trial.
 
-A build from an empty folder took about 7.5 hours with sign-off on the
-machine of runs 29 and 30, the two ECO rounds about 3 of them. On run
-31's machine synthesis to the ECO's end took 2 hours 41 minutes; run 32's
-machine took 29 minutes to the global route and 72 to the detailed route,
-against 13 and 29 on run 31's. The ECO reads the `clk_core` arrivals three
-times and the touch-up about ten times; since f3cd3c1 a reading parses
-each tag string once per tag group (`flow/path_tags.tcl`), which took one
-reading in run 32's ECO from over 24 minutes to about 2. The stage hashes
-name their inputs by absolute path, so a later stage can only be run again
-on a build from a clone at its path.
+Run 32, on a machine of 15 cores at 2.00 GHz, took 29 minutes from
+synthesis to the global route, 72 minutes of detailed route, 2 hours
+29 minutes for the ECO with its extractions, 77 minutes for the touch-up
+with its extraction, 9 minutes for the final stage and sign-off GDS,
+1 hour 50 minutes for the sign-off command and 29 minutes for our own
+steps. The ECO reads the `clk_core` arrivals three times and the touch-up
+about ten times; a reading parses each tag string once per tag group
+(`flow/path_tags.tcl`), about 2 minutes on run 32's machine. The stage
+hashes name their inputs by absolute path, so a later stage can only be
+run again on a build from a clone at its path.
 
 Patches of trials that the flow does not carry stay in `runs/`, outside
 the build and CI: `runs/27_trial_h3_clock_groups.patch` (tree-step place
@@ -94,43 +76,42 @@ applies at e113292), is in the flow since 9703ec3 as
 
 ## Targets
 
-Rows that name run 30 or run 29 are of main's RTL (run 30 with the flow at
-9703ec3, run 29 with the flow before the touch-up's balance); rows that
-name `make ci` are of main's RTL.
+Rows that name run 32 are of main's RTL with the flow at f3cd3c1; rows
+that name `make ci` are of main's RTL.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; failed: slack; open: routing (`tool:` row) and clocks (clock-pin slew at typical) | run 30 | open |
-| die and core | 53% outline, die 7.40 to 7.43 mm2 | die 2,725 um square (7,425,625 um2), 53.77% of the core used by cells and banks (fillers aside) | run 30, `make figures-layout` | closed |
-| bench on the RTL | every run passes | 12 of 12 runs pass (17 of 17 items) | `make ci` at 86398fd; run 29 | closed |
-| bench on the synthesized and final netlists | every run passes from three random starts and from all ones | passes on the final netlist | run 29 (gatesim) | closed |
-| search cycles, marker to result | at most 4,160 | 4,142 | run 29 | closed |
-| dropped events, sustained workload | 0 | 0 | run 29 | closed |
-| coverage and mutants | 90% of lines and branches; 26 of 30, 14 of 20 | 99.1% and 98.6%; 28 of 30 and 19 of 20 | `make ci` at 86398fd | closed; survivors listed below |
-| MBIST reports a failing bank | each bank shown failing alone, on the RTL and the final netlist | 12 of 12 banks, and a passing run after the fault is removed | run 29 (`bench`, `gatesim`, `make mbist-sim`) | closed |
-| final netlist against the synthesized one and the RTL | proved equal | passes | run 29 | closed |
-| crossings, structure | every crossing listed, no unlisted latch | pass | run 29 | closed |
-| setup, every mode and corner | no negative slack | worst +0.111 ns | run 30 | closed |
-| hold, every mode and corner | no negative slack | -0.00062 ns, removal from `u_output_reset/release_q` into `u_out_tx/out_data[5]` (`clk_core` into `clk_half`) at fast, 2 of 8,747 endpoints; run 29: +0.008 ns | run 30 | open |
-| `clk_core` insertion, slow | 3.5 ns | 3.308 ns with sign-off's extraction (run 29: 3.550 ns) | run 30, `make figures-clocks` | closed |
-| `clk_core` register skew, slow | 0.6 ns | 0.620 ns over 8,681 registers, 2.688 to 3.308 ns (run 29: 1.066 ns) | run 30, `make figures-clocks` | open |
-| clock-pin slew, typical | 150 ps | 385.34 ps on 16 of 9,150 clock pins, worst the search unit's `g_beam[2].base_q[1]` (run 29: 286.38 ps on 2) | run 30 | open |
-| slew, capacitance, fanout | Liberty and SDC limits | sign-off's electrical passes (run 29: 4 pins at 2.539 ns against 2.507 ns); antenna diodes count as capacitance, not fanout | run 30 | closed |
-| scan chains | eight, within 1%, lockups at branch changes | 1,127 and 1,128 flops (0.09%), shift cycles equal to lengths | run 29, `make chain-summary`, `make figures-layout` | closed |
-| scan shift and capture on the final netlist | every chain shifts and captures | both pass | run 29, `make scan-sim`, `make scan-capture` | closed |
-| BSDL and TAP on the final netlist | every boundary cell at its pad, every instruction | pass | run 29, `make bsdl-check`, `make mbist-sim` | closed |
-| no unknown output after reset | four-state | passes | run 29, `make reset-sim` | closed |
-| hold-buffer area | under 10% of cell area | 0.46% of the standard-cell area (run 29: 273 cells, 0.41%) | run 30, `make figures-layout` | closed |
-| power and IR drop | 1.6% at the heavier load | 147.39 mW; drop passes | run 30 | closed |
-| drop at the other loads | 1.6% | MBIST 135.75 mW in the core against 127.36 mW in the search window; drop 1.14% (VDD) in the search window, 0.93% over the workload, 1.19% at MBIST | run 30, `make figures-power` | closed |
-| global route | no overflow | 0 overflows | run 29 | closed |
-| detailed route | no violation, no open | 0 router violations after the ECO and touch-up (4 Metal5 shorts after the first routing, gone after the ECO's first round); DRC and LVS pass | run 29 | closed |
-| antenna | ratio 200 | passes | run 29 | closed |
-| signal layers | Metal1 to Metal5 | no signal or clock wire above Metal5 | run 29, `make signal-layers` | sign-off's item is a `tool:` row |
-| LVS | clean | passes | run 29 | closed |
-| DRC and density | clean | passes (main deck and density; 988 bond-pad markers inside the kit's black boxes not counted; the kit's extra rules not run above 10,000 cells) | run 29 | closed |
-| GDS with seal ring and fill | present | `cat_chip.gds`, check passes | run 29 | closed |
-| hand-off views | GDS, netlist, LEF, SPEF, SDC, Liberty | the views of the final database with a manifest; `make handoff` and its failing cases pass | run 29, `make handoff` | closed |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, none fails; open: clocks (clock-pin slew at typical) and routing (`tool:` row) | run 32 | open |
+| die and core | 53% outline, die 7.40 to 7.43 mm2 | die 2,725 um square (7,425,625 um2), 53.78% of the core used by cells and banks (fillers aside) | run 32, `make figures-layout` | closed |
+| bench on the RTL | every run passes | 12 of 12 runs pass (17 of 17 items) | run 32; `make ci` | closed |
+| bench on the synthesized and final netlists | every run passes from three random starts and from all ones | passes on the final netlist (24 of 24 items) | run 32 (gatesim) | closed |
+| search cycles, marker to result | at most 4,160 | 4,142 | run 32 | closed |
+| dropped events, sustained workload | 0 | 0 | run 32 | closed |
+| coverage and mutants | 90% of lines and branches; 26 of 30, 14 of 20 | 99.1% and 98.6%; 28 of 30 and 19 of 20 (run 32's items pass with the same three survivors) | `make ci` at 86398fd; run 32 | closed; survivors listed below |
+| MBIST reports a failing bank | each bank shown failing alone, on the RTL and the final netlist | 12 of 12 banks, and a passing run after the fault is removed | run 32 (`bench`, `gatesim`, `make mbist-sim`) | closed |
+| final netlist against the synthesized one and the RTL | proved equal | passes | run 32 | closed |
+| crossings, structure | every crossing listed, no unlisted latch | pass | run 32 | closed |
+| setup, every mode and corner | no negative slack | worst +0.096 ns | run 32 | closed |
+| hold and removal, every mode and corner | no negative slack, hold uncertainty 50 ps | worst +0.079 ns (scan modes at fast); func, bist and jtag at fast +0.211 ns, the five worst removal checks +0.211 to +0.261 ns, all into `clk_core` | run 32 | closed |
+| `clk_core` insertion, slow | 3.5 ns | 3.260 ns with sign-off's extraction | run 32, `make figures-clocks` | closed |
+| `clk_core` register skew, slow | 0.6 ns | 0.572 ns over 8,681 registers, 2.688 to 3.260 ns | run 32, `make figures-clocks` | closed |
+| clock-pin slew, typical | 150 ps | 280.18 ps on 6 of 9,150 clock pins, worst the search unit's `g_beam[4].base_q[1]` | run 32 | open (pending row) |
+| slew, capacitance, fanout | Liberty and SDC limits | sign-off's electrical passes (46 of 46); antenna diodes count as capacitance, not fanout | run 32 | closed |
+| scan chains | eight, within 1%, lockups at branch changes | 1,127 and 1,128 flops (0.09%), shift cycles equal to lengths | run 32, `make chain-summary`, `make figures-layout` | closed |
+| scan shift and capture on the final netlist | every chain shifts and captures | both pass | run 32, `make scan-sim`, `make scan-capture` | closed |
+| BSDL and TAP on the final netlist | every boundary cell at its pad, every instruction | pass | run 32, `make bsdl-check`, `make mbist-sim` | closed |
+| no unknown output after reset | four-state | passes | run 32, `make reset-sim` | closed |
+| hold-buffer area | under 10% of cell area | 302 cells, 0.46% of the standard-cell area | run 32, `make figures-layout` | closed |
+| power and IR drop | 1.6% at the heavier load | 147.35 mW; drop passes | run 32 | closed |
+| drop at the other loads | 1.6% | MBIST 135.70 mW in the core against 127.33 mW in the search window; drop 1.14% (VDD) in the search window, 0.93% over the workload, 1.19% at MBIST | run 32, `make figures-power` | closed |
+| global route | no overflow | 0 overflows | run 32 | closed |
+| detailed route | no violation, no open | 0 router violations after the ECO and touch-up (4 Metal5 shorts after the first routing, gone after the ECO's first round); DRC and LVS pass | run 32 | closed |
+| antenna | ratio 200 | passes | run 32 | closed |
+| signal layers | Metal1 to Metal5 | no signal or clock wire above Metal5 | run 32, `make signal-layers` | sign-off's item is a `tool:` row |
+| LVS | clean | passes | run 32 | closed |
+| DRC and density | clean | passes (main deck and density; 988 bond-pad markers inside the kit's black boxes not counted; the kit's extra rules not run above 10,000 cells) | run 32 | closed |
+| GDS with seal ring and fill | present | `cat_chip.gds`, check passes | run 32 | closed |
+| hand-off views | GDS, netlist, LEF, SPEF, SDC, Liberty | the views of the final database with a manifest; `make handoff` and its failing cases pass | run 32, `make handoff` | closed |
 
 ## Open items
 
@@ -139,22 +120,12 @@ attempts made on it:
 
 | row | what is open |
 |---|---|
-| `cat_chip:clocks` | clock-pin slew at typical 385.34 ps against 150 ps on 16 of 9,150 pins (run 30; run 29: 286.38 ps on 2), on leaf nets of small clock gates whose registers the placer spreads apart; main's balance now feeds a late slew split from higher instead of taking it back where it can (not yet through a routed run) |
+| `cat_chip:clocks` | clock-pin slew at typical 280.18 ps against 150 ps on 6 of 9,150 pins (run 32), on leaf nets of small clock gates whose registers the placer spreads apart (the search unit's offset clocks) |
 | `cat_chip:routing:top_layer` | `tool:` the item counts the die's ports on the TopMetal2 bond pads; `make signal-layers` stands in |
 
-Not in a pending row, and so failing:
-
-- slack: one removal check from `clk_core` into `clk_half` at fast,
-  -0.00062 ns (run 30). The balance delayed the early tap's subtree, which
-  holds the `clk_half` divider, by 0.126 ns at fast; the touch-up's hold
-  repair reads both corners in one session and cannot judge checks into
-  `clk_half`. Main's touch-up now repairs them at the fast corner alone
-  (not yet through a routed run).
-- `clk_core` register skew (our own `make figures-clocks`): 0.620 ns
-  (run 30), from one register of beam 4's accumulator 481 um from its
-  leaf buffer (3.308 ns; the gate's other registers 3.21 to 3.27 ns).
-  Main's balance now moves such registers to a nearer leaf buffer of
-  their gate (not yet through a routed run).
+No other item fails. The `clk_core` skew of 0.572 ns leaves 28 ps to its
+limit, and the routed tree read 20 ps later at its latest register than
+the touch-up's estimate (run 32).
 
 ## Checks of our own
 
@@ -266,10 +237,8 @@ run read 41 s in all before it and 49 s with it, so the runs now sit above
 In the flow, `flow/touchup.tcl` repeats five procedures and the
 legalize-and-route block of `flow/eco.tcl` (the `duplicates` listing pairs
 them); they can move to a shared file with the next change to the ECO,
-which any edit of `flow/eco.tcl` runs again (3.5 hours). The stage hashes
-name their inputs by absolute path, so a clone at another path runs every
-stage again. A build from an empty folder takes about 7.5 hours with
-sign-off, the two ECO rounds 3.6 of them.
+which any edit of `flow/eco.tcl` runs again (2.5 hours on run 32's
+machine).
 
 ## Tools
 
@@ -301,7 +270,7 @@ installs UrJTAG.
 | `make cts` | scan chains and chain map, the `clk_core` trunk, spines and taps, clock trees, balancing, and timing repair in each mode's own constraints |
 | `make route` | global and detailed routing, antenna repair, filler cells |
 | `make eco` | two rounds, each on the extraction of the routed database before it: repair of slew, load, setup and hold in each mode's own constraints, leaf clock buffers left where the tree step put them and a split clock buffer's copy beside it, in the first round a buffer tree for each BIST data register, in the second buffers in front of the early leaf nets of `clk_core`; each round reroutes only the nets it touches |
-| `make touchup` | on the ECO's routed result with every net extracted: scattered clock leaf nets split where the registers stay inside the insertion and skew budget and no slack behind them falls under 0.05 ns in func, bist or scan_shift; drivers sized up on near-critical scan_shift and func paths where a load sees over 0.5 ns of slew, and near their load or slew limit; the changed nets routed again; writes the database that the final stage reads |
+| `make touchup` | on the ECO's routed result with every net extracted: the `clk_core` balance (late gates and late slew splits fed from higher in the tree or taken back, late registers on long leaf wires moved to a nearer leaf buffer of their gate, delay buffers in front of early subtrees), hold repaired in each mode that the balance moved, drivers sized up or buffered on near-critical paths and near their load or slew limit, hold and removal into `clk_half` repaired at the fast corner alone, the changed nets routed again; writes the database that the final stage reads |
 | `make final` | final database, netlist and the flow's GDS |
 | `make chip` | the sign-off GDS (`cat_chip.gds`) with seal ring and fill, and its check |
 | `make handoff` | the hand-off views and their manifest |
